@@ -1,0 +1,25 @@
+kind = "block"
+kit = "asap7"
+cells = 48000
+
+[limits]
+ir_drop_pct = 0.6
+
+[routing]
+top_layer = "M6"
+
+[power]
+macro_mw.fakeram_256x64 = 2.0
+macro_mw.fakeram7_128x64 = 1.2
+
+[[timing.clock]]
+name = "clk_core"
+modes = ["func"]
+period_ns = 0.941
+uncertainty_ns = [0.008, 0.028]
+
+[[timing.clock]]
+name = "clk_core"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.028]
