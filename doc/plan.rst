@@ -1,0 +1,255 @@
+Barrhead-LPM design plan
+========================
+
+Barrhead-LPM is the longitudinal power monitor and amplifier gain-tilt
+estimator of a 1.6T-class coherent DSP. The DSP carries one 136 GBd
+superchannel as eight digital subcarriers of 17 GBd. For each subcarrier the
+block captures snapshots of 256 equalized dual-polarization symbols and their
+decided symbols, steps both fields along the link with a dispersion FIR, and
+correlates the received field against the Manakov nonlinear term of the
+reference at each of up to 128 distance bins. The accumulated profiles are
+read out, converted to a log scale and fitted per span (loss slope) and per
+amplifier (gain and spectral tilt across the eight subcarriers). Results leave
+as packets on the management clock.
+
+The ports, packets, tables and arithmetic are specified in the Barrhead-LPM
+interface document. This document gives the structure, the budgets and the
+implementation plan.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Planned cells
+     - SRAM macros
+   * - lane partition
+     - ``lpm_lane``
+     - ``u_lane0`` to ``u_lane7``
+     - 24,000
+     - four ``fakeram_256x64``, one ``fakeram7_128x64``
+   * - top
+     - ``lpm_top``
+     - 1
+     - 15,000
+     - none
+
+The tap count of the step FIR, ``STEP_TAPS``, is the sizing parameter. It may
+be 2 to 4 and is planned at 3. It is set in the package ``lpm_pkg`` so that
+the lane is instantiated with no parameter override. The cycle count does not
+depend on it.
+
+Lane pipeline
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Instance
+     - Function
+   * - ingest
+     - ``u_ingest``
+     - input registers, mapping to 16-bit I/Q, word count, writes the free
+       buffer pair
+   * - buffers
+     - ``u_rx_buf0``, ``u_ref_buf0``, ``u_rx_buf1``, ``u_ref_buf1``
+     - ping-pong pairs of ``sram_256x64`` (received, reference)
+   * - step engine
+     - ``u_step``
+     - bin and slot counters, SRAM read and write-back schedule
+   * - step FIR
+     - ``u_fir``
+     - complex FIR shared by the four streams, one delay line a stream
+   * - Manakov unit
+     - ``u_manakov``
+     - power and nonlinear term of the stepped reference
+   * - correlator
+     - ``u_corr``
+     - per-symbol correlation and the 40-bit bin accumulator
+   * - profile port
+     - ``u_prof``
+     - read-modify-write of ``u_profile`` (``sram_128x64``) and the readout
+       port
+
+A bin takes 258 slots of four cycles. In slot ``n`` the FIR takes received X,
+received Y, reference X and reference Y of symbol ``n`` in four consecutive
+cycles, which is one polarization-sample a cycle. Each buffer SRAM is read in
+one cycle of the slot and written in another, so stepping is in place and the
+other pair stays free for the next snapshot's ingest. Slots 256 and 257 feed
+zeros and drain the last outputs, whose delay is at most 2 slots for up to 4
+taps.
+
+Cycle budget
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - 256 beats and the 5-cycle tap pipeline to the last buffer write
+     - 261 (beats back to back)
+   * - 128 bins of 258 slots of 4 cycles
+     - 132,096
+   * - FIR, Manakov unit, correlator and profile write latency
+     - about 60
+   * - total, first beat to the last lane's bin 127 write
+     - about 132,420, against 135,000
+
+Stepping starts when the snapshot's pair is full. The admission lead of 300
+cycles lets a snapshot's beats arrive while the previous snapshot of the same
+accumulation finishes, so every snapshot meets the budget, not only the first.
+
+Top units
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Instance
+     - Function
+   * - snapshot distributor
+     - ``u_dist``
+     - port registers in the west strip, one channel register a lane,
+       ``tap_ready`` from a register, credits and beat count
+   * - configuration decoder
+     - ``u_cfg_dec``
+     - packet parsing, staging and committed sets, status
+   * - sequencer
+     - ``u_seq``
+     - accumulations, admission, ``ctl_load``, ``ctl_first``, ``ctl_hold``,
+       the active span table and its fit reciprocals, readout start
+   * - profile readout
+     - ``u_readout``
+     - profile reads span by span and lane by lane at a word a cycle, log
+       conversion
+   * - span fit
+     - ``u_span_fit``
+     - least-squares slope, end powers and floored count of each span and
+       lane
+   * - amplifier fit
+     - ``u_amp_fit``
+     - gain and tilt of each amplifier
+   * - result formatter
+     - ``u_res_fmt``
+     - result packet
+   * - crossing FIFOs
+     - ``u_cfg_fifo``, ``u_res_fifo``
+     - asynchronous FIFOs with Gray pointers and the flush handshake
+   * - reset bridges
+     - ``u_rst_core``, ``u_rst_mgmt``
+     - reset synchronizers and flush control
+
+Credits, not a level from the lanes, decide admission. ``u_dist`` counts each
+lane's free buffer pairs, 2 after reset, less one at a snapshot's first beat
+and plus one at each ``ing_release``. A level from the lanes would be several
+cycles stale at the port.
+
+The readout runs span-major, so only the current and previous spans' end
+powers are held for the amplifier fit. The fit denominators depend only on the
+span table, so their reciprocals come from one sequential divider when the
+table becomes active, and the fits are multiply and add pipelines.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - ``func``
+     - ``shift``
+     - Uncertainty (hold, setup)
+     - Logic
+   * - ``clk_core``
+     - 941 ps
+     - 10 ns
+     - 8 ps, 28 ps
+     - lanes, distributor, decoder, sequencer, readout, fits, formatter, FIFO
+       core sides, core reset bridge
+   * - ``clk_mgmt``
+     - 2.5 ns
+     - 10 ns
+     - 8 ps, 75 ps
+     - FIFO management sides, management ports, management reset bridge
+
+The clocks are asynchronous. Every crossing is bounded by
+``set_max_delay -ignore_clock_latency`` together with
+``set_false_path -hold``. In ``func`` the constraints hold ``scan_en`` and
+``test_mode`` at 0, and in ``shift`` at 1.
+
+Resets
+------
+
+Both resets are asserted asynchronously and released through a reset
+synchronizer wrapper in their own domain, followed by two plain registers.
+Every other register uses a synchronous reset from the second of those,
+because no ASAP7 scan flop has an asynchronous reset, and so that assertion is
+also synchronous. ``test_mode`` holds the synchronizer outputs inactive during
+shift. Every clock gate's functional enable includes the synchronous reset,
+so a reset reaches gated registers. The behaviour of each reset alone is
+specified in the interface document.
+
+Timing
+------
+
+At SS, 0.63 V and 100 C with 5% OCV and 28 ps uncertainty, a stage has about
+800 ps for clock-to-output, logic and setup. A 16 x 16 product takes two
+stages (partial products to carry-save form, then the final add). Every SRAM
+output is registered next to its macro. The correlator's 40-bit accumulator is
+a one-cycle loop placed beside ``u_profile``, and the 64-bit read-modify-write
+is pipelined. Every top-to-lane path is register to register. The top's tree
+is built to the lanes' insertion delay so that top and lane registers are
+clocked within 30 ps of each other.
+
+Floorplan
+---------
+
+The die is landscape, about 1.3:1. The lanes stand in two columns and four
+rows on the west side, row ``r`` holding lane ``2r`` (west) and lane ``2r+1``
+(east), all in R0, with lanes 0 and 1 in the south row. Channels between
+lanes are 10 um, within the 12 um limit. A 15 um strip between the west die
+edge and the lanes holds the tap port registers, with the tap pins in lane
+order from south to north. The east column holds the keep-out, a square of one
+fifth of the die height at the north-east corner with no cells, signal routes
+or straps, and the top logic below it. The management and scan pins sit on
+the south edge under the top logic.
+
+Within a lane, data flows west to east. The four buffer SRAMs stand unrotated
+along the north edge as R0 and MY pairs whose pin edges face a shared column
+of SRAM-side registers, and the profile SRAM stands beside the correlator near
+the east edge, where the coefficient, control and readout pins are.
+
+The outline figures are derived from the first synthesis and recorded in the
+runs. Lane utilization starts at 54% of the core (cells, taps and macros).
+
+Power
+-----
+
+Lanes have M1 and M2 rails and M5 and M6 straps, with the vertical M5 straps
+crossing each SRAM's horizontal M4 supply stripes, and export their supplies
+as M6 pins. The top adds M7 connector straps to the lanes' M6 pins and an M8
+and M9 mesh, with the same low-layer grid in its own regions. No strap on any
+layer crosses the keep-out, and a ring of M8 and M9 around it feeds lane 7
+from three sides. Bumps are modelled as feed points on a 50 um grid for each
+rail, offset by half a pitch from the other rail, none over the keep-out, each
+fed as points along the M9 straps under its 16 um pad. The 3% static drop is
+shared as 0.6% inside a lane and 2.4% at the top. SRAM power for this analysis
+is 2.0 mW a ``fakeram_256x64`` and 1.2 mW a ``fakeram7_128x64``.
+
+Scan and clock gating
+---------------------
+
+Full scan, with chains of at most 2,000 flops, planned at 1,900 to leave room
+for the ECO. Each lane has two chains whose ends are lane ports wired straight
+to top ports. The top has two core chains and one management chain, so chains
+never mix the two clocks. Clock gates are ASAP7 ICG cells behind a wrapper,
+enabled in test by ``scan_en``. The lane's step engine, FIR, Manakov unit and
+correlator are gated when idle, and table registers are gated by their
+writes.
