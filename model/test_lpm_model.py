@@ -202,3 +202,362 @@ def test_accumulate_adds_modulo_64_bits():
     assert result[0] == 1
     assert result[1] == (1 << 64) - 1
     assert result[2:] == profile[2:]
+
+
+def test_accumulator_holds_a_full_scale_snapshot():
+    fields = [pack_rails([511, -512, 511, -512], 10)] * lpm_model.SYMBOLS
+    symbols = [pack_rails([7, 7, 7, 7], 3)] * lpm_model.SYMBOLS
+    for _, _, values, total in lpm_model.lane_trace(fields, symbols, IDENTITY_TAPS, 0x7FFF, 2):
+        assert int(values.sum()) > 1 << 34
+        assert int(values.sum()) == total
+
+
+# log conversion
+
+def test_log_code_floor():
+    assert lpm_model.log_code(0) == (0, True)
+    assert lpm_model.log_code((1 << 64) - 1) == (0, True)
+    assert lpm_model.log_code(1 << 63) == (0, True)
+    assert lpm_model.log_code(-5) == (0, True)
+
+
+def test_log_code_powers_of_two():
+    assert lpm_model.log_code(1) == (0, False)
+    for exponent in range(63):
+        assert lpm_model.log_code(1 << exponent) == (771 * exponent, False)
+
+
+def test_log_code_hand_values():
+    assert lpm_model.log_code(3) == (1157, False)
+    assert lpm_model.log_code(5) == (1735, False)
+    assert lpm_model.log_code(1000) == (7674, False)
+    assert lpm_model.log_code((1 << 63) - 1) == (48570, False)
+
+
+# span fit
+
+def test_reciprocal_hand_values():
+    assert lpm_model.reciprocal(2) == (16777215, 1)
+    assert lpm_model.reciprocal(3) == (11184810, 3)
+    inverse, exponent = lpm_model.reciprocal(128)
+    assert exponent == 25
+    assert inverse * 22368256 <= (1 << 48) - 1 < (inverse + 1) * 22368256
+
+
+def falling_profile():
+    return [int(round(2 ** (40 - k / 4))) for k in range(lpm_model.MAX_BINS)]
+
+
+@pytest.mark.parametrize("first, count", [(0, 128), (10, 37), (100, 2), (0, 3)])
+def test_span_fit_matches_least_squares(first, count):
+    codes = [lpm_model.log_code(word)[0] for word in falling_profile()[first:first + count]]
+    expected = numpy.polyfit(numpy.arange(count), numpy.array(codes, dtype=float), 1)[0] * 16
+    assert abs(lpm_model.span_fit(codes) - expected) <= 1
+
+
+def test_span_fit_follows_the_physical_slope():
+    codes = [lpm_model.log_code(word)[0] for word in falling_profile()]
+    physical = -10 * numpy.log10(2) / 4 * 4096
+    assert abs(lpm_model.span_fit(codes) - physical) < 0.01 * abs(physical)
+
+
+def test_span_fit_hand_values():
+    assert lpm_model.span_fit([0, 1]) == 16
+    assert lpm_model.span_fit([1, 0]) == -16
+    assert lpm_model.span_fit([0, 0, 1]) == 8
+
+
+def test_span_fit_flat_and_saturated():
+    assert lpm_model.span_fit([5000] * 40) == 0
+    assert lpm_model.span_fit([0, 48570]) == 32767
+    assert lpm_model.span_fit([48570, 0]) == -32768
+
+
+# amplifier fit
+
+@pytest.mark.parametrize("gain, step", [(300, 5), (-1000, -3), (0, 0)])
+def test_amp_fit_known_gain_and_tilt(gain, step):
+    ends = [20000 + 37 * lane for lane in range(lpm_model.LANES)]
+    starts = [end + gain + step * (2 * lane - 7) for lane, end in enumerate(ends)]
+    assert lpm_model.amp_fit(starts, ends) == (gain, 32 * step)
+
+
+def test_amp_fit_rounds_gain():
+    ends = [0] * lpm_model.LANES
+    assert lpm_model.amp_fit([0, 0, 1, 1, 1, 1, 0, 0], ends) == (1, 0)
+    assert lpm_model.amp_fit([0, 0, 0, 1, 1, 0, 0, 0], ends) == (0, 0)
+    assert lpm_model.amp_fit([0, 0, 0, 0, 0, 0, 0, 1], ends) == (0, 1)
+    assert lpm_model.amp_fit([1, 0, 0, 0, 0, 0, 0, 0], ends) == (0, -1)
+
+
+# result packet
+
+def two_span_profiles():
+    profiles = []
+    for lane in range(lpm_model.LANES):
+        profile = [1 << (20 + lane)] * 64 + [1 << (30 + 2 * lane)] * 64
+        profiles.append(profile)
+    profiles[3][5] = 0
+    profiles[3][6] = (1 << 64) - 9
+    profiles[3][7] = 1
+    return profiles
+
+
+def test_result_packet_layout():
+    config = lpm_model.Config.default()
+    config.spans = [(0, 64), (64, 64)]
+    packet = lpm_model.result_packet(two_span_profiles(), config, 0x1234, 0x05, 0xA7)
+    words = [word for _, word in packet]
+    assert [last for last, _ in packet] == [False] * 35 + [True]
+    assert words[0] == 0x8002_0023
+    assert words[1] == 0x1234_05A7
+    assert words[2] == 0x0000_0000
+    assert words[3] == (771 * 20) << 16 | 771 * 20
+    floor_slope = lpm_model.span_fit([771 * 23] * 5 + [0, 0, 0] + [771 * 23] * 56)
+    assert words[8] == (floor_slope & 0xFFFF) << 16 | 0x0302
+    assert words[18] == 0x0000_1000
+    assert words[33] == (771 * 44) << 16 | 771 * 44
+    gain = (8 * 7710 + 771 * 28 + 4) >> 3
+    assert words[34] == gain << 16 | 12336
+    assert words[35] == lpm_model.TRAILER
+
+
+# configuration packets
+
+def packet(opcode, argument, payload, last_index=None):
+    words = [lpm_model.header_word(opcode, argument, len(payload))] + payload
+    end = len(words) - 1 if last_index is None else last_index
+    return [(index == end, word) for index, word in enumerate(words[:end + 1])]
+
+
+def test_config_packets_commit_a_custom_set():
+    config = lpm_model.Config.default()
+    config.taps = [[(lane, -lane), (16000, 300), (-7, 2 * lane)] for lane in range(lpm_model.LANES)]
+    config.scale = -1500
+    config.bins = 40
+    config.acc_count = 3
+    config.spans = [(0, 20), (20, 20)]
+    block = lpm_model.Block()
+    block.packets(lpm_model.config_packets(config))
+    assert block.committed == config
+    assert block.commit_count == 1
+    assert block.status == 0
+
+
+def test_staging_alone_does_not_reach_committed():
+    config = lpm_model.Config.default()
+    config.scale = 99
+    block = lpm_model.Block()
+    block.packets(lpm_model.config_packets(config, commit=False))
+    assert block.staging == config
+    assert block.committed == lpm_model.Config.default()
+    assert block.start_accumulation().scale == 2048
+
+
+def test_unknown_opcode():
+    block = lpm_model.Block()
+    block.packet(packet(0x07, 0, [1, 2]))
+    assert block.status == 0x01
+    assert block.staging == lpm_model.Config.default()
+    assert not block.broken
+
+
+@pytest.mark.parametrize("opcode, argument, payload", [
+    (lpm_model.SCALE, 0, [1, 2]),
+    (lpm_model.SCALE, 1, [1]),
+    (lpm_model.COEF, 8, [0, 0, 0]),
+    (lpm_model.COEF, 0, [0, 0]),
+    (lpm_model.SPANS, 17, [0x200] * 17),
+    (lpm_model.SPANS, 0, []),
+    (lpm_model.COMMIT, 0, [0]),
+])
+def test_bad_length_or_argument(opcode, argument, payload):
+    block = lpm_model.Block()
+    block.packet(packet(opcode, argument, payload))
+    assert block.status == 0x02
+    assert block.staging == lpm_model.Config.default()
+    assert not block.broken
+
+
+def test_spans_length_must_match_count():
+    block = lpm_model.Block()
+    words = [(False, lpm_model.header_word(lpm_model.SPANS, 2, 3)), (False, 0x4000), (False, 0x4040), (True, 0)]
+    block.packet(words)
+    assert block.status == 0x02
+
+
+@pytest.mark.parametrize("bins, acc_count", [(1, 1), (129, 1), (0, 1), (64, 0)])
+def test_commit_refuses_bins_or_count(bins, acc_count):
+    block = lpm_model.Block()
+    block.packet(packet(lpm_model.ACQ, 0, [acc_count << 8 | bins]))
+    assert block.status == 0
+    block.packet(packet(lpm_model.COMMIT, 0, []))
+    assert block.status == 0x04
+    assert block.staging == lpm_model.Config.default()
+    assert block.commit_count == 0
+
+
+@pytest.mark.parametrize("spans", [[(100, 40)], [(0, 64), (64, 65)], [(0, 1)], [(0, 128), (127, 1)]])
+def test_commit_refuses_spans(spans):
+    block = lpm_model.Block()
+    block.packet(packet(lpm_model.SPANS, len(spans), [count << 8 | first for first, count in spans]))
+    block.packet(packet(lpm_model.COMMIT, 0, []))
+    assert block.status == 0x05
+    assert block.staging == lpm_model.Config.default()
+    assert block.committed == lpm_model.Config.default()
+    assert block.commit_count == 0
+
+
+def test_spans_checked_against_staged_bins():
+    block = lpm_model.Block()
+    block.packet(packet(lpm_model.ACQ, 0, [1 << 8 | 50]))
+    block.packet(packet(lpm_model.COMMIT, 0, []))
+    assert block.status == 0x05
+    block.packet(packet(lpm_model.ACQ, 0, [1 << 8 | 50]))
+    block.packet(packet(lpm_model.SPANS, 2, [25 << 8 | 0, 25 << 8 | 25]))
+    block.packet(packet(lpm_model.COMMIT, 0, []))
+    assert block.committed.spans == [(0, 25), (25, 25)]
+    assert block.commit_count == 1
+
+
+def test_early_last_cuts_then_commit_refused():
+    block = lpm_model.Block()
+    block.packet(packet(lpm_model.COEF, 2, [0x1111_2222, 0x3333_4444, 0x5555_6666], last_index=2))
+    assert block.status == 0x03
+    assert block.broken
+    assert block.staging.taps[2][0] == (0x2222, 0x1111)
+    block.packet(packet(lpm_model.COMMIT, 0, []))
+    assert block.status == 0x06
+    assert not block.broken
+    assert block.staging == lpm_model.Config.default()
+    assert block.committed == lpm_model.Config.default()
+    assert block.commit_count == 0
+
+
+def test_missing_last_cuts():
+    block = lpm_model.Block()
+    words = [(False, lpm_model.header_word(lpm_model.SCALE, 0, 1)), (False, 300), (False, 400), (True, 500)]
+    block.packet(words)
+    assert block.status == 0x03
+    assert block.staging.scale == 300
+    block.packet(packet(lpm_model.COMMIT, 0, []))
+    assert block.status == 0x06
+
+
+def test_commit_without_last_is_cut():
+    block = lpm_model.Block()
+    block.packet(packet(lpm_model.SCALE, 0, [99]))
+    block.packet([(False, lpm_model.header_word(lpm_model.COMMIT, 0, 0)), (True, 0)])
+    assert block.status == 0x03
+    assert block.committed.scale == 2048
+    assert block.commit_count == 0
+
+
+def test_management_cut_then_commit_refused():
+    block = lpm_model.Block()
+    block.packet(packet(lpm_model.SCALE, 0, [99]))
+    block.cut()
+    assert block.status == 0x03
+    block.packet(packet(lpm_model.COMMIT, 0, []))
+    assert block.status == 0x06
+    assert block.committed.scale == 2048
+    block.packet(packet(lpm_model.SCALE, 0, [99]))
+    block.packet(packet(lpm_model.COMMIT, 0, []))
+    assert block.committed.scale == 99
+    assert block.status == 0x06
+
+
+def test_commit_count_wraps():
+    block = lpm_model.Block()
+    for _ in range(255):
+        block.packet(packet(lpm_model.COMMIT, 0, []))
+    assert block.commit_count == 255
+    block.packet(packet(lpm_model.COMMIT, 0, []))
+    assert block.commit_count == 0
+
+
+def test_two_and_four_tap_blocks():
+    for count in (2, 4):
+        block = lpm_model.Block(step_taps=count)
+        assert block.committed.taps[0][count // 2] == (lpm_model.UNITY_TAP, 0)
+        block.packet(packet(lpm_model.COEF, 0, [0] * 3))
+        assert block.status == 0x02
+        block.packet(packet(lpm_model.COEF, 0, [0x0000_4000] * count))
+        assert block.status == 0x02
+
+
+# accumulations
+
+def link_snapshot(strengths, seed):
+    fields = []
+    symbols = []
+    for lane, strength in enumerate(strengths):
+        lane_fields, lane_symbols = kerr_link(strength, seed=seed + lane)
+        fields.append(lane_fields)
+        symbols.append(lane_symbols)
+    return fields, symbols
+
+
+def small_config():
+    config = lpm_model.Config.default()
+    config.bins = 4
+    config.scale = MATCHED_SCALE
+    config.spans = [(0, 2), (2, 2)]
+    return config
+
+
+def test_accumulation_reports_and_clears_status():
+    block = lpm_model.Block()
+    block.packets(lpm_model.config_packets(small_config()))
+    block.packet(packet(0x09, 0, []))
+    snapshot = link_snapshot([0.0004 * (lane + 1) for lane in range(lpm_model.LANES)], 0)
+    words = block.run_accumulation([snapshot])
+    assert words[1][1] == 0x0000_0101
+    assert len(words) == 2 * 17 + 2
+    words = block.run_accumulation([snapshot])
+    assert words[1][1] == 0x0001_0001
+    for lane in range(lpm_model.LANES):
+        fields, symbols = snapshot[0][lane], snapshot[1][lane]
+        bin_sums = lpm_model.lane_snapshot(fields, symbols, IDENTITY_TAPS, MATCHED_SCALE, 4)
+        assert block.profiles[lane][:4] == bin_sums
+        assert words[2 + 2 * lane][1] & 0xFF == 0
+        code = lpm_model.log_code(bin_sums[0])[0]
+        assert words[3 + 2 * lane][1] == code << 16 | code
+
+
+def test_accumulation_adds_snapshots_and_survives_core_reset():
+    config = small_config()
+    config.acc_count = 2
+    block = lpm_model.Block()
+    block.packets(lpm_model.config_packets(config))
+    first = link_snapshot([0.0004] * lpm_model.LANES, 0)
+    second = link_snapshot([0.0008] * lpm_model.LANES, 0)
+    block.run_accumulation([first, second])
+    sums = [lpm_model.lane_snapshot(first[0][lane], first[1][lane], IDENTITY_TAPS, MATCHED_SCALE, 4)[0]
+            + lpm_model.lane_snapshot(second[0][lane], second[1][lane], IDENTITY_TAPS, MATCHED_SCALE, 4)[0]
+            for lane in range(lpm_model.LANES)]
+    assert [block.profiles[lane][0] for lane in range(lpm_model.LANES)] == sums
+    kept = [list(profile) for profile in block.profiles]
+    block.core_reset()
+    assert block.profiles == kept
+    assert block.acc_number == 0
+    assert block.commit_count == 0
+    assert block.committed == lpm_model.Config.default()
+    with pytest.raises(ValueError):
+        block.run_accumulation([first, second])
+
+
+def test_commit_after_start_waits_for_next_accumulation():
+    block = lpm_model.Block()
+    block.packets(lpm_model.config_packets(small_config()))
+    active = block.start_accumulation()
+    later = small_config()
+    later.bins = 6
+    later.spans = [(0, 6)]
+    block.packets(lpm_model.config_packets(later))
+    snapshot = link_snapshot([0.0004] * lpm_model.LANES, 0)
+    words = block.run_accumulation([snapshot])
+    assert active.bins == 4
+    assert words[0][1] >> 16 == 0x8002
+    words = block.run_accumulation([snapshot])
+    assert words[0][1] >> 16 == 0x8001
