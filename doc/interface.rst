@@ -246,12 +246,20 @@ packet is read up to its ``cfg_last`` and ignored.
      - reloaded from the committed set
 
 A payload word is written into the staging set as it arrives, so a cut packet
-leaves the staging set broken. A broken staging set can only be refused, and
-the refusal reloads it from the committed set. A packet whose ``cfg_last``
-does not arrive with its last payload word is cut: words after the expected
-last are dropped up to ``cfg_last``. The last error code is held until it has
-been reported in a result packet, and then clears. ``commit_count`` counts
-successful commits, modulo 256.
+leaves the staging set broken. SPANS sets the staging span count when its
+header is taken. A broken staging set can only be refused, and the refusal
+reloads it from the committed set. A packet whose ``cfg_last`` does not arrive
+with its last payload word is cut: words after the expected last are dropped
+up to ``cfg_last``. A COMMIT header without ``cfg_last`` is cut in the same
+way and commits nothing. A header with an unknown opcode gives 0x01, and one
+with a bad length or argument 0x02, wherever its ``cfg_last`` falls. A refused
+COMMIT reports the first of 0x06, 0x04 and 0x05 that applies.
+
+The status holds the newest error code until it has been reported in a result
+packet, and then clears. A packet that passes leaves it unchanged.
+``commit_count`` counts successful commits, modulo 256. Both are read into the
+result packet's info word in the cycle its header is formed, and a core reset
+clears them.
 
 Configuration activation
 ------------------------
@@ -393,7 +401,8 @@ One result packet leaves after each accumulation.
    * - trailer, with ``res_last``
      - 32'hE000_0000
 
-``acc_number`` counts accumulations from 0 after a core reset. ``status`` is
+``acc_number`` counts accumulations from 0 after a core reset, modulo
+65,536. ``status`` is
 the last configuration error code. A result packet cut by a core reset ends
 with the abort trailer 32'hE0AB_0000 and ``res_last``, which no complete
 packet carries, so the host can always tell a cut packet from a whole one.

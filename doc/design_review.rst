@@ -1,0 +1,164 @@
+Barrhead-LPM design review
+==========================
+
+The plan was reviewed before design work by reviewers who had no part in it and
+read only the requirements and the plan. Each finding below came with a case
+that fails. The plan was corrected for each, and the specification (the
+Barrhead-LPM design plan and interface documents) carries the fix. A second
+reading of the plan against the requirements added findings S1 to S5.
+
+The last column names the test or run that covers the finding. The bench runs
+are the ``+test=`` runs of the top-level testbench.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - ``tap_ready`` built from a registered free-pair level lets beats of the
+       next snapshot in for three cycles after a snapshot fills the last free
+       pair, so they overwrite a pair that is being stepped.
+     - high
+     - Admission by credits in ``u_dist``: 2 free pairs a lane after reset,
+       less one at a first beat, plus one at ``ing_release``. Once a snapshot
+       starts, all 256 beats are taken.
+     - bench ``accumulate`` (three snapshots back to back)
+   * - R2
+     - A coefficient, bin-count or span-table write inside an accumulation
+       or readout mixes two configurations in one result, and a write that
+       closes ``tap_ready`` mid-snapshot can deadlock.
+     - high
+     - Staging and committed sets in the decoder. The committed set becomes
+       active only between accumulations, through ``ctl_load``. Packets never
+       close ``tap_ready``.
+     - bench ``accumulate`` (writes mid-accumulation and mid-readout)
+   * - R3
+     - With ping-pong buffers the second snapshot waits a whole snapshot
+       before stepping and takes about 262,000 cycles, against 135,000.
+     - high
+     - Admission at most 300 cycles before every lane can step the snapshot,
+       fits as pipelines with precomputed reciprocals. The figure is the
+       worst snapshot of a back-to-back workload.
+     - bench ``workload``, sign-off goal ``bench_snapshot_cycles``
+   * - R4
+     - Without drain slots the FIR's last ``d`` outputs of a bin are never
+       written, or the cycle count depends on ``STEP_TAPS``.
+     - medium
+     - 258 slots a bin for every tap count. Slots 256 and 257 feed zeros.
+     - bench ``short`` and ``workload`` (every bin's words compared with the
+       model)
+   * - R5
+     - A negative profile word read as unsigned converts to about 190 dB and
+       sets the whole span's slope.
+     - high
+     - Values at or below zero take the floor code 0, and each span and lane
+       reports its floored count.
+     - bench ``dark``
+   * - R6
+     - A span of one bin divides by zero, and a span past the bin count fits
+       words no snapshot wrote.
+     - medium
+     - COMMIT refuses such a table with status 0x05, and the running
+       configuration stays.
+     - bench ``config``
+   * - R7
+     - Registers behind a clock gate that is closed during reset keep their
+       old values through a synchronous reset.
+     - high
+     - Every gate's functional enable includes the synchronous reset.
+     - four-state reset simulation, gate-level runs from random starts
+   * - R8
+     - A reset of one domain cuts packets: the decoder reads a payload word
+       as a header, a result packet ends without ``res_last``, and a pointer
+       cleared before the flush request shows stale words.
+     - high
+     - Flush handshake, management-side packet tracking (drop the rest of a
+       cut configuration packet, abort trailer for a cut result packet), reset
+       held until the flush ends.
+     - bench ``core_reset``, ``mgmt_reset``, ``reset_sweep``, ``reset_both``
+   * - R9
+     - Four rotated 256x64 SRAMs take 168 of the lane's 172 um, and rotated
+       M4 stripes run parallel to the M5 straps.
+     - high
+     - Unrotated R0 and MY pairs facing a shared register column.
+     - floorplan check in CI (macro orientation), lane layout picture
+   * - R10
+     - The 2.0% top share of IR drop is below what a bump feed gives at
+       this power density.
+     - medium
+     - Bumps fed as points along the M9 straps under each pad. The 3% is
+       shared as 0.6% in a lane and 2.4% at the top.
+     - sign-off ``ir`` at both levels (not yet run)
+   * - R11
+     - A 16 x 16 product in one stage needs about 950 ps at SS.
+     - medium
+     - Every product takes two stages.
+     - placed timing at SS at both levels
+
+The first review also estimated that the late kit update's ban on full-adder
+and majority cells costs 26 to 37% of a lane's cell area if the adder map uses
+them freely. The first synthesis counts those cells at each level.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The Kerr term appears in the imaginary part of ``conj(N)(B - A)``. A
+       0.01 rad nonlinear phase gives a real part of -0.00005, which the
+       readout floors, so the profile would not measure power.
+     - high
+     - The correlation takes ``-Im{conj(N)(B - A)}`` for the ``exp(-j phi)``
+       convention. The model's tests check the sign on a synthetic link with
+       a known nonlinear strength.
+     - model tests (correlation sign), bench ``short``
+   * - S2
+     - Activating the configuration at admission changes the span table
+       during the previous readout, and activating it after the fits maps the
+       first beats with the old scale.
+     - high
+     - The first admission of an accumulation waits for the readout, the
+       fits and the lanes' load. A COMMIT before the first beat lowers
+       ``tap_ready`` and reloads. A beat in the same cycle as the COMMIT wins.
+     - bench ``commit_race``
+   * - S3
+     - A load in the middle of a multi-packet update gives lanes 0 to 3 new
+       taps and 4 to 7 old ones, and a span table checked only on its own is
+       later made invalid by a smaller bin count.
+     - high
+     - Writes go to a staging set, and only COMMIT, which checks the whole
+       set, makes it eligible.
+     - bench ``config``
+   * - S4
+     - An asynchronously asserted reset reaches data inputs and clock-gate
+       enables at an arbitrary time, so some FIFO bits take a new word and
+       others keep the old one.
+     - high
+     - Two plain registers after the reset synchronizer, so every synchronous
+       reset, port block and gate enable asserts on a clock edge.
+     - bench ``reset_sweep``
+   * - S5
+     - The abort word arrives as the last word of a packet whose header
+       length it matches, so the host reads it as a result, and blocking the
+       port during a flush withdraws a word that was already offered.
+     - medium
+     - Every packet ends with a trailer, 32'hE000_0000 when whole and
+       32'hE0AB_0000 when aborted. The offered word sits in a management-side
+       register outside the flush.
+     - bench ``abort``
