@@ -1,0 +1,59 @@
+PNR_RUN ?= openroad -exit -no_init -no_splash
+VIEWER_RUN ?= openroad -exit -no_init -no_splash
+STAMP ?= python3 scripts/stamp.py
+LANE ?= build/lpm_lane
+
+LANE_FLOW = flow/lpm_lane
+LANE_SDC = constraints/lpm_lane/func.sdc
+LANE_NETLIST = $(LANE)/synth/lpm_lane.v
+LANE_COMMON = flow/lib/setup.tcl flow/lib/scan.tcl $(LANE_FLOW)/setup.tcl $(LANE_FLOW)/settings.tcl
+LANE_CORNERS = SS TT FF
+
+# run a layout script: $(call lane_step,SCRIPT,FOLDER,LOG,ENVIRONMENT)
+define lane_step
+@echo "$(1) into $(2)"
+@mkdir -p $(2)
+@env RESULTS_DIR=$(2) $(4) $(PNR_RUN) $(LANE_FLOW)/$(1) > $(2)/$(3) 2>&1 || { tail -30 $(2)/$(3); exit 1; }
+endef
+
+.PHONY: floorplan-lane place-lane abstract-lane check-lane-floorplan
+
+floorplan-lane: $(LANE)/floorplan/lpm_lane.odb
+
+$(LANE)/floorplan/inputs.sha: $(LANE_NETLIST) FORCE
+	@$(STAMP) $@ --file $(LANE_NETLIST) --file constraints/lpm_lane $(addprefix --file ,$(LANE_COMMON)) \
+		--file $(LANE_FLOW)/floorplan.tcl --file $(LANE_FLOW)/pdn.tcl --setting "$(PNR_VERSION)"
+
+$(LANE)/floorplan/lpm_lane.odb: $(LANE)/floorplan/inputs.sha
+	$(call lane_step,floorplan.tcl,$(@D),floorplan.log,NETLIST=$(LANE_NETLIST) SDC=$(LANE_SDC))
+	@cat $(@D)/outline.rpt
+
+place-lane: $(LANE)/place/lpm_lane.odb $(LANE)/place/lpm_lane.png
+
+$(LANE)/place/inputs.sha: $(LANE)/floorplan/lpm_lane.odb FORCE
+	@$(STAMP) $@ --file $(LANE)/floorplan/lpm_lane.odb --file constraints/lpm_lane $(addprefix --file ,$(LANE_COMMON)) \
+		--file $(LANE_FLOW)/place.tcl --file $(LANE_FLOW)/scan.tcl --setting "$(PNR_VERSION)"
+
+$(LANE)/place/lpm_lane.odb: $(LANE)/place/inputs.sha
+	$(call lane_step,place.tcl,$(@D),place.log,FLOORPLAN_DB=$(LANE)/floorplan/lpm_lane.odb SDC=$(LANE_SDC))
+	@cat $(@D)/summary.rpt
+
+$(LANE)/place/lpm_lane.png: $(LANE)/place/lpm_lane.odb $(LANE_FLOW)/picture.tcl
+	@env QT_QPA_PLATFORM=offscreen DEF=$(LANE)/place/lpm_lane.def IMAGE=$@ RESOLUTION=0.1 \
+		$(VIEWER_RUN) $(LANE_FLOW)/picture.tcl > $(@D)/picture.log 2>&1 || { tail -20 $(@D)/picture.log; exit 1; }
+
+check-lane-floorplan: $(LANE)/place/lpm_lane.odb
+	python3 scripts/check_floorplan.py lane --floorplan $(LANE)/floorplan/lpm_lane.def --placed $(LANE)/place/lpm_lane.def \
+		--chains $(LANE)/place/chains.txt --settings $(LANE_FLOW)/settings.tcl
+
+abstract-lane: $(foreach corner,$(LANE_CORNERS),$(LANE)/views/lpm_lane_$(corner).lib)
+
+$(LANE)/views/inputs.sha: $(LANE)/place/lpm_lane.odb FORCE
+	@$(STAMP) $@ --file $(LANE)/place/lpm_lane.odb --file constraints/lpm_lane $(addprefix --file ,$(LANE_COMMON)) \
+		--file $(LANE_FLOW)/abstract.tcl --setting "$(PNR_VERSION)"
+
+# each corner in a session of its own, since a session with several corners mixes their clock-to-output delays
+$(LANE)/views/lpm_lane_%.lib: $(LANE)/views/inputs.sha
+	$(call lane_step,abstract.tcl,$(@D),abstract_$*.log,CORNER=$* PLACE_DB=$(LANE)/place/lpm_lane.odb SDC=$(LANE_SDC))
+
+$(LANE)/views/lpm_lane.lef: $(LANE)/views/lpm_lane_SS.lib

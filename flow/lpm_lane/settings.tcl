@@ -1,0 +1,44 @@
+set design lpm_lane
+set threads 4
+set cell_vts {R L SL}
+set srams {fakeram_256x64 fakeram7_128x64}
+
+# floorplan
+set utilization 0.54
+set aspect_ratio 0.44
+set core_margin {0.27 0.27 0.216 0.216}
+set buffer_srams {u_rx_buf0 u_ref_buf0 u_rx_buf1 u_ref_buf1}
+set profile_sram u_profile
+set register_column 12.0
+set macro_halo {2.0 2.0}
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# pins
+set west_pins {clk_core rst_sync_n ing_valid ing_field* ing_symbol* ing_release}
+set east_pins {coef_taps* coef_scale* ctl_* prof_*}
+set south_pins {scan_en test_mode scan_in* scan_out*}
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set pin_corner_space 2.0
+
+# power
+set supply_nets {VDD VSS}
+set supply_pin_layer M6
+set rail_width 0.018
+set m5_strap {width 0.12 spacing 0.072 pitch 4.32 offset 1.08}
+set m6_strap {width 0.288 spacing 0.096 pitch 4.32 offset 1.08}
+
+# routing
+set min_routing_layer M2
+set max_routing_layer M6
+
+# scan
+set scan_chains 2
+set scan_max_length 2000
+set scan_strip_width 10.0
+set scan_buffer BUFx2_ASAP7_75t_R
+
+# placement
+set place_density 0.62
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
