@@ -1,0 +1,187 @@
+module lpm_step_fir
+  import lpm_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst_sync_n,
+  input  logic                   scan_en,
+  input  logic                   ctl_load,
+  input  logic [32*STEP_TAPS-1:0] coef_taps,
+  input  logic                   enable,
+  input  logic [1:0]             phase,
+  input  logic                   feed_pair,
+  input  logic                   feed_zero,
+  input  logic [STEP_TAPS-1:0]   feed_taps,
+  input  logic [63:0]            rx_word [2],
+  input  logic [63:0]            ref_word [2],
+  output logic [31:0]            stepped
+);
+
+  localparam int DELAY_LENGTH = 4 * (STEP_TAPS - 1);
+  localparam int WIDTH = 35;
+
+  logic                         load_clk;
+  logic                         fir_clk;
+  logic [STEP_TAPS-1:0][31:0]   taps;
+
+  // active taps
+  clock_gate u_load_gate (
+    .clk         (clk),
+    .enable      (ctl_load | ~rst_sync_n),
+    .test_enable (scan_en),
+    .gated_clk   (load_clk)
+  );
+
+  always_ff @(posedge load_clk) begin
+    for (int tap = 0; tap < STEP_TAPS; tap++) begin
+      if (!rst_sync_n) begin
+        taps[tap] <= (tap == STEP_DELAY) ? 32'd16384 : 32'd0;
+      end else begin
+        taps[tap] <= coef_taps[32*tap +: 32];
+      end
+    end
+  end
+
+  clock_gate u_fir_gate (
+    .clk         (clk),
+    .enable      (enable | ~rst_sync_n),
+    .test_enable (scan_en),
+    .gated_clk   (fir_clk)
+  );
+
+  // received X, received Y, reference X, reference Y
+  logic [63:0] rx_feed;
+  logic [63:0] ref_feed;
+  logic [31:0] sample;
+
+  assign rx_feed = feed_pair ? rx_word[1] : rx_word[0];
+  assign ref_feed = feed_pair ? ref_word[1] : ref_word[0];
+
+  always_comb begin
+    case (phase)
+      2'd0: sample = rx_feed[31:0];
+      2'd1: sample = rx_feed[63:32];
+      2'd2: sample = ref_feed[31:0];
+      default: sample = ref_feed[63:32];
+    endcase
+    if (feed_zero) begin
+      sample = '0;
+    end
+  end
+
+  // delay line, four streams interleaved
+  logic [31:0] delay [DELAY_LENGTH];
+
+  always_ff @(posedge fir_clk) begin
+    delay[0] <= sample;
+    for (int index = 1; index < DELAY_LENGTH; index++) begin
+      delay[index] <= delay[index - 1];
+    end
+  end
+
+  // products of each tap to carry-save form
+  logic [STEP_TAPS-1:0][WIDTH-1:0] real_sum;
+  logic [STEP_TAPS-1:0][WIDTH-1:0] real_carry;
+  logic [STEP_TAPS-1:0][WIDTH-1:0] imag_sum;
+  logic [STEP_TAPS-1:0][WIDTH-1:0] imag_carry;
+
+  for (genvar tap = 0; tap < STEP_TAPS; tap++) begin : g_tap
+    logic [31:0]      value;
+    logic [31:0]      coefficient;
+    logic [WIDTH-1:0] real_sum_next;
+    logic [WIDTH-1:0] real_carry_next;
+    logic [WIDTH-1:0] imag_sum_next;
+    logic [WIDTH-1:0] imag_carry_next;
+
+    if (tap == 0) begin : g_newest
+      assign value = sample;
+    end else begin : g_older
+      assign value = delay[4 * tap - 1];
+    end
+
+    // samples before symbol 0 read as zero
+    assign coefficient = feed_taps[tap] ? taps[tap] : 32'd0;
+
+    lpm_product_cs #(
+      .TERMS              (2),
+      .MULTIPLICAND_WIDTH (16),
+      .MULTIPLIER_WIDTH   (16),
+      .WIDTH              (WIDTH),
+      .NEGATE             (2'b10),
+      .ADDEND             ((tap == 0) ? WIDTH'(8192) : WIDTH'(0))
+    ) u_real (
+      .multiplicand ({value[31:16], value[15:0]}),
+      .multiplier   ({coefficient[31:16], coefficient[15:0]}),
+      .sum          (real_sum_next),
+      .carry        (real_carry_next)
+    );
+
+    lpm_product_cs #(
+      .TERMS              (2),
+      .MULTIPLICAND_WIDTH (16),
+      .MULTIPLIER_WIDTH   (16),
+      .WIDTH              (WIDTH),
+      .ADDEND             ((tap == 0) ? WIDTH'(8192) : WIDTH'(0))
+    ) u_imag (
+      .multiplicand ({value[15:0], value[31:16]}),
+      .multiplier   ({coefficient[31:16], coefficient[15:0]}),
+      .sum          (imag_sum_next),
+      .carry        (imag_carry_next)
+    );
+
+    always_ff @(posedge fir_clk) begin
+      real_sum[tap] <= real_sum_next;
+      real_carry[tap] <= real_carry_next;
+      imag_sum[tap] <= imag_sum_next;
+      imag_carry[tap] <= imag_carry_next;
+    end
+  end
+
+  // tap sum and rounding shift
+  logic [WIDTH-1:0] real_total_sum;
+  logic [WIDTH-1:0] real_total_carry;
+  logic [WIDTH-1:0] imag_total_sum;
+  logic [WIDTH-1:0] imag_total_carry;
+  logic [WIDTH-1:0] real_total;
+  logic [WIDTH-1:0] imag_total;
+  logic [20:0]      real_rounded;
+  logic [20:0]      imag_rounded;
+
+  lpm_csa_tree #(
+    .ROWS  (2 * STEP_TAPS),
+    .WIDTH (WIDTH)
+  ) u_real_tree (
+    .rows  ({real_carry, real_sum}),
+    .sum   (real_total_sum),
+    .carry (real_total_carry)
+  );
+
+  lpm_csa_tree #(
+    .ROWS  (2 * STEP_TAPS),
+    .WIDTH (WIDTH)
+  ) u_imag_tree (
+    .rows  ({imag_carry, imag_sum}),
+    .sum   (imag_total_sum),
+    .carry (imag_total_carry)
+  );
+
+  assign real_total = real_total_sum + real_total_carry;
+  assign imag_total = imag_total_sum + imag_total_carry;
+
+  always_ff @(posedge fir_clk) begin
+    real_rounded <= real_total[WIDTH-1:14];
+    imag_rounded <= imag_total[WIDTH-1:14];
+  end
+
+  // saturation to 16 bits
+  function automatic logic [15:0] saturate(logic [20:0] value);
+    if (value[20:15] == 6'b000000 || value[20:15] == 6'b111111) begin
+      return value[15:0];
+    end
+    return value[20] ? 16'h8000 : 16'h7fff;
+  endfunction
+
+  always_ff @(posedge fir_clk) begin
+    stepped <= {saturate(imag_rounded), saturate(real_rounded)};
+  end
+
+endmodule
