@@ -41,4 +41,4 @@ set scan_buffer BUFx2_ASAP7_75t_R
 
 # placement
 set place_density 0.62
-set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set dont_use {DFFHQx4* DFFLQx4* HB*}
