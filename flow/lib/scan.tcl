@@ -100,6 +100,10 @@ proc order_chain {flops strip_width} {
 # from its scan input port through SI and QN to a buffer on its scan output port.
 proc stitch_scan_chains {flops chains strip_width buffer_cell {avoid_last {}}} {
   set block [ord::get_db_block]
+  set edges [lsort -unique [lmap inst $flops {string range [[$inst getMaster] getName] 0 3}]]
+  if {[llength $edges] > 1} {
+    error "the flops mix clock edges ([join $edges {, }]), which a chain without lockup latches cannot shift"
+  }
   set count [llength $chains]
   set by_x [lsort -integer -index 1 [lmap inst $flops {list $inst {*}[instance_centre $inst]}]]
   set total [llength $by_x]
