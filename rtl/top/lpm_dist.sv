@@ -44,7 +44,7 @@ module lpm_dist
   assign count_zero = (beat_count == 8'd0);
   assign count_last = (beat_count == 8'd255);
 
-  // a commit in the cycle before the first beat of an accumulation closes the port for a reload
+  // a commit landing while the port waits for an accumulation's first beat closes it until the new set is loaded
   assign open_between = admit & credits_ready & ~(admit_first & commit_pulse);
 
   // beat count and ready

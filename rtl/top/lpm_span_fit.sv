@@ -116,7 +116,7 @@ module lpm_span_fit
     end
   end
 
-  // num = Sx Sy - n B, then num R, by radix-4 digits of Sx, n and R
+  // num = Sx Sy - n B with B the sum of the running Sy, then num R, by radix-4 digits of Sx, n and R
   assign span_recip = recip[end_span*24 +: 24];
   assign exponent = recip_exponent[end_span*5 +: 5];
   assign row_code = pick(ACC_WIDTH'(multiplicand), ACC_WIDTH'(triple), digits[1:0]);
