@@ -1,0 +1,34 @@
+SYNTH = gatesyn
+PNR = laypnr
+SIM = poppy
+EQUIV = eqcheck
+
+SYNTH_VERSION := $(shell $(SYNTH) --version 2>/dev/null)
+PNR_VERSION := $(shell $(PNR) --version 2>/dev/null)
+SIM_VERSION := $(shell $(SIM) --version 2>/dev/null)
+EQUIV_VERSION := $(shell $(EQUIV) --version 2>/dev/null)
+
+# layout and simulation command lines
+PNR_THREADS ?= 8
+PNR_RUN = $(PNR) -exit -no_init -no_splash -threads $(PNR_THREADS)
+SIM_RUN = $(SIM) sim
+SIM_VERILATE = $(SIM) verilate
+
+# synthesis of a level: $(call synthesize,TOP,FOLDER,SDC,BLACKBOXES,LIBERTY)
+# the timing notes go to timing.txt, and a clock relaxed for one far path is shouted, since the rest of that clock is then built slow
+define synthesize
+@echo "synthesis of $(1) into $(2)"
+@$(SYNTH) tools/synth.tcl top=$(1) out=$(2) files=$(2)/files.f include=$(2)/include.f sdc=$(3) \
+	"blackbox=$(4)" "liberty=$(5)" dont_use=$(SYNTH_DONT_USE) threads=$(SYNTH_THREADS) \
+	> $(2)/synth.log 2>&1 || { tail -20 $(2)/synth.log; exit 1; }
+@grep -h -e 'FLOW-040' -e 'FLOW-041' -e 'FLOW-042' -e 'FLOW-046' -e 'PROOF-001' $(2)/synth.log > $(2)/timing.txt || true
+@cat $(2)/timing.txt
+@if grep -q 'FLOW-042' $(2)/timing.txt; then echo "$(1): a path misses the clock by far and synthesis relaxed the whole clock: mend that path first"; fi
+endef
+
+# equivalence of a netlist with the RTL: $(call equivalence,TOP,NETLIST,STAGES,DESIGN,FOLDER,CLOCKS,SCAN_OUTPUTS,PHYSICAL_CELLS)
+define equivalence
+@echo "equivalence of $(2) with the RTL of $(1)"
+@tools/equiv top=$(1) netlist=$(2) stages=$(3) design=$(4) work=$(5) "clocks=$(6)" "scan_ports=$(7)" \
+	"drop_cells=$(8)" "liberty=$(SYNTH_LIBERTY)" threads=$(EQUIV_THREADS) budget=$(EQUIV_BUDGET)
+endef
