@@ -208,6 +208,15 @@ is pipelined. Every top-to-lane path is register to register. The top's tree
 is built to the lanes' insertion delay so that top and lane registers are
 clocked within 30 ps of each other.
 
+The lane's port budgets come from those register-to-register paths through
+the channel. Such a path has 913 ps once the setup uncertainty is taken. The
+top keeps 600 ps of it for its register's clock-to-output or setup, the
+channel wire and the 30 ps between the two trees, and the lane keeps 313 ps
+between its pin and its port register. The lane's constraints therefore give
+every clocked input and output a delay of 600 ps from the mean clock arrival,
+with a minimum of 0 so that the lane meets hold by itself. In shift the scan
+ports instead give the top half of the 10 ns period.
+
 Floorplan
 ---------
 
