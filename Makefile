@@ -1,0 +1,96 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := all
+.DELETE_ON_ERROR:
+
+include tools/tools.mk
+
+# ASAP7 slow corner, LVT first as the base, then SLVT and RVT, the SRAM models last
+FLOW_HOME ?= /opt/orfs/flow
+ASAP7_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+asap7_liberty = $(foreach vt,$(1),\
+	$(ASAP7_LIB)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+	$(ASAP7_LIB)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+	$(ASAP7_LIB)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+	$(ASAP7_LIB)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+	$(ASAP7_LIB)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+SRAM_LIBERTY = $(ASAP7_LIB)/fakeram_256x64.lib $(ASAP7_LIB)/fakeram7_128x64.lib
+SYNTH_LIBERTY = $(call asap7_liberty,LVT SLVT RVT) $(SRAM_LIBERTY)
+
+# synthesis
+SYNTH_DONT_USE = flow/synth/dont_use.txt
+SYNTH_THREADS = 8
+SYNTH_INPUTS = tools/tools.mk tools/synth.tcl $(SYNTH_DONT_USE) $(SYNTH_LIBERTY)
+
+# equivalence
+EQUIV_THREADS = 8
+EQUIV_BUDGET = 3600
+EQUIV_INPUTS = tools/tools.mk tools/equiv scripts/netlist_edit.py scripts/design_files.py $(SYNTH_LIBERTY)
+PHYSICAL_CELLS = TAPCELL_* FILLER* DECAP*
+
+STAMP = python3 scripts/stamp.py
+DESIGN_FILES = python3 scripts/design_files.py
+CELL_COUNTS = python3 scripts/cell_counts.py
+
+LANE = build/lpm_lane
+TOP = build/lpm_top
+
+all: synth-lane synth-top equiv-lane
+
+-include flow/flow.mk
+
+.PHONY: all synth-lane synth-top equiv-lane equiv-lane-placed FORCE
+
+# lane synthesis
+synth-lane: $(LANE)/synth/lpm_lane.v
+
+$(LANE)/synth/inputs.sha: FORCE
+	@$(STAMP) $@ --design designs/lpm_lane.json --file constraints/lpm_lane $(addprefix --file ,$(SYNTH_INPUTS)) \
+		--setting "$(SYNTH_VERSION)"
+
+$(LANE)/synth/lpm_lane.v: $(LANE)/synth/inputs.sha
+	$(DESIGN_FILES) designs/lpm_lane.json > $(@D)/files.f
+	$(DESIGN_FILES) --include designs/lpm_lane.json > $(@D)/include.f
+	$(call synthesize,lpm_lane,$(@D),constraints/lpm_lane/func.sdc,,$(SYNTH_LIBERTY))
+	$(CELL_COUNTS) $@ > $(@D)/counts.txt
+	head -28 $(@D)/counts.txt
+
+# top synthesis, with the lane as a black box of its RTL ports
+synth-top: $(TOP)/synth/lpm_top.v
+
+$(TOP)/synth/inputs.sha: FORCE
+	@$(STAMP) $@ --design designs/lpm_top.json --file constraints/lpm_top $(addprefix --file ,$(SYNTH_INPUTS)) \
+		--setting "$(SYNTH_VERSION)" --setting "blackbox lpm_lane"
+
+$(TOP)/synth/lpm_top.v: $(TOP)/synth/inputs.sha
+	$(DESIGN_FILES) designs/lpm_top.json > $(@D)/files.f
+	$(DESIGN_FILES) --include designs/lpm_top.json > $(@D)/include.f
+	$(call synthesize,lpm_top,$(@D),constraints/lpm_top/func.sdc,lpm_lane,$(SYNTH_LIBERTY))
+	$(CELL_COUNTS) $@ > $(@D)/counts.txt
+	head -28 $(@D)/counts.txt
+
+# lane equivalence, of the synthesized netlist and of the placed one with its scan chains
+equiv-lane: $(LANE)/equiv/synth.pass
+
+$(LANE)/equiv/synth.sha: $(LANE)/synth/lpm_lane.v FORCE
+	@$(STAMP) $@ --design designs/lpm_lane.json --file $< $(addprefix --file ,$(EQUIV_INPUTS)) \
+		--setting "$(SYNTH_VERSION)" --setting "$(EQUIV_VERSION)"
+
+$(LANE)/equiv/synth.pass: $(LANE)/equiv/synth.sha
+	rm -f $@
+	$(call equivalence,lpm_lane,$(LANE)/synth/lpm_lane.v,$(LANE)/synth/stages,designs/lpm_lane.json,$(LANE)/equiv/synth,clk_core,,)
+	cp $(LANE)/equiv/synth/result.txt $@
+
+NETLIST ?= $(LANE)/place/lpm_lane.v
+
+equiv-lane-placed: $(LANE)/equiv/placed.pass
+
+$(LANE)/equiv/placed.sha: $(LANE)/synth/lpm_lane.v FORCE
+	@$(STAMP) $@ --design designs/lpm_lane.json --file $(NETLIST) $(addprefix --file ,$(EQUIV_INPUTS)) \
+		--setting "$(SYNTH_VERSION)" --setting "$(EQUIV_VERSION)" --setting "netlist $(NETLIST)"
+
+$(LANE)/equiv/placed.pass: $(LANE)/equiv/placed.sha
+	rm -f $@
+	$(call equivalence,lpm_lane,$(NETLIST),$(LANE)/synth/stages,designs/lpm_lane.json,$(LANE)/equiv/placed,clk_core,scan_out,$(PHYSICAL_CELLS))
+	cp $(LANE)/equiv/placed/result.txt $@
+
+FORCE:
