@@ -25,6 +25,9 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# the lane's rst_sync_n is a synchronous input, registered inside the lane, so box pins are not taken for resets by their names
+set_design_rules -plain_box_pins
+
 set top [dict get $setting top]
 set sources [list -top $top]
 foreach folder [read_list [dict get $setting include]] { lappend sources -include $folder }
