@@ -11,7 +11,7 @@ module lpm_amp_fit
   input  logic [15:0] end_start,
   input  logic [15:0] end_stop,
 
-  // amplifier before the current span, settled 7 cycles after lane 7's end
+  // amplifier before the current span, settled 8 cycles after lane 7's end
   output logic [15:0] amp_gain,
   output logic [15:0] amp_tilt
 );
@@ -23,10 +23,14 @@ module lpm_amp_fit
   logic signed [16:0] difference;
   logic [1:0]         weight_index;
 
+  logic               multiple_valid;
+  logic [2:0]         multiple_lane;
+  logic               multiple_negative;
+  logic signed [19:0] multiple;
+
   logic               weighted_valid;
   logic [2:0]         weighted_lane;
-  logic               weighted_negative;
-  logic signed [19:0] weighted;
+  logic signed [20:0] weighted;
 
   logic signed [19:0] gain_sum;
   logic signed [21:0] tilt_sum;
@@ -55,13 +59,13 @@ module lpm_amp_fit
 
   always_ff @(posedge clk) begin
     if (difference_valid) begin
-      weighted_lane <= difference_lane;
-      weighted_negative <= ~difference_lane[2];
+      multiple_lane <= difference_lane;
+      multiple_negative <= ~difference_lane[2];
       case (weight_index)
-        2'd0: weighted <= 20'(difference);
-        2'd1: weighted <= (20'(difference) <<< 1) + 20'(difference);
-        2'd2: weighted <= (20'(difference) <<< 2) + 20'(difference);
-        default: weighted <= (20'(difference) <<< 3) - 20'(difference);
+        2'd0: multiple <= 20'(difference);
+        2'd1: multiple <= (20'(difference) <<< 1) + 20'(difference);
+        2'd2: multiple <= (20'(difference) <<< 2) + 20'(difference);
+        default: multiple <= (20'(difference) <<< 3) - 20'(difference);
       endcase
       if (difference_lane == 3'd0) begin
         gain_sum <= 20'(difference);
@@ -72,11 +76,16 @@ module lpm_amp_fit
   end
 
   always_ff @(posedge clk) begin
+    if (multiple_valid) begin
+      weighted_lane <= multiple_lane;
+      weighted <= multiple_negative ? -21'(multiple) : 21'(multiple);
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (weighted_valid) begin
       if (weighted_lane == 3'd0) begin
-        tilt_sum <= weighted_negative ? -22'(weighted) : 22'(weighted);
-      end else if (weighted_negative) begin
-        tilt_sum <= tilt_sum - 22'(weighted);
+        tilt_sum <= 22'(weighted);
       end else begin
         tilt_sum <= tilt_sum + 22'(weighted);
       end
@@ -129,6 +138,7 @@ module lpm_amp_fit
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       difference_valid <= 1'b0;
+      multiple_valid <= 1'b0;
       weighted_valid <= 1'b0;
       finish <= 1'b0;
       partial_valid <= 1'b0;
@@ -136,7 +146,8 @@ module lpm_amp_fit
       tilt_valid <= 1'b0;
     end else begin
       difference_valid <= end_valid & (end_span != 4'd0);
-      weighted_valid <= difference_valid;
+      multiple_valid <= difference_valid;
+      weighted_valid <= multiple_valid;
       finish <= weighted_valid & (weighted_lane == 3'd7);
       partial_valid <= finish;
       product_valid <= partial_valid;

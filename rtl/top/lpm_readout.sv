@@ -2,7 +2,7 @@ module lpm_readout
   import lpm_pkg::*;
 #(
   // least distance in cycles between two span-lane ends that the span fit accepts
-  parameter int FIT_SPACING = 25
+  parameter int FIT_SPACING = 26
 ) (
   input  logic                     clk,
   input  logic                     rst_n,

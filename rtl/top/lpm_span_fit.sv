@@ -25,22 +25,24 @@ module lpm_span_fit
   output logic [15:0]              end_start,
   output logic [15:0]              end_stop,
 
-  // slope, 23 cycles after end_valid
+  // slope, 25 cycles after end_valid
   output logic                     fit_valid,
   output logic [15:0]              fit_slope
 );
 
   localparam int ACC_WIDTH = 42;
 
-  // engine steps
+  // engine steps, each digit's rows registered a step before they are added
   localparam logic [4:0] STEP_TRIPLE = 5'd1;
-  localparam logic [4:0] STEP_NUM_FIRST = 5'd2;
-  localparam logic [4:0] STEP_NUM_LAST = 5'd8;
-  localparam logic [4:0] STEP_NUM_TAKE = 5'd9;
-  localparam logic [4:0] STEP_PRODUCT_FIRST = 5'd10;
-  localparam logic [4:0] STEP_PRODUCT_LAST = 5'd21;
-  localparam logic [4:0] STEP_SCALE = 5'd22;
-  localparam logic [4:0] STEP_ROUND = 5'd23;
+  localparam logic [4:0] STEP_NUM_ROWS = 5'd2;
+  localparam logic [4:0] STEP_NUM_FIRST = 5'd3;
+  localparam logic [4:0] STEP_NUM_LAST = 5'd9;
+  localparam logic [4:0] STEP_NUM_TAKE = 5'd10;
+  localparam logic [4:0] STEP_PRODUCT_ROWS = 5'd11;
+  localparam logic [4:0] STEP_PRODUCT_FIRST = 5'd12;
+  localparam logic [4:0] STEP_PRODUCT_LAST = 5'd23;
+  localparam logic [4:0] STEP_SCALE = 5'd24;
+  localparam logic [4:0] STEP_ROUND = 5'd25;
 
   logic [22:0]                  sum_code;
   logic [28:0]                  sum_prefix;
@@ -68,6 +70,7 @@ module lpm_span_fit
   logic signed [ACC_WIDTH-1:0]  acc_base;
   logic signed [ACC_WIDTH-1:0]  row_code;
   logic signed [ACC_WIDTH-1:0]  row_prefix;
+  logic                         digit_shift;
   logic signed [36:0]           num;
   logic signed [ACC_WIDTH-1:0]  product_high;
   logic [4:0]                   exponent;
@@ -119,8 +122,8 @@ module lpm_span_fit
   // num = Sx Sy - n B with B the sum of the running Sy, then num R, by radix-4 digits of Sx, n and R
   assign span_recip = recip[end_span*24 +: 24];
   assign exponent = recip_exponent[end_span*5 +: 5];
-  assign row_code = pick(ACC_WIDTH'(multiplicand), ACC_WIDTH'(triple), digits[1:0]);
-  assign row_prefix = pick(ACC_WIDTH'(prefix), ACC_WIDTH'(prefix_triple), count_digits[1:0]);
+  assign digit_shift = ((step >= STEP_NUM_ROWS) && (step < STEP_NUM_LAST))
+                     || ((step >= STEP_PRODUCT_ROWS) && (step < STEP_PRODUCT_LAST));
   assign num = {acc[24:0], low};
   assign product_high = {acc[38:0], low[11:9]};
 
@@ -151,25 +154,36 @@ module lpm_span_fit
   end
 
   always_ff @(posedge clk) begin
+    row_code <= pick(ACC_WIDTH'(multiplicand), ACC_WIDTH'(triple), digits[1:0]);
+    row_prefix <= pick(ACC_WIDTH'(prefix), ACC_WIDTH'(prefix_triple), count_digits[1:0]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (capture) begin
+      digits <= 24'(sum_bin_next);
+      count_digits <= count_next;
+    end else if (step == STEP_NUM_TAKE) begin
+      digits <= span_recip;
+    end else if (digit_shift) begin
+      digits <= digits >> 2;
+      count_digits <= count_digits >> 2;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (capture) begin
       multiplicand <= 37'(sum_code_next);
       prefix <= sum_prefix_next;
-      digits <= 24'(sum_bin_next);
-      count_digits <= count_next;
     end else if (step == STEP_TRIPLE) begin
       triple <= 39'(multiplicand) + (39'(multiplicand) <<< 1);
       prefix_triple <= 31'(prefix) + (31'(prefix) << 1);
     end else if ((step >= STEP_NUM_FIRST) && (step <= STEP_NUM_LAST)) begin
       acc <= acc_base + row_code - row_prefix;
-      digits <= digits >> 2;
-      count_digits <= count_digits >> 2;
     end else if (step == STEP_NUM_TAKE) begin
       multiplicand <= num;
       triple <= 39'(num) + (39'(num) <<< 1);
-      digits <= span_recip;
     end else if ((step >= STEP_PRODUCT_FIRST) && (step <= STEP_PRODUCT_LAST)) begin
       acc <= acc_base + row_code;
-      digits <= digits >> 2;
     end else if (step == STEP_SCALE) begin
       acc <= product_high >>> (exponent - 5'd1);
     end

@@ -29,7 +29,7 @@ module lpm_top
 );
 
   // span fit spacing that the readout keeps between span-lane ends
-  localparam int FIT_SPACING = 25;
+  localparam int FIT_SPACING = 26;
 
   logic                          core_rst_n;
   logic                          core_side_rst_n;
