@@ -86,6 +86,6 @@ Scan
 ``test_mode`` is 1 through the whole scan test and 0 in function.
 ``scan_en`` selects shift. Both clocks carry the 10 ns scan clock in shift.
 ``scan_in[15:0]`` and ``scan_out[15:0]`` are the lanes' chains (lane ``l``
-owns bits ``2l`` and ``2l+1``), bits 16 and 17 the top's core chains and bit
-18 its management chain. Chains never mix the two clocks. ``test_mode`` holds
+owns bits ``2l`` and ``2l+1``), bits 16 to 19 the top's core chains and bit
+20 its management chain. Chains never mix the two clocks. ``test_mode`` holds
 the internal resets inactive and blocks every SRAM during the test.

@@ -91,10 +91,10 @@ Top ports
      - 1 during scan test, 0 in functional mode
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 19, 19
+     - 21, 21
      - shift
      - chains 0 to 15 run through the lanes (lane ``l`` owns chains ``2l`` and
-       ``2l+1``), 16 and 17 through the top's core logic, 18 through its
+       ``2l+1``), 16 to 19 through the top's core logic, 20 through its
        management logic
 
 All handshakes are the usual valid/ready: the source holds its word stable and

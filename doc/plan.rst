@@ -257,8 +257,8 @@ Scan and clock gating
 
 Full scan, with chains of at most 2,000 flops, planned at 1,900 to leave room
 for the ECO. Each lane has two chains whose ends are lane ports wired straight
-to top ports. The top has two core chains and one management chain, so chains
-never mix the two clocks. Clock gates are ASAP7 ICG cells behind a wrapper,
+to top ports. The top has four core chains, for about 6,000 core registers,
+and one management chain, so chains never mix the two clocks. Clock gates are ASAP7 ICG cells behind a wrapper,
 enabled in test by ``scan_en``. The lane's step engine, FIR, Manakov unit and
 correlator are gated when idle, and table registers are gated by their
 writes.

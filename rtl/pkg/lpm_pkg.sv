@@ -13,7 +13,7 @@ package lpm_pkg;
 
   // scan chains
   localparam int LANE_CHAINS = 2;
-  localparam int TOP_CORE_CHAINS = 2;
+  localparam int TOP_CORE_CHAINS = 4;
   localparam int TOP_MGMT_CHAINS = 1;
   localparam int SCAN_CHAINS = LANES * LANE_CHAINS + TOP_CORE_CHAINS + TOP_MGMT_CHAINS;
 
