@@ -57,3 +57,5 @@ $(LANE)/views/lpm_lane_%.lib: $(LANE)/views/inputs.sha
 	$(call lane_step,abstract.tcl,$(@D),abstract_$*.log,CORNER=$* PLACE_DB=$(LANE)/place/lpm_lane.odb SDC=$(LANE_SDC))
 
 $(LANE)/views/lpm_lane.lef: $(LANE)/views/lpm_lane_SS.lib
+
+include flow/lpm_top/top.mk
