@@ -129,9 +129,8 @@ Latency: a beat taken at edge T is registered at T (port register), T+1
 written into its buffer SRAM at T+4.
 
 Snapshot time: from a snapshot's first accepted beat, its last lane writes the
-profile word of its last bin within 132,500 cycles at 128 bins. The first
-word of the accumulation's result packet then leaves the core logic in the
-next cycle.
+profile word of its last bin within 132,500 cycles at 128 bins. The header of
+the accumulation's result packet is queued within 5 cycles of that write.
 
 Configuration packets
 ---------------------
@@ -272,8 +271,9 @@ taken effect. If a COMMIT lands after the load and before the first beat of
 the accumulation has been taken, ``tap_ready`` is lowered, the new set is
 loaded in the same way, and admission reopens. A beat taken in the same cycle
 as the COMMIT wins: that accumulation keeps the set it was loaded with, and
-the new one waits for the next accumulation. Configuration packets never stall
-on the datapath and never lower ``tap_ready`` during a snapshot.
+the new one waits for the next accumulation. A COMMIT lands in the first cycle
+in which the committed set holds the new values. Configuration packets never
+stall on the datapath and never lower ``tap_ready`` during a snapshot.
 
 Lane datapath
 -------------
@@ -340,7 +340,10 @@ Readout and fits
 
 When the last snapshot of an accumulation has been stepped in every lane, the
 readout reads each span in order, and within a span each lane 0 to 7 in order,
-over the span's bins in order.
+over the span's bins in order. It reads a word a cycle, except that the ends of
+two span-lanes are at least 27 cycles apart, because one multiplier computes
+every slope. The default single span of 128 bins is read out in about 1,100
+cycles.
 
 Log conversion
 ~~~~~~~~~~~~~~
@@ -402,7 +405,7 @@ One result packet leaves after each accumulation.
      - 32'hE000_0000
 
 ``acc_number`` counts accumulations from 0 after a core reset, modulo
-65,536. ``status`` is
+65,536, and advances when the trailer is queued. ``status`` is
 the last configuration error code. A result packet cut by a core reset ends
 with the abort trailer 32'hE0AB_0000 and ``res_last``, which no complete
 packet carries, so the host can always tell a cut packet from a whole one.
