@@ -235,8 +235,41 @@ along the north edge as R0 and MY pairs whose pin edges face a shared column
 of SRAM-side registers, and the profile SRAM stands beside the correlator near
 the east edge, where the coefficient, control and readout pins are.
 
-The outline figures are derived from the first synthesis and recorded in the
-runs. Lane utilization starts at 54% of the core (cells, taps and macros).
+From the west core edge, the north row holds ``u_rx_buf0`` (MY), a 12 um
+register column, ``u_ref_buf0`` (R0), ``u_rx_buf1`` (MY) back to back with
+it, a second 12 um column and ``u_ref_buf1`` (R0). ``u_profile`` stands in R0
+in the north-east corner of the core, its pins facing the correlator. Each
+SRAM is flush with the core edges it meets and keeps a 2 um halo free of rows.
+Its bottom edge is put on the 0.048 um M4 pitch so that its pins lie on the
+tracks, which leaves it up to 0.048 um below the north core edge.
+
+Lane utilization starts at 54% of the core, counting cells, taps and macros,
+and the lane's outline follows from it. The estimate of 24,000 cells gave
+about 172 by 76 um. The first synthesis has 15,240 cells, 2,414 of them flops,
+and gives the outline below.
+
+.. list-table:: Lane outline from the first synthesis
+   :header-rows: 1
+
+   * - Item
+     - Area (um2)
+   * - standard cells as synthesized
+     - 2,026.5
+   * - growth of the scan swap, each flop replaced by its scan twin
+     - 176.0
+   * - four ``fakeram_256x64`` and one ``fakeram7_128x64``
+     - 3,170.1
+   * - taps and end caps, estimated from the outline
+     - 50.4
+   * - core, the sum over 0.54
+     - 10,043
+
+The core keeps the estimate's height to width ratio of 0.44 and is rounded to
+246 rows of 0.27 um and 2,800 sites of 0.054 um, which makes it 151.200 by
+66.420 um. The die adds 0.27 um north and south and 0.216 um east and west,
+so that the edge rails stay inside it, and measures 151.632 by 66.960 um. The
+floorplan then fills 53.94% of the core. The floorplan check holds it to 54%
+within half a point, which covers the rounding and the tap estimate.
 
 Power
 -----
