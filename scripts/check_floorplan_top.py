@@ -136,7 +136,7 @@ def floorplan_faults(def_file, lane_lef):
                 faults.append(f"{net} uses {layer}")
                 break
 
-    # tap pins on the west edge, each lane's bus ascending to the north, lane groups by row from the south
+    # tap pins on the west edge in lane order from the south, each lane's bus ascending, both lanes of a row beside it
     faults = groups.setdefault("west pins", [])
     tap_field = bus_bits(layout.pins, "tap_field")
     tap_symbol = bus_bits(layout.pins, "tap_symbol")
@@ -153,19 +153,18 @@ def floorplan_faults(def_file, lane_lef):
                 faults.append(f"lane {lane}'s tap pins do not ascend to the north")
             spans.append((min(ys), max(ys)))
         order = sorted(range(LANES), key=lambda lane: spans[lane][0])
-        expected = [lane for row in range(LANES // COLUMNS) for lane in (2 * row + 1, 2 * row)]
-        if order != expected:
-            faults.append(f"tap pin groups run {order} from the south, {expected} expected")
+        if order != list(range(LANES)):
+            faults.append(f"tap pin groups run {order} from the south")
+        for lane in range(1, LANES):
+            if spans[lane][0] <= spans[lane - 1][1]:
+                faults.append(f"lane {lane}'s tap pins overlap lane {lane - 1}'s")
         if len(lanes) == LANES:
             bottoms = sorted({round(y, 3) for _, _, y in lanes})
-            for row, bottom in enumerate(bottoms):
-                low, high = spans[2 * row + 1]
-                channel_bottom = die_y0 if row == 0 else bottoms[row - 1] + lane_height
-                if high < channel_bottom - 1.0 or low > bottom + 1.0:
-                    faults.append(f"lane {2 * row + 1}'s tap pins are not beside the channel south of row {row}")
-                low, high = spans[2 * row]
-                if high < bottom or low > bottom + lane_height:
-                    faults.append(f"lane {2 * row}'s tap pins are not beside lane {2 * row}")
+            for lane in range(LANES):
+                bottom = bottoms[lane // COLUMNS]
+                low, high = spans[lane]
+                if low < bottom or high > bottom + lane_height:
+                    faults.append(f"lane {lane}'s tap pins are not beside row {lane // COLUMNS}")
 
     for name in ("clk_core", "rst_core_n", "tap_valid", "tap_ready"):
         pin = layout.pins.get(name)

@@ -54,23 +54,6 @@ proc lane_instances {count} {
   return $lanes
 }
 
-proc pin_centre_y {inst pattern} {
-  set sum 0.0
-  set count 0
-  foreach iterm [$inst getITerms] {
-    if {![string match $pattern [[$iterm getMTerm] getName]]} {
-      continue
-    }
-    set box [$iterm getBBox]
-    set sum [expr {$sum + ([$box yMin] + [$box yMax]) / 2.0}]
-    incr count
-  }
-  if {$count == 0} {
-    error "[$inst getName] has no pin matching $pattern"
-  }
-  return [to_microns [expr {$sum / $count}]]
-}
-
 proc track_origin {layer_name horizontal} {
   set layer [[ord::get_db_tech] findLayer $layer_name]
   set grid [[ord::get_db_block] findTrackGrid $layer]

@@ -158,16 +158,14 @@ foreach inst [dict values $port_registers] {
 puts "tap port registers in the strip: [dict size $port_registers]"
 
 # tap pins
-# lane 2r's group sits beside its own ingest pins and lane 2r+1's at the channel south of row r, where its bus runs east
+# each row's two groups stack up from the row's south edge, lane 2r first, so that the pins run in lane order
+# and lane 2r+1's bus turns into the channel south of the row
 set tap_length [expr {52 * $tap_pin_pitch}]
 set groups {}
-for {set row 0} {$row < $lane_rows} {incr row} {
-  set west_lane [expr {$lane_columns * $row}]
-  set east_lane [expr {$west_lane + 1}]
-  set row_bottom [expr {$lane_bottom + $row * $row_pitch}]
-  set channel_bottom [expr {$row == 0 ? 0.0 : $row_bottom - $row_channel}]
-  lappend groups [list $west_lane [pin_centre_y [lindex $lanes $west_lane] ing_*] $tap_length]
-  lappend groups [list $east_lane [expr {($channel_bottom + $row_bottom) / 2.0}] $tap_length]
+for {set lane 0} {$lane < [llength $lanes]} {incr lane} {
+  set row_bottom [expr {$lane_bottom + ($lane / $lane_columns) * $row_pitch}]
+  set start [expr {$row_bottom + ($lane % $lane_columns) * ($tap_length + $pin_group_gap)}]
+  lappend groups [list $lane [expr {$start + $tap_length / 2.0}] $tap_length]
 }
 set middle_length [expr {[llength $middle_pins] * $tap_pin_pitch * 4}]
 lappend groups [list middle [expr {$height / 2.0}] $middle_length]
