@@ -133,6 +133,7 @@ place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -co
 
 # power
 source [file join [file dirname [info script]] pdn.tcl]
+check_supplies $supply_nets
 
 # scan swap
 set swapped [swap_scan_flops scan_en]
