@@ -14,12 +14,18 @@ module lpm_correlator (
   output logic [39:0] bin_sum
 );
 
-  localparam int CHAIN = 7;
+  localparam int CHAIN = 6;
 
   logic unit_clk;
+  logic [3:0] phase_hot;
   logic x_clk;
   logic y_clk;
   logic sum_clk;
+
+  // one-hot phase, registered from the count of the cycle before
+  always_ff @(posedge clk) begin
+    phase_hot <= 4'b0001 << (phase + 2'd1);
+  end
 
   clock_gate u_unit_gate (
     .clk         (clk),
@@ -31,14 +37,14 @@ module lpm_correlator (
   // the stepped stream brings received X, received Y, reference X and reference Y in phases 3, 0, 1 and 2
   clock_gate u_x_gate (
     .clk         (clk),
-    .enable      ((enable && phase == 2'd3) || !rst_sync_n),
+    .enable      ((enable && phase_hot[3]) || !rst_sync_n),
     .test_enable (scan_en),
     .gated_clk   (x_clk)
   );
 
   clock_gate u_y_gate (
     .clk         (clk),
-    .enable      ((enable && phase == 2'd0) || !rst_sync_n),
+    .enable      ((enable && phase_hot[0]) || !rst_sync_n),
     .test_enable (scan_en),
     .gated_clk   (y_clk)
   );
@@ -58,28 +64,25 @@ module lpm_correlator (
   logic [15:0] subtrahend;
   logic [16:0] difference;
 
-  always_comb begin
-    case (phase)
-      2'd1: begin
-        minuend = stepped[31:16];
-        subtrahend = received_x[31:16];
-      end
-      2'd2: begin
-        minuend = received_x[15:0];
-        subtrahend = reference_x_real;
-      end
-      2'd3: begin
-        minuend = reference_y[31:16];
-        subtrahend = received_y[31:16];
-      end
-      default: begin
-        minuend = received_y[15:0];
-        subtrahend = reference_y[15:0];
-      end
-    endcase
+  assign minuend = (stepped[31:16] & {16{phase_hot[1]}})
+                 | (received_x[15:0] & {16{phase_hot[2]}})
+                 | (reference_y[31:16] & {16{phase_hot[3]}})
+                 | (received_y[15:0] & {16{phase_hot[0]}});
+  assign subtrahend = (received_x[31:16] & {16{phase_hot[1]}})
+                    | (reference_x_real & {16{phase_hot[2]}})
+                    | (received_y[31:16] & {16{phase_hot[3]}})
+                    | (reference_y[15:0] & {16{phase_hot[0]}});
+
+  // operands registered ahead of the subtraction
+  logic [15:0] minuend_held;
+  logic [15:0] subtrahend_held;
+
+  always_ff @(posedge unit_clk) begin
+    minuend_held <= minuend;
+    subtrahend_held <= subtrahend;
   end
 
-  assign difference = {minuend[15], minuend} - {subtrahend[15], subtrahend};
+  assign difference = {minuend_held[15], minuend_held} - {subtrahend_held[15], subtrahend_held};
 
   logic [16:0] difference_delay [CHAIN];
 
@@ -96,13 +99,28 @@ module lpm_correlator (
   logic [33:0] cross_sum;
   logic [33:0] cross_carry;
 
+  logic [7:0] term_negative;
+  logic [7:0] term_single;
+  logic [7:0] term_double;
+
+  lpm_booth_recode #(
+    .WIDTH (16)
+  ) u_recode (
+    .value    (nonlinear),
+    .negative (term_negative),
+    .single   (term_single),
+    .double   (term_double)
+  );
+
   lpm_product_cs #(
     .MULTIPLICAND_WIDTH (17),
-    .MULTIPLIER_WIDTH   (16),
+    .DIGITS             (8),
     .WIDTH              (34)
   ) u_cross (
     .multiplicand (difference_delay[CHAIN-1]),
-    .multiplier   (nonlinear),
+    .negative     (term_negative),
+    .single       (term_single),
+    .double       (term_double),
     .sum          (cross_sum_next),
     .carry        (cross_carry_next)
   );
@@ -116,13 +134,13 @@ module lpm_correlator (
   logic [33:0] symbol_sum;
 
   always_ff @(posedge unit_clk) begin
-    symbol_sum <= ((phase == 2'd1) ? 34'd0 : symbol_sum) + cross_sum + cross_carry;
+    symbol_sum <= (phase_hot[1] ? 34'd0 : symbol_sum) + cross_sum + cross_carry;
   end
 
   // bin accumulator, a one-cycle loop
   clock_gate u_sum_gate (
     .clk         (clk),
-    .enable      ((accumulate && phase == 2'd1) || !rst_sync_n),
+    .enable      ((accumulate && phase_hot[1]) || !rst_sync_n),
     .test_enable (scan_en),
     .gated_clk   (sum_clk)
   );

@@ -60,9 +60,8 @@ module lpm_lane
   logic                 fir_enable;
   logic                 manakov_enable;
   logic                 correlator_enable;
-  logic                 feed_pair;
-  logic                 feed_zero;
-  logic [STEP_TAPS-1:0] feed_taps;
+  logic [7:0]           feed_select;
+  logic [STEP_TAPS-1:1] feed_taps;
   logic                 accumulate;
   logic                 bin_start;
   logic                 bin_end;
@@ -135,8 +134,7 @@ module lpm_lane
     .fir_enable        (fir_enable),
     .manakov_enable    (manakov_enable),
     .correlator_enable (correlator_enable),
-    .feed_pair         (feed_pair),
-    .feed_zero         (feed_zero),
+    .feed_select       (feed_select),
     .feed_taps         (feed_taps),
     .accumulate        (accumulate),
     .bin_start         (bin_start),
@@ -186,19 +184,17 @@ module lpm_lane
   );
 
   lpm_step_fir u_fir (
-    .clk        (clk_core),
-    .rst_sync_n (rst_sync_n),
-    .scan_en    (scan_en),
-    .ctl_load   (ctl_load),
-    .coef_taps  (coef_taps),
-    .enable     (fir_enable),
-    .phase      (phase),
-    .feed_pair  (feed_pair),
-    .feed_zero  (feed_zero),
-    .feed_taps  (feed_taps),
-    .rx_word    (rx_word),
-    .ref_word   (ref_word),
-    .stepped    (stepped)
+    .clk         (clk_core),
+    .rst_sync_n  (rst_sync_n),
+    .scan_en     (scan_en),
+    .ctl_load    (ctl_load),
+    .coef_taps   (coef_taps),
+    .enable      (fir_enable),
+    .feed_select (feed_select),
+    .feed_taps   (feed_taps),
+    .rx_word     (rx_word),
+    .ref_word    (ref_word),
+    .stepped     (stepped)
   );
 
   lpm_manakov u_manakov (

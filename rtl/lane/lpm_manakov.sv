@@ -13,9 +13,15 @@ module lpm_manakov (
   localparam int CHAIN = 5;
 
   logic unit_clk;
+  logic [3:0] phase_hot;
   logic x_clk;
   logic y_clk;
   logic scale_clk;
+
+  // one-hot phase, registered from the count of the cycle before
+  always_ff @(posedge clk) begin
+    phase_hot <= 4'b0001 << (phase + 2'd1);
+  end
 
   clock_gate u_unit_gate (
     .clk         (clk),
@@ -27,14 +33,14 @@ module lpm_manakov (
   // the stepped stream brings received X, received Y, reference X and reference Y in phases 3, 0, 1 and 2
   clock_gate u_x_gate (
     .clk         (clk),
-    .enable      ((enable && phase == 2'd1) || !rst_sync_n),
+    .enable      ((enable && phase_hot[1]) || !rst_sync_n),
     .test_enable (scan_en),
     .gated_clk   (x_clk)
   );
 
   clock_gate u_y_gate (
     .clk         (clk),
-    .enable      ((enable && phase == 2'd2) || !rst_sync_n),
+    .enable      ((enable && phase_hot[2]) || !rst_sync_n),
     .test_enable (scan_en),
     .gated_clk   (y_clk)
   );
@@ -50,14 +56,10 @@ module lpm_manakov (
   // rails in the order A_xI, A_xQ, A_yI, A_yQ
   logic [15:0] rail;
 
-  always_comb begin
-    case (phase)
-      2'd1: rail = stepped[15:0];
-      2'd2: rail = reference_x[31:16];
-      2'd3: rail = reference_y[15:0];
-      default: rail = reference_y[31:16];
-    endcase
-  end
+  assign rail = (stepped[15:0] & {16{phase_hot[1]}})
+              | (reference_x[31:16] & {16{phase_hot[2]}})
+              | (reference_y[15:0] & {16{phase_hot[3]}})
+              | (reference_y[31:16] & {16{phase_hot[0]}});
 
   // squares to carry-save form
   logic [32:0] square_sum_next;
@@ -65,13 +67,28 @@ module lpm_manakov (
   logic [32:0] square_sum;
   logic [32:0] square_carry;
 
+  logic [7:0] rail_negative;
+  logic [7:0] rail_single;
+  logic [7:0] rail_double;
+
+  lpm_booth_recode #(
+    .WIDTH (16)
+  ) u_rail_recode (
+    .value    (rail),
+    .negative (rail_negative),
+    .single   (rail_single),
+    .double   (rail_double)
+  );
+
   lpm_product_cs #(
     .MULTIPLICAND_WIDTH (16),
-    .MULTIPLIER_WIDTH   (16),
+    .DIGITS             (8),
     .WIDTH              (33)
   ) u_square (
     .multiplicand (rail),
-    .multiplier   (rail),
+    .negative     (rail_negative),
+    .single       (rail_single),
+    .double       (rail_double),
     .sum          (square_sum_next),
     .carry        (square_carry_next)
   );
@@ -85,7 +102,7 @@ module lpm_manakov (
   logic [32:0] power;
   logic [32:0] power_next;
 
-  assign power_next = ((phase == 2'd2) ? 33'd32768 : power) + square_sum + square_carry;
+  assign power_next = (phase_hot[2] ? 33'd32768 : power) + square_sum + square_carry;
 
   always_ff @(posedge unit_clk) begin
     power <= power_next;
@@ -93,7 +110,7 @@ module lpm_manakov (
 
   clock_gate u_scale_gate (
     .clk         (clk),
-    .enable      ((enable && phase == 2'd1) || !rst_sync_n),
+    .enable      ((enable && phase_hot[1]) || !rst_sync_n),
     .test_enable (scan_en),
     .gated_clk   (scale_clk)
   );
@@ -121,14 +138,29 @@ module lpm_manakov (
   logic [32:0] term_carry;
   logic [32:0] term;
 
+  logic [7:0] delayed_negative;
+  logic [7:0] delayed_single;
+  logic [7:0] delayed_double;
+
+  lpm_booth_recode #(
+    .WIDTH (16)
+  ) u_term_recode (
+    .value    (rail_delay[CHAIN-1]),
+    .negative (delayed_negative),
+    .single   (delayed_single),
+    .double   (delayed_double)
+  );
+
   lpm_product_cs #(
     .MULTIPLICAND_WIDTH (17),
-    .MULTIPLIER_WIDTH   (16),
+    .DIGITS             (8),
     .WIDTH              (33),
     .ADDEND             (33'd32768)
   ) u_term (
     .multiplicand ({1'b0, power_scale}),
-    .multiplier   (rail_delay[CHAIN-1]),
+    .negative     (delayed_negative),
+    .single       (delayed_single),
+    .double       (delayed_double),
     .sum          (term_sum_next),
     .carry        (term_carry_next)
   );

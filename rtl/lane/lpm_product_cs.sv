@@ -1,18 +1,19 @@
 module lpm_product_cs #(
   parameter int TERMS = 1,
   parameter int MULTIPLICAND_WIDTH = 16,
-  parameter int MULTIPLIER_WIDTH = 16,
+  parameter int DIGITS = 8,
   parameter int WIDTH = 32,
   parameter logic [TERMS-1:0] NEGATE = '0,
   parameter logic [WIDTH-1:0] ADDEND = '0
 ) (
   input  logic [TERMS-1:0][MULTIPLICAND_WIDTH-1:0] multiplicand,
-  input  logic [TERMS-1:0][MULTIPLIER_WIDTH-1:0]   multiplier,
+  input  logic [TERMS-1:0][DIGITS-1:0]             negative,
+  input  logic [TERMS-1:0][DIGITS-1:0]             single,
+  input  logic [TERMS-1:0][DIGITS-1:0]             double,
   output logic [WIDTH-1:0]                         sum,
   output logic [WIDTH-1:0]                         carry
 );
 
-  localparam int DIGITS = (MULTIPLIER_WIDTH + 1) / 2;
   localparam int ROW_BITS = MULTIPLICAND_WIDTH + 1;
   localparam int LAST_NEGATIVE = 2 * (DIGITS - 1);
 
@@ -38,46 +39,31 @@ module lpm_product_cs #(
   logic [ROWS-1:0][WIDTH-1:0] rows;
   logic [TERMS-1:0]           last_negative;
 
-  // radix-4 recoded partial products
+  // radix-4 partial products of recoded multipliers
   for (genvar term = 0; term < TERMS; term++) begin : g_term
-    logic signed [2*DIGITS-1:0]  extended;
-    logic [2*DIGITS:0]           recode;
-    logic signed [ROW_BITS-1:0]  single_value;
-    logic signed [ROW_BITS-1:0]  double_value;
-    logic [DIGITS-1:0]           negative;
+    logic signed [ROW_BITS-1:0] single_value;
+    logic signed [ROW_BITS-1:0] double_value;
+    logic [DIGITS-1:0]          flip;
 
-    if (2 * DIGITS > MULTIPLIER_WIDTH) begin : g_odd
-      assign extended = {multiplier[term][MULTIPLIER_WIDTH-1], multiplier[term]};
-    end else begin : g_even
-      assign extended = multiplier[term];
-    end
-
-    assign recode = {extended, 1'b0};
     assign single_value = {multiplicand[term][MULTIPLICAND_WIDTH-1], multiplicand[term]};
     assign double_value = {multiplicand[term], 1'b0};
-    assign last_negative[term] = negative[DIGITS-1];
+    assign flip = negative[term] ^ {DIGITS{NEGATE[term]}};
+    assign last_negative[term] = flip[DIGITS-1];
 
     for (genvar digit = 0; digit < DIGITS; digit++) begin : g_digit
-      logic [2:0]          triplet;
-      logic                single;
-      logic                double;
       logic [ROW_BITS-1:0] magnitude;
       logic [ROW_BITS-1:0] partial;
       logic [WIDTH-1:0]    shifted;
 
-      assign triplet = recode[2*digit +: 3];
-      assign single = triplet[1] ^ triplet[0];
-      assign double = (triplet[2] & ~triplet[1] & ~triplet[0]) | (~triplet[2] & triplet[1] & triplet[0]);
-      assign negative[digit] = triplet[2] ^ NEGATE[term];
-      assign magnitude = single ? single_value : (double ? double_value : '0);
-      assign partial = magnitude ^ {ROW_BITS{negative[digit]}};
+      assign magnitude = single[term][digit] ? single_value : (double[term][digit] ? double_value : '0);
+      assign partial = magnitude ^ {ROW_BITS{flip[digit]}};
       assign shifted = WIDTH'({~partial[ROW_BITS-1], partial[ROW_BITS-2:0]}) << (2 * digit);
 
       // the previous digit's increment sits in the free low bits
       if (digit == 0) begin : g_first
         assign rows[term * DIGITS + digit] = shifted;
       end else begin : g_next
-        assign rows[term * DIGITS + digit] = shifted | (WIDTH'(negative[digit - 1]) << (2 * digit - 2));
+        assign rows[term * DIGITS + digit] = shifted | (WIDTH'(flip[digit - 1]) << (2 * digit - 2));
       end
     end
   end

@@ -44,9 +44,8 @@ module lpm_step_engine
   output logic                 fir_enable,
   output logic                 manakov_enable,
   output logic                 correlator_enable,
-  output logic                 feed_pair,
-  output logic                 feed_zero,
-  output logic [STEP_TAPS-1:0] feed_taps,
+  output logic [7:0]           feed_select,
+  output logic [STEP_TAPS-1:1] feed_taps,
   output logic                 accumulate,
   output logic                 bin_start,
   output logic                 bin_end,
@@ -86,7 +85,7 @@ module lpm_step_engine
   logic [5:1]           tag_valid;
   late_tag_t            late [4:1];
   logic                 tag1_zero;
-  logic [STEP_TAPS-1:0] tag1_taps;
+  logic [STEP_TAPS-1:1] tag1_taps;
   logic                 tag1_pair;
   logic [7:0]           tag1_address;
   logic                 tag2_pair;
@@ -204,7 +203,7 @@ module lpm_step_engine
       late[stage] <= late[stage - 1];
     end
     tag1_zero <= !active || slot[8];
-    for (int tap = 0; tap < STEP_TAPS; tap++) begin
+    for (int tap = 1; tap < STEP_TAPS; tap++) begin
       tag1_taps[tap] <= slot >= 9'(tap);
     end
     tag1_pair <= pair;
@@ -215,8 +214,6 @@ module lpm_step_engine
     tag5_bin_start <= late[4].bin_start;
   end
 
-  assign feed_pair = tag1_pair;
-  assign feed_zero = tag1_zero;
   assign feed_taps = tag1_taps;
   assign fir_enable = |tag_valid[2:1];
   assign manakov_enable = |tag_valid[4:1];
@@ -227,6 +224,19 @@ module lpm_step_engine
   assign first_bin = late[4].first_bin;
   assign last_bin = late[4].last_bin;
   assign first_snapshot = late[4].first_snapshot;
+
+  // one-hot choice of the next cycle's FIR sample, zero for slots 256 and 257
+  logic       feed_zero;
+  logic       feed_bank;
+  logic [1:0] feed_phase;
+
+  assign feed_phase = phase + 2'd1;
+  assign feed_zero = window_end ? (!active || slot[8]) : tag1_zero;
+  assign feed_bank = window_end ? pair : tag1_pair;
+
+  always_ff @(posedge clk) begin
+    feed_select <= feed_zero ? 8'd0 : 8'd1 << {feed_bank, feed_phase};
+  end
 
   // phases 0 to 3 carry the rx write, rx read, ref write and ref read
   logic       step_rx;

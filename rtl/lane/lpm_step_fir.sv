@@ -7,10 +7,8 @@ module lpm_step_fir
   input  logic                   ctl_load,
   input  logic [32*STEP_TAPS-1:0] coef_taps,
   input  logic                   enable,
-  input  logic [1:0]             phase,
-  input  logic                   feed_pair,
-  input  logic                   feed_zero,
-  input  logic [STEP_TAPS-1:0]   feed_taps,
+  input  logic [7:0]             feed_select,
+  input  logic [STEP_TAPS-1:1]   feed_taps,
   input  logic [63:0]            rx_word [2],
   input  logic [63:0]            ref_word [2],
   output logic [31:0]            stepped
@@ -19,9 +17,8 @@ module lpm_step_fir
   localparam int DELAY_LENGTH = 4 * (STEP_TAPS - 1);
   localparam int WIDTH = 35;
 
-  logic                         load_clk;
-  logic                         fir_clk;
-  logic [STEP_TAPS-1:0][31:0]   taps;
+  logic load_clk;
+  logic fir_clk;
 
   // active taps
   clock_gate u_load_gate (
@@ -31,12 +28,50 @@ module lpm_step_fir
     .gated_clk   (load_clk)
   );
 
-  always_ff @(posedge load_clk) begin
-    for (int tap = 0; tap < STEP_TAPS; tap++) begin
-      if (!rst_sync_n) begin
-        taps[tap] <= (tap == STEP_DELAY) ? 32'd16384 : 32'd0;
-      end else begin
-        taps[tap] <= coef_taps[32*tap +: 32];
+  // kept as radix-4 digits, tap t at [t][part] with part 0 for h_I and 1 for h_Q
+  logic [STEP_TAPS-1:0][1:0][7:0] tap_negative;
+  logic [STEP_TAPS-1:0][1:0][7:0] tap_single;
+  logic [STEP_TAPS-1:0][1:0][7:0] tap_double;
+
+  for (genvar tap = 0; tap < STEP_TAPS; tap++) begin : g_load
+    for (genvar part = 0; part < 2; part++) begin : g_part
+      localparam logic [15:0] DEFAULT = (tap == STEP_DELAY && part == 0) ? 16'd16384 : 16'd0;
+
+      logic [7:0] negative;
+      logic [7:0] single;
+      logic [7:0] double;
+      logic [7:0] default_negative;
+      logic [7:0] default_single;
+      logic [7:0] default_double;
+
+      lpm_booth_recode #(
+        .WIDTH (16)
+      ) u_recode (
+        .value    (coef_taps[32*tap + 16*part +: 16]),
+        .negative (negative),
+        .single   (single),
+        .double   (double)
+      );
+
+      lpm_booth_recode #(
+        .WIDTH (16)
+      ) u_default (
+        .value    (DEFAULT),
+        .negative (default_negative),
+        .single   (default_single),
+        .double   (default_double)
+      );
+
+      always_ff @(posedge load_clk) begin
+        if (!rst_sync_n) begin
+          tap_negative[tap][part] <= default_negative;
+          tap_single[tap][part] <= default_single;
+          tap_double[tap][part] <= default_double;
+        end else begin
+          tap_negative[tap][part] <= negative;
+          tap_single[tap][part] <= single;
+          tap_double[tap][part] <= double;
+        end
       end
     end
   end
@@ -48,23 +83,16 @@ module lpm_step_fir
     .gated_clk   (fir_clk)
   );
 
-  // received X, received Y, reference X, reference Y
-  logic [63:0] rx_feed;
-  logic [63:0] ref_feed;
-  logic [31:0] sample;
+  // received X, received Y, reference X, reference Y of each pair
+  logic [7:0][31:0] source;
+  logic [31:0]      sample;
 
-  assign rx_feed = feed_pair ? rx_word[1] : rx_word[0];
-  assign ref_feed = feed_pair ? ref_word[1] : ref_word[0];
+  assign source = {ref_word[1], rx_word[1], ref_word[0], rx_word[0]};
 
   always_comb begin
-    case (phase)
-      2'd0: sample = rx_feed[31:0];
-      2'd1: sample = rx_feed[63:32];
-      2'd2: sample = ref_feed[31:0];
-      default: sample = ref_feed[63:32];
-    endcase
-    if (feed_zero) begin
-      sample = '0;
+    sample = '0;
+    for (int index = 0; index < 8; index++) begin
+      sample = sample | (source[index] & {32{feed_select[index]}});
     end
   end
 
@@ -86,7 +114,8 @@ module lpm_step_fir
 
   for (genvar tap = 0; tap < STEP_TAPS; tap++) begin : g_tap
     logic [31:0]      value;
-    logic [31:0]      coefficient;
+    logic [1:0][7:0]  single;
+    logic [1:0][7:0]  double;
     logic [WIDTH-1:0] real_sum_next;
     logic [WIDTH-1:0] real_carry_next;
     logic [WIDTH-1:0] imag_sum_next;
@@ -99,18 +128,26 @@ module lpm_step_fir
     end
 
     // samples before symbol 0 read as zero
-    assign coefficient = feed_taps[tap] ? taps[tap] : 32'd0;
+    if (tap == 0) begin : g_present
+      assign single = tap_single[tap];
+      assign double = tap_double[tap];
+    end else begin : g_past
+      assign single = tap_single[tap] & {16{feed_taps[tap]}};
+      assign double = tap_double[tap] & {16{feed_taps[tap]}};
+    end
 
     lpm_product_cs #(
       .TERMS              (2),
       .MULTIPLICAND_WIDTH (16),
-      .MULTIPLIER_WIDTH   (16),
+      .DIGITS             (8),
       .WIDTH              (WIDTH),
       .NEGATE             (2'b10),
       .ADDEND             ((tap == 0) ? WIDTH'(8192) : WIDTH'(0))
     ) u_real (
       .multiplicand ({value[31:16], value[15:0]}),
-      .multiplier   ({coefficient[31:16], coefficient[15:0]}),
+      .negative     (tap_negative[tap]),
+      .single       (single),
+      .double       (double),
       .sum          (real_sum_next),
       .carry        (real_carry_next)
     );
@@ -118,12 +155,14 @@ module lpm_step_fir
     lpm_product_cs #(
       .TERMS              (2),
       .MULTIPLICAND_WIDTH (16),
-      .MULTIPLIER_WIDTH   (16),
+      .DIGITS             (8),
       .WIDTH              (WIDTH),
       .ADDEND             ((tap == 0) ? WIDTH'(8192) : WIDTH'(0))
     ) u_imag (
       .multiplicand ({value[15:0], value[31:16]}),
-      .multiplier   ({coefficient[31:16], coefficient[15:0]}),
+      .negative     (tap_negative[tap]),
+      .single       (single),
+      .double       (double),
       .sum          (imag_sum_next),
       .carry        (imag_carry_next)
     );
