@@ -17,7 +17,6 @@ module lpm_ingest (
 );
 
   logic        load_clk;
-  logic        word_clk;
   logic [15:0] scale;
   logic        beat_valid;
   logic [39:0] beat_field;
@@ -78,7 +77,47 @@ module lpm_ingest (
     end
   end
 
+  // reference levels, following the scale a cycle after it loads
+  logic        load_delayed;
+  logic        level_clk;
+  logic [15:0] level [8];
+
+  always_ff @(posedge clk) begin
+    load_delayed <= ctl_load;
+  end
+
+  clock_gate u_level_gate (
+    .clk         (clk),
+    .enable      (load_delayed | ~rst_sync_n),
+    .test_enable (scan_en),
+    .gated_clk   (level_clk)
+  );
+
+  // 2i - 7 is i with a one appended, less eight
+  function automatic logic [15:0] reference_level(logic [2:0] index, logic [15:0] value);
+    logic signed [3:0]  factor;
+    logic signed [19:0] product;
+    factor = {~index[2], index[1:0], 1'b1};
+    product = factor * $signed(value);
+    if (product > 20'sd32767) begin
+      return 16'h7fff;
+    end
+    if (product < -20'sd32768) begin
+      return 16'h8000;
+    end
+    return product[15:0];
+  endfunction
+
+  always_ff @(posedge level_clk) begin
+    for (int index = 0; index < 8; index++) begin
+      level[index] <= reference_level(3'(index), scale);
+    end
+  end
+
   // mapping register
+  logic        word_clk;
+  logic [39:0] field;
+
   clock_gate u_word_gate (
     .clk         (clk),
     .enable      (beat_valid | ~rst_sync_n),
@@ -86,32 +125,17 @@ module lpm_ingest (
     .gated_clk   (word_clk)
   );
 
-  logic [63:0] received_next;
-  logic [63:0] reference_next;
-
-  for (genvar rail = 0; rail < 4; rail++) begin : g_rail
-    logic [9:0]         field;
-    logic [2:0]         index;
-    logic signed [3:0]  level;
-    logic signed [19:0] product;
-
-    assign field = beat_field[10*rail +: 10];
-    assign index = beat_symbol[3*rail +: 3];
-    assign received_next[16*rail +: 16] = {{2{field[9]}}, field, 4'b0000};
-
-    // 2i - 7 is i with a one appended, less eight
-    assign level = {~index[2], index[1:0], 1'b1};
-    assign product = level * $signed(scale);
-    assign reference_next[16*rail +: 16] = (product > 20'sd32767) ? 16'h7fff
-                                         : (product < -20'sd32768) ? 16'h8000
-                                         : product[15:0];
-  end
-
   always_ff @(posedge word_clk) begin
     write_pair <= pair;
     write_address <= count;
-    received_word <= received_next;
-    reference_word <= reference_next;
+    field <= beat_field;
+    for (int rail = 0; rail < 4; rail++) begin
+      reference_word[16*rail +: 16] <= level[beat_symbol[3*rail +: 3]];
+    end
+  end
+
+  for (genvar rail = 0; rail < 4; rail++) begin : g_rail
+    assign received_word[16*rail +: 16] = {{2{field[10*rail+9]}}, field[10*rail +: 10], 4'b0000};
   end
 
 endmodule
