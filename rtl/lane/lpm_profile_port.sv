@@ -42,10 +42,11 @@ module lpm_profile_port (
     request_address <= prof_addr;
   end
 
-  // read-modify-write steps
+  // read-modify-write steps, the add split over two cycles
   logic       rmw_read;
   logic       rmw_wait;
-  logic       rmw_add;
+  logic       rmw_low;
+  logic       rmw_high;
   logic       rmw_write;
   logic       rmw_first;
   logic       rmw_last;
@@ -55,14 +56,16 @@ module lpm_profile_port (
     if (!rst_sync_n) begin
       rmw_read <= 1'b0;
       rmw_wait <= 1'b0;
-      rmw_add <= 1'b0;
+      rmw_low <= 1'b0;
+      rmw_high <= 1'b0;
       rmw_write <= 1'b0;
       ctl_done <= 1'b0;
     end else begin
       rmw_read <= bin_end && phase == 2'd3;
       rmw_wait <= rmw_read;
-      rmw_add <= rmw_wait;
-      rmw_write <= rmw_add;
+      rmw_low <= rmw_wait;
+      rmw_high <= rmw_low;
+      rmw_write <= rmw_high;
       ctl_done <= rmw_write && rmw_last;
     end
   end
@@ -75,13 +78,15 @@ module lpm_profile_port (
     end
   end
 
-  // the read-modify-write keeps the macro, and a request then is dropped
+  // the read-modify-write holds the macro from its read to its write, and a request then is dropped
+  logic held;
   logic readout;
 
-  assign readout = request && !rmw_read && !rmw_write;
+  assign held = rmw_read || rmw_wait || rmw_low || rmw_high || rmw_write;
+  assign readout = request && !held;
   assign ce = !test_mode && (rmw_read || rmw_write || readout);
   assign we = rmw_write;
-  assign addr = (rmw_read || rmw_write) ? rmw_address : request_address;
+  assign addr = held ? rmw_address : request_address;
 
   // read register beside the macro, also the readout data
   logic read_issued;
@@ -112,17 +117,34 @@ module lpm_profile_port (
   end
 
   // profile word plus the bin sum, or the bin sum alone
-  logic sum_clk;
+  logic        low_clk;
+  logic        high_clk;
+  logic        carry;
+  logic [31:0] sum_low;
+  logic [31:0] sum_high;
 
-  clock_gate u_sum_gate (
+  clock_gate u_low_gate (
     .clk         (clk),
-    .enable      (rmw_add || !rst_sync_n),
+    .enable      (rmw_low || !rst_sync_n),
     .test_enable (scan_en),
-    .gated_clk   (sum_clk)
+    .gated_clk   (low_clk)
   );
 
-  always_ff @(posedge sum_clk) begin
-    wd <= (rmw_first ? 64'd0 : prof_data) + 64'($signed(bin_sum));
+  clock_gate u_high_gate (
+    .clk         (clk),
+    .enable      (rmw_high || !rst_sync_n),
+    .test_enable (scan_en),
+    .gated_clk   (high_clk)
+  );
+
+  always_ff @(posedge low_clk) begin
+    {carry, sum_low} <= {1'b0, rmw_first ? 32'd0 : prof_data[31:0]} + {1'b0, bin_sum[31:0]};
   end
+
+  always_ff @(posedge high_clk) begin
+    sum_high <= (rmw_first ? 32'd0 : prof_data[63:32]) + {{24{bin_sum[39]}}, bin_sum[39:32]} + {31'd0, carry};
+  end
+
+  assign wd = {sum_high, sum_low};
 
 endmodule
