@@ -11,7 +11,12 @@ proc is_flop {master} {
 
 proc swap_scan_flops {scan_enable} {
   set block [ord::get_db_block]
-  set enable_net [[$block findBTerm $scan_enable] getNet]
+  set enable_term [$block findBTerm $scan_enable]
+  set enable_net [$enable_term getNet]
+  if {$enable_net eq "NULL"} {
+    set enable_net [odb::dbNet_create $block $scan_enable]
+    $enable_term connect $enable_net
+  }
   set swapped 0
   foreach inst [$block getInsts] {
     set twin [scan_twin [[$inst getMaster] getName]]
@@ -68,8 +73,7 @@ proc port_centre {name} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Orders the flops of one chain in vertical strips, up the first strip and down the next, so
-# that an even number of strips begins and ends the chain at the south edge.
+# up one vertical strip and down the next, so that an even number of strips ends the chain in the south
 proc order_chain {flops strip_width} {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set placed {}
@@ -96,8 +100,6 @@ proc order_chain {flops strip_width} {
   return [lmap entry $sorted {lindex $entry 2}]
 }
 
-# Splits the flops by x into one group a chain, orders each group by location and wires it
-# from its scan input port through SI and QN to a buffer on its scan output port.
 proc stitch_scan_chains {flops chains strip_width buffer_cell {avoid_last {}}} {
   set block [ord::get_db_block]
   set edges [lsort -unique [lmap inst $flops {string range [[$inst getMaster] getName] 0 3}]]
@@ -118,7 +120,7 @@ proc stitch_scan_chains {flops chains strip_width buffer_cell {avoid_last {}}} {
       set order [lreverse $order]
     }
 
-    # a chain must not end on a flop that samples another domain
+    # no chain ends on a synchronizer's first stage
     set end [expr {[llength $order] - 1}]
     set position $end
     while {$position >= 0 && [matches_any [[lindex $order $position] getName] $avoid_last]} {
@@ -145,8 +147,13 @@ proc stitch_scan_chains {flops chains strip_width buffer_cell {avoid_last {}}} {
     }
     set out_term [$block findBTerm $out_port]
     set out_net [$out_term getNet]
-    set loads [lmap iterm [$out_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-    if {[llength $loads] > 0} {
+    set loads 0
+    foreach iterm [$out_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads > 0} {
       $out_term disconnect
       set out_net [odb::dbNet_create $block "[regsub -all {[][]} $out_port _]chain"]
       $out_term connect $out_net
@@ -189,9 +196,8 @@ proc connected_pins {inst} {
   return $pins
 }
 
-# Each SDFH and SDFL has only QN, so a flop holds the value from its scan input inverted once for each
-# flop before it; the last column gives that count modulo 2. Names are the netlist's, without the
-# database's escapes.
+# SDFH and SDFL have only QN, so each flop holds the chain's input inverted once for every flop
+# ahead of it. The last column gives that count modulo 2.
 proc write_chains {path orders} {
   set out [open $path w]
   set chain 0

@@ -14,7 +14,7 @@ add_pdn_connect -grid lane -layers {M1 M2}
 add_pdn_connect -grid lane -layers {M2 M5}
 add_pdn_connect -grid lane -layers {M5 M6}
 
-# SRAM supplies: the M5 straps cross each macro's horizontal M4 stripes
+# SRAM supplies, joined where the M5 straps cross their M4 stripes
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram.*} -halo $macro_halo
 add_pdn_connect -grid sram -layers {M4 M5}
 

@@ -17,7 +17,7 @@ check_constraints [file join $::env(RESULTS_DIR) constraints.rpt]
 global_placement -timing_driven -skip_initial_place -density $place_density
 estimate_parasitics -placement
 
-# the func constraints hold scan_en at 0, which keeps repair off its net; lift that while it is buffered
+# the func constraints hold scan_en at 0, which keeps repair off its net, so the hold is lifted while it is buffered
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
