@@ -6,8 +6,8 @@ import subprocess
 import sys
 
 LANE_UTILIZATION = 0.54
-# the outline is snapped to whole rows and sites and the taps are estimated before they are placed,
-# which moves the start value by under 0.3 points; anything beyond half a point is a sizing fault
+# rounding the outline to rows and sites and estimating the taps move the start value by under
+# 0.3 points, so half a point is allowed
 UTILIZATION_TOLERANCE = 0.005
 LANE_CHAINS = 2
 CHAIN_LIMIT = 2000
@@ -46,7 +46,6 @@ def unescape(name):
 
 
 def statements(lines):
-    """Joins the lines of a DEF section into statements that end with ';'."""
     text = []
     for line in lines:
         text.append(line.strip())
@@ -148,7 +147,7 @@ class Def:
         self.nets[unescape(match.group(1))] = connections
 
     def core(self, library):
-        """The core as OpenROAD gives it: the box around the rows."""
+        # the box around the rows, as the database takes the core
         boxes = []
         for _, site, x, y, _, count_x, count_y, step_x, step_y in self.rows:
             width, height = (round(value * self.units) for value in library.site(site))
@@ -159,8 +158,6 @@ class Def:
 
 
 class Library:
-    """Sizes and classes of the kit's cells and SRAMs, from their LEF files."""
-
     def __init__(self, lef_folder):
         self.sizes = {}
         self.sites = {}
@@ -294,7 +291,7 @@ def check_macros(report, design, library):
 
 
 def check_buffer_pairs(report, design, library, boxes):
-    """The buffer SRAMs stand flush with the north core edge, and each MY macro faces an R0 macro across a column."""
+    # flush with the north core edge to within an M4 pitch, each MY macro facing an R0 macro across a column
     core = design.core(library)
     pitch = round(0.048 * design.units)
     faults = []
@@ -391,7 +388,7 @@ def check_settings(report, settings, library, top_layer, chains):
 
 
 def buffer_tree(design, root_net):
-    """The nets that carry the value of one net through buffers and pairs of inverters."""
+    # nets that carry one net's value through buffers and pairs of inverters
     if design.drivers is None:
         design.drivers = {}
         for net, connections in design.nets.items():
