@@ -18,6 +18,8 @@ endef
 
 .PHONY: floorplan-lane place-lane abstract-lane check-lane-floorplan
 
+$(LANE)/floorplan/lpm_lane.odb $(LANE)/place/lpm_lane.odb $(LANE)/views/lpm_lane_%.lib: PNR_THREADS = 4
+
 floorplan-lane: $(LANE)/floorplan/lpm_lane.odb
 
 $(LANE)/floorplan/inputs.sha: $(LANE_NETLIST) FORCE
