@@ -5,6 +5,7 @@ import sys
 from def_shapes import Layout, overlaps
 
 LANES = 8
+SCAN_CHAINS = 21
 COLUMNS = 2
 CHANNEL_LIMIT = 12.0
 STRIP = 15.0
@@ -177,8 +178,8 @@ def floorplan_faults(def_file, lane_lef):
     faults = groups.setdefault("south pins", [])
     management = [name for name in layout.pins if re.match(r"(clk_mgmt|rst_mgmt_n|cfg_|res_)", name)]
     scan = [name for name in layout.pins if re.match(r"(scan_en|test_mode|scan_in|scan_out)", name)]
-    if len(management) != 72 or len(scan) != 40:
-        faults.append(f"{len(management)} management and {len(scan)} scan pins found, 72 and 40 expected")
+    if len(management) != 72 or len(scan) != 2 + 2 * SCAN_CHAINS:
+        faults.append(f"{len(management)} management and {len(scan)} scan pins found, 72 and {2 + 2 * SCAN_CHAINS} expected")
     for name in management + scan:
         pin = layout.pins[name]
         if abs(pin["y"] - die_y0) > 0.5:

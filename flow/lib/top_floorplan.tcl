@@ -16,19 +16,6 @@ proc snap_to_step {value step {mode nearest}} {
   return [expr {round($count) * $step}]
 }
 
-proc common_step {first second} {
-  set a [to_dbu $first]
-  set b [to_dbu $second]
-  set x $a
-  set y $b
-  while {$y != 0} {
-    set t [expr {$x % $y}]
-    set x $y
-    set y $t
-  }
-  return [to_microns [expr {$a / $x * $b}]]
-}
-
 proc layer_pitch {name} {
   return [to_microns [[[ord::get_db_tech] findLayer $name] getPitch]]
 }

@@ -22,9 +22,9 @@ foreach lib [[ord::get_db] getLibs] {
 set site_width [to_microns [$site getWidth]]
 set row_height [to_microns [$site getHeight]]
 
-# lane corners sit on rows and sites and on the tracks of the lane's edge pins
-set x_step [common_step $site_width [layer_pitch $pin_layer_vertical]]
-set y_step [common_step $row_height [layer_pitch $pin_layer_horizontal]]
+# lane corners sit on the tracks of the lane's edge pins
+set x_step [layer_pitch $pin_layer_vertical]
+set y_step [layer_pitch $pin_layer_horizontal]
 set lane_left [snap_to_step $strip_width $x_step up]
 set lane_bottom [snap_to_step $lane_channel $y_step up]
 set column_pitch [snap_to_step [expr {$lane_width + $lane_channel}] $x_step up]
@@ -109,19 +109,19 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 
 # scan swap
 # the swap makes new instances, so it comes ahead of the strip's group
-set swapped [swap_scan_flops scan_en]
+set swapped [swap_scan_flops_except scan_en $unscanned_flops]
 puts "scan swap: $swapped flops"
 
 # tap port registers
-# a port register is the first register reached from a tap input through at most two gates, and tap_ready's driver
+# a port register is a register reached from a tap input through the gates of the port's take logic, or tap_ready's driver
 set registers {}
 foreach cell [all_registers -cells] {
-  dict set registers [get_full_name $cell] 1
+  dict set registers [[sta::sta_to_db_inst $cell] getName] 1
 }
 set port_registers {}
 foreach name [port_names {tap_valid tap_field* tap_symbol*}] {
   set frontier [list [[$block findBTerm $name] getNet]]
-  for {set level 0} {$level < 3 && [llength $frontier] > 0} {incr level} {
+  for {set level 0} {$level <= $port_logic_depth && [llength $frontier] > 0} {incr level} {
     set next {}
     foreach net $frontier {
       foreach iterm [$net getITerms] {

@@ -28,7 +28,7 @@ global_placement -density $place_density
 set domains {}
 foreach clock {clk_core clk_mgmt} {
   foreach cell [all_registers -clock $clock -cells] {
-    dict set domains [get_full_name $cell] $clock
+    dict set domains [[sta::sta_to_db_inst $cell] getName] $clock
   }
 }
 set core_flops {}

@@ -14,6 +14,7 @@ set keepout_share 0.2
 set core_margin 1.08
 set top_utilization 0.5
 set lane_halo {1.08 1.08}
+set port_logic_depth 8
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
@@ -47,12 +48,14 @@ set min_routing_layer M2
 set max_routing_layer M7
 
 # scan
-set core_chains {{scan_in[16] scan_out[16]} {scan_in[17] scan_out[17]}}
-set management_chains {{scan_in[18] scan_out[18]}}
+set core_chains {{scan_in[16] scan_out[16]} {scan_in[17] scan_out[17]} {scan_in[18] scan_out[18]} {scan_in[19] scan_out[19]}}
+set management_chains {{scan_in[20] scan_out[20]}}
 set scan_max_length 2000
 set scan_strip_width 10.0
 set scan_buffer BUFx2_ASAP7_75t_R
 set synchronizer_first_stages {*stage1*}
+# the reset synchronizers' first two stages clear asynchronously, and no scan flop can
+set unscanned_flops {*.u_sync.sync_stage*}
 
 # placement
 set place_density 0.55
