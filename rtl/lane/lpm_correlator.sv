@@ -34,17 +34,17 @@ module lpm_correlator (
     .gated_clk   (unit_clk)
   );
 
-  // the stepped stream brings received X, received Y, reference X and reference Y in phases 3, 0, 1 and 2
+  // the stepped stream brings received X, received Y, reference X and reference Y in phases 0 to 3
   clock_gate u_x_gate (
     .clk         (clk),
-    .enable      ((enable && phase_hot[3]) || !rst_sync_n),
+    .enable      ((enable && phase_hot[0]) || !rst_sync_n),
     .test_enable (scan_en),
     .gated_clk   (x_clk)
   );
 
   clock_gate u_y_gate (
     .clk         (clk),
-    .enable      ((enable && phase_hot[0]) || !rst_sync_n),
+    .enable      ((enable && phase_hot[1]) || !rst_sync_n),
     .test_enable (scan_en),
     .gated_clk   (y_clk)
   );
@@ -64,14 +64,14 @@ module lpm_correlator (
   logic [15:0] subtrahend;
   logic [16:0] difference;
 
-  assign minuend = (stepped[31:16] & {16{phase_hot[1]}})
-                 | (received_x[15:0] & {16{phase_hot[2]}})
-                 | (reference_y[31:16] & {16{phase_hot[3]}})
-                 | (received_y[15:0] & {16{phase_hot[0]}});
-  assign subtrahend = (received_x[31:16] & {16{phase_hot[1]}})
-                    | (reference_x_real & {16{phase_hot[2]}})
-                    | (received_y[31:16] & {16{phase_hot[3]}})
-                    | (reference_y[15:0] & {16{phase_hot[0]}});
+  assign minuend = (stepped[31:16] & {16{phase_hot[2]}})
+                 | (received_x[15:0] & {16{phase_hot[3]}})
+                 | (reference_y[31:16] & {16{phase_hot[0]}})
+                 | (received_y[15:0] & {16{phase_hot[1]}});
+  assign subtrahend = (received_x[31:16] & {16{phase_hot[2]}})
+                    | (reference_x_real & {16{phase_hot[3]}})
+                    | (received_y[31:16] & {16{phase_hot[0]}})
+                    | (reference_y[15:0] & {16{phase_hot[1]}});
 
   // operands registered ahead of the subtraction
   logic [15:0] minuend_held;
@@ -134,13 +134,13 @@ module lpm_correlator (
   logic [33:0] symbol_sum;
 
   always_ff @(posedge unit_clk) begin
-    symbol_sum <= (phase_hot[1] ? 34'd0 : symbol_sum) + cross_sum + cross_carry;
+    symbol_sum <= (phase_hot[2] ? 34'd0 : symbol_sum) + cross_sum + cross_carry;
   end
 
   // bin accumulator, a one-cycle loop
   clock_gate u_sum_gate (
     .clk         (clk),
-    .enable      ((accumulate && phase_hot[1]) || !rst_sync_n),
+    .enable      ((accumulate && phase_hot[2]) || !rst_sync_n),
     .test_enable (scan_en),
     .gated_clk   (sum_clk)
   );

@@ -30,17 +30,17 @@ module lpm_manakov (
     .gated_clk   (unit_clk)
   );
 
-  // the stepped stream brings received X, received Y, reference X and reference Y in phases 3, 0, 1 and 2
+  // the stepped stream brings received X, received Y, reference X and reference Y in phases 0 to 3
   clock_gate u_x_gate (
     .clk         (clk),
-    .enable      ((enable && phase_hot[1]) || !rst_sync_n),
+    .enable      ((enable && phase_hot[2]) || !rst_sync_n),
     .test_enable (scan_en),
     .gated_clk   (x_clk)
   );
 
   clock_gate u_y_gate (
     .clk         (clk),
-    .enable      ((enable && phase_hot[2]) || !rst_sync_n),
+    .enable      ((enable && phase_hot[3]) || !rst_sync_n),
     .test_enable (scan_en),
     .gated_clk   (y_clk)
   );
@@ -56,10 +56,10 @@ module lpm_manakov (
   // rails in the order A_xI, A_xQ, A_yI, A_yQ
   logic [15:0] rail;
 
-  assign rail = (stepped[15:0] & {16{phase_hot[1]}})
-              | (reference_x[31:16] & {16{phase_hot[2]}})
-              | (reference_y[15:0] & {16{phase_hot[3]}})
-              | (reference_y[31:16] & {16{phase_hot[0]}});
+  assign rail = (stepped[15:0] & {16{phase_hot[2]}})
+              | (reference_x[31:16] & {16{phase_hot[3]}})
+              | (reference_y[15:0] & {16{phase_hot[0]}})
+              | (reference_y[31:16] & {16{phase_hot[1]}});
 
   // squares to carry-save form
   logic [32:0] square_sum_next;
@@ -102,7 +102,7 @@ module lpm_manakov (
   logic [32:0] power;
   logic [32:0] power_next;
 
-  assign power_next = (phase_hot[2] ? 33'd32768 : power) + square_sum + square_carry;
+  assign power_next = (phase_hot[3] ? 33'd32768 : power) + square_sum + square_carry;
 
   always_ff @(posedge unit_clk) begin
     power <= power_next;
@@ -110,7 +110,7 @@ module lpm_manakov (
 
   clock_gate u_scale_gate (
     .clk         (clk),
-    .enable      ((enable && phase_hot[1]) || !rst_sync_n),
+    .enable      ((enable && phase_hot[2]) || !rst_sync_n),
     .test_enable (scan_en),
     .gated_clk   (scale_clk)
   );

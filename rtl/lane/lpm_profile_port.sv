@@ -61,7 +61,7 @@ module lpm_profile_port (
       rmw_write <= 1'b0;
       ctl_done <= 1'b0;
     end else begin
-      rmw_read <= bin_end && phase == 2'd3;
+      rmw_read <= bin_end && phase == 2'd0;
       rmw_wait <= rmw_read;
       rmw_low <= rmw_wait;
       rmw_high <= rmw_low;
@@ -71,7 +71,7 @@ module lpm_profile_port (
   end
 
   always_ff @(posedge clk) begin
-    if (bin_end && phase == 2'd3) begin
+    if (bin_end && phase == 2'd0) begin
       rmw_first <= first_snapshot;
       rmw_last <= last_bin;
       rmw_address <= first_bin ? 7'd0 : rmw_address + 7'd1;

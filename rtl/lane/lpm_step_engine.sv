@@ -83,7 +83,7 @@ module lpm_step_engine
 
   // slot tags, stage j holds the slot issued j windows ago
   logic [5:1]           tag_valid;
-  late_tag_t            late [4:1];
+  late_tag_t            late [5:1];
   logic                 tag1_zero;
   logic [STEP_TAPS-1:1] tag1_taps;
   logic                 tag1_pair;
@@ -189,9 +189,6 @@ module lpm_step_engine
   end
 
   // tag fields count only with their valid bit
-  logic tag5_symbol;
-  logic tag5_bin_start;
-
   always_ff @(posedge tick_clk) begin
     late[1].symbol <= symbol_slot;
     late[1].bin_start <= active && slot == 9'(STEP_DELAY);
@@ -199,7 +196,7 @@ module lpm_step_engine
     late[1].first_bin <= bin == 7'd0;
     late[1].last_bin <= bin == final_bin;
     late[1].first_snapshot <= first;
-    for (int stage = 2; stage <= 4; stage++) begin
+    for (int stage = 2; stage <= 5; stage++) begin
       late[stage] <= late[stage - 1];
     end
     tag1_zero <= !active || slot[8];
@@ -210,20 +207,18 @@ module lpm_step_engine
     tag1_address <= symbol_address;
     tag2_pair <= tag1_pair;
     tag2_address <= tag1_address;
-    tag5_symbol <= late[4].symbol;
-    tag5_bin_start <= late[4].bin_start;
   end
 
   assign feed_taps = tag1_taps;
   assign fir_enable = |tag_valid[2:1];
-  assign manakov_enable = |tag_valid[4:1];
-  assign correlator_enable = |tag_valid[5:1];
-  assign accumulate = tag_valid[5] && tag5_symbol;
-  assign bin_start = tag5_bin_start;
-  assign bin_end = tag_valid[4] && late[4].bin_end;
-  assign first_bin = late[4].first_bin;
-  assign last_bin = late[4].last_bin;
-  assign first_snapshot = late[4].first_snapshot;
+  assign manakov_enable = |tag_valid[4:2];
+  assign correlator_enable = |tag_valid[5:2];
+  assign accumulate = tag_valid[5] && late[5].symbol;
+  assign bin_start = late[5].bin_start;
+  assign bin_end = tag_valid[5] && late[5].bin_end;
+  assign first_bin = late[5].first_bin;
+  assign last_bin = late[5].last_bin;
+  assign first_snapshot = late[5].first_snapshot;
 
   // one-hot choice of the next cycle's FIR sample, zero for slots 256 and 257
   logic       feed_zero;
@@ -238,7 +233,7 @@ module lpm_step_engine
     feed_select <= feed_zero ? 8'd0 : 8'd1 << {feed_bank, feed_phase};
   end
 
-  // phases 0 to 3 carry the rx write, rx read, ref write and ref read
+  // phase 1 carries the rx write, phase 2 both reads and phase 3 the ref write
   logic       step_rx;
   logic       step_ref;
   logic       step_write;
@@ -252,24 +247,24 @@ module lpm_step_engine
       step_write <= 1'b0;
     end else begin
       case (phase)
-        2'd3: begin
-          step_rx <= tag_valid[1] && late[1].symbol;
+        2'd0: begin
+          step_rx <= tag_valid[2] && late[2].symbol;
           step_ref <= 1'b0;
           step_write <= 1'b1;
         end
-        2'd0: begin
+        2'd1: begin
           step_rx <= active && !slot[8];
-          step_ref <= 1'b0;
+          step_ref <= active && !slot[8];
           step_write <= 1'b0;
         end
-        2'd1: begin
+        2'd2: begin
           step_rx <= 1'b0;
           step_ref <= tag_valid[2] && late[2].symbol;
           step_write <= 1'b1;
         end
         default: begin
           step_rx <= 1'b0;
-          step_ref <= active && !slot[8];
+          step_ref <= 1'b0;
           step_write <= 1'b0;
         end
       endcase
@@ -277,20 +272,13 @@ module lpm_step_engine
   end
 
   always_ff @(posedge clk) begin
-    case (phase)
-      2'd3: begin
-        step_pair <= tag1_pair;
-        step_address <= tag1_address;
-      end
-      2'd1: begin
-        step_pair <= tag2_pair;
-        step_address <= tag2_address;
-      end
-      default: begin
-        step_pair <= pair;
-        step_address <= slot[7:0];
-      end
-    endcase
+    if (phase == 2'd1) begin
+      step_pair <= pair;
+      step_address <= slot[7:0];
+    end else begin
+      step_pair <= tag2_pair;
+      step_address <= tag2_address;
+    end
   end
 
   // macro pins, ingest and stepping never share a pair
@@ -362,7 +350,7 @@ module lpm_step_engine
   // pair status, release and busy
   logic release_now;
 
-  assign release_now = phase == 2'd2 && tag_valid[2] && late[2].bin_end && late[2].last_bin;
+  assign release_now = phase == 2'd3 && tag_valid[2] && late[2].bin_end && late[2].last_bin;
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin

@@ -96,11 +96,20 @@ module lpm_step_fir
     end
   end
 
+  // sample register and the tap masks of its slot
+  logic [31:0]          current;
+  logic [STEP_TAPS-1:1] current_taps;
+
+  always_ff @(posedge fir_clk) begin
+    current <= sample;
+    current_taps <= feed_taps;
+  end
+
   // delay line, four streams interleaved
   logic [31:0] delay [DELAY_LENGTH];
 
   always_ff @(posedge fir_clk) begin
-    delay[0] <= sample;
+    delay[0] <= current;
     for (int index = 1; index < DELAY_LENGTH; index++) begin
       delay[index] <= delay[index - 1];
     end
@@ -122,7 +131,7 @@ module lpm_step_fir
     logic [WIDTH-1:0] imag_carry_next;
 
     if (tap == 0) begin : g_newest
-      assign value = sample;
+      assign value = current;
     end else begin : g_older
       assign value = delay[4 * tap - 1];
     end
@@ -132,8 +141,8 @@ module lpm_step_fir
       assign single = tap_single[tap];
       assign double = tap_double[tap];
     end else begin : g_past
-      assign single = tap_single[tap] & {16{feed_taps[tap]}};
-      assign double = tap_double[tap] & {16{feed_taps[tap]}};
+      assign single = tap_single[tap] & {16{current_taps[tap]}};
+      assign double = tap_double[tap] & {16{current_taps[tap]}};
     end
 
     lpm_product_cs #(
