@@ -48,7 +48,7 @@ check-lane-floorplan: $(LANE)/place/lpm_lane.odb
 	python3 scripts/check_floorplan.py lane --floorplan $(LANE)/floorplan/lpm_lane.def --placed $(LANE)/place/lpm_lane.def \
 		--chains $(LANE)/place/chains.txt --settings $(LANE_FLOW)/settings.tcl
 
-abstract-lane: $(foreach corner,$(LANE_CORNERS),$(LANE)/views/lpm_lane_$(corner).lib)
+abstract-lane: $(foreach corner,$(LANE_CORNERS),$(LANE)/views/lpm_lane_$(corner).lib) $(LANE)/views/lpm_lane.lef
 
 $(LANE)/views/inputs.sha: $(LANE)/place/lpm_lane.odb FORCE
 	@$(STAMP) $@ --file $(LANE)/place/lpm_lane.odb --file constraints/lpm_lane $(addprefix --file ,$(LANE_COMMON)) \
