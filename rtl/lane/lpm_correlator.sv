@@ -16,11 +16,11 @@ module lpm_correlator (
 
   localparam int CHAIN = 6;
 
-  logic unit_clk;
+  logic       unit_clk;
   logic [3:0] phase_hot;
-  logic x_clk;
-  logic y_clk;
-  logic sum_clk;
+  logic       x_clk;
+  logic       y_clk;
+  logic       sum_clk;
 
   // one-hot phase, registered from the count of the cycle before
   always_ff @(posedge clk) begin

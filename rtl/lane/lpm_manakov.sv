@@ -12,11 +12,11 @@ module lpm_manakov (
 
   localparam int CHAIN = 5;
 
-  logic unit_clk;
+  logic       unit_clk;
   logic [3:0] phase_hot;
-  logic x_clk;
-  logic y_clk;
-  logic scale_clk;
+  logic       x_clk;
+  logic       y_clk;
+  logic       scale_clk;
 
   // one-hot phase, registered from the count of the cycle before
   always_ff @(posedge clk) begin

@@ -64,7 +64,7 @@ module lpm_step_engine
     logic first_bin;
     logic last_bin;
     logic first_snapshot;
-  } late_tag_t;
+  } tag_t;
 
   logic                 load_clk;
   logic                 tick_clk;
@@ -83,7 +83,7 @@ module lpm_step_engine
 
   // slot tags, stage j holds the slot issued j windows ago
   logic [5:1]           tag_valid;
-  late_tag_t            late [5:1];
+  tag_t                 tag [5:1];
   logic                 tag1_zero;
   logic [STEP_TAPS-1:1] tag1_taps;
   logic                 tag1_pair;
@@ -190,14 +190,14 @@ module lpm_step_engine
 
   // tag fields count only with their valid bit
   always_ff @(posedge tick_clk) begin
-    late[1].symbol <= symbol_slot;
-    late[1].bin_start <= active && slot == 9'(STEP_DELAY);
-    late[1].bin_end <= active && slot == 9'(255 + STEP_DELAY);
-    late[1].first_bin <= bin == 7'd0;
-    late[1].last_bin <= bin == final_bin;
-    late[1].first_snapshot <= first;
+    tag[1].symbol <= symbol_slot;
+    tag[1].bin_start <= active && slot == 9'(STEP_DELAY);
+    tag[1].bin_end <= active && slot == 9'(255 + STEP_DELAY);
+    tag[1].first_bin <= bin == 7'd0;
+    tag[1].last_bin <= bin == final_bin;
+    tag[1].first_snapshot <= first;
     for (int stage = 2; stage <= 5; stage++) begin
-      late[stage] <= late[stage - 1];
+      tag[stage] <= tag[stage - 1];
     end
     tag1_zero <= !active || slot[8];
     for (int tap = 1; tap < STEP_TAPS; tap++) begin
@@ -213,12 +213,12 @@ module lpm_step_engine
   assign fir_enable = |tag_valid[2:1];
   assign manakov_enable = |tag_valid[4:2];
   assign correlator_enable = |tag_valid[5:2];
-  assign accumulate = tag_valid[5] && late[5].symbol;
-  assign bin_start = late[5].bin_start;
-  assign bin_end = tag_valid[5] && late[5].bin_end;
-  assign first_bin = late[5].first_bin;
-  assign last_bin = late[5].last_bin;
-  assign first_snapshot = late[5].first_snapshot;
+  assign accumulate = tag_valid[5] && tag[5].symbol;
+  assign bin_start = tag[5].bin_start;
+  assign bin_end = tag_valid[5] && tag[5].bin_end;
+  assign first_bin = tag[5].first_bin;
+  assign last_bin = tag[5].last_bin;
+  assign first_snapshot = tag[5].first_snapshot;
 
   // one-hot choice of the next cycle's FIR sample, zero for slots 256 and 257
   logic       feed_zero;
@@ -248,7 +248,7 @@ module lpm_step_engine
     end else begin
       case (phase)
         2'd0: begin
-          step_rx <= tag_valid[2] && late[2].symbol;
+          step_rx <= tag_valid[2] && tag[2].symbol;
           step_ref <= 1'b0;
           step_write <= 1'b1;
         end
@@ -259,7 +259,7 @@ module lpm_step_engine
         end
         2'd2: begin
           step_rx <= 1'b0;
-          step_ref <= tag_valid[2] && late[2].symbol;
+          step_ref <= tag_valid[2] && tag[2].symbol;
           step_write <= 1'b1;
         end
         default: begin
@@ -282,8 +282,7 @@ module lpm_step_engine
   end
 
   // macro pins, ingest and stepping never share a pair
-  logic [1:0] rx_read;
-  logic [1:0] ref_read;
+  logic [1:0] read;
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
     logic rx_step;
@@ -304,42 +303,29 @@ module lpm_step_engine
     assign ref_addr[bank] = ref_step ? step_address : write_address;
     assign ref_wd[bank] = ref_step ? {stepped, reference_x} : reference_word;
 
-    // read registers beside the macros
-    logic rx_clk;
-    logic ref_clk;
+    // read registers beside the macros, both words of a pair read together
+    logic read_clk;
 
     always_ff @(posedge clk) begin
       if (!rst_sync_n) begin
-        rx_read[bank] <= 1'b0;
-        ref_read[bank] <= 1'b0;
+        read[bank] <= 1'b0;
       end else begin
-        rx_read[bank] <= rx_step && !step_write;
-        ref_read[bank] <= ref_step && !step_write;
+        read[bank] <= rx_step && !step_write;
       end
     end
 
-    clock_gate u_rx_gate (
+    clock_gate u_read_gate (
       .clk         (clk),
-      .enable      (rx_read[bank] || !rst_sync_n),
+      .enable      (read[bank] || !rst_sync_n),
       .test_enable (scan_en),
-      .gated_clk   (rx_clk)
-    );
-
-    clock_gate u_ref_gate (
-      .clk         (clk),
-      .enable      (ref_read[bank] || !rst_sync_n),
-      .test_enable (scan_en),
-      .gated_clk   (ref_clk)
+      .gated_clk   (read_clk)
     );
 
     logic [63:0] rx_held;
     logic [63:0] ref_held;
 
-    always_ff @(posedge rx_clk) begin
+    always_ff @(posedge read_clk) begin
       rx_held <= rx_rd_out[bank];
-    end
-
-    always_ff @(posedge ref_clk) begin
       ref_held <= ref_rd_out[bank];
     end
 
@@ -350,7 +336,7 @@ module lpm_step_engine
   // pair status, release and busy
   logic release_now;
 
-  assign release_now = phase == 2'd3 && tag_valid[2] && late[2].bin_end && late[2].last_bin;
+  assign release_now = phase == 2'd3 && tag_valid[2] && tag[2].bin_end && tag[2].last_bin;
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin

@@ -1,17 +1,17 @@
 module lpm_step_fir
   import lpm_pkg::*;
 (
-  input  logic                   clk,
-  input  logic                   rst_sync_n,
-  input  logic                   scan_en,
-  input  logic                   ctl_load,
+  input  logic                    clk,
+  input  logic                    rst_sync_n,
+  input  logic                    scan_en,
+  input  logic                    ctl_load,
   input  logic [32*STEP_TAPS-1:0] coef_taps,
-  input  logic                   enable,
-  input  logic [7:0]             feed_select,
-  input  logic [STEP_TAPS-1:1]   feed_taps,
-  input  logic [63:0]            rx_word [2],
-  input  logic [63:0]            ref_word [2],
-  output logic [31:0]            stepped
+  input  logic                    enable,
+  input  logic [7:0]              feed_select,
+  input  logic [STEP_TAPS-1:1]    feed_taps,
+  input  logic [63:0]             rx_word [2],
+  input  logic [63:0]             ref_word [2],
+  output logic [31:0]             stepped
 );
 
   localparam int DELAY_LENGTH = 4 * (STEP_TAPS - 1);
