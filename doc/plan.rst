@@ -271,6 +271,48 @@ so that the edge rails stay inside it, and measures 151.632 by 66.960 um. The
 floorplan then fills 53.94% of the core. The floorplan check holds it to 54%
 within half a point, which covers the rounding and the tap estimate.
 
+The top's outline follows from the lane's abstract. Lane corners sit on the
+0.048 um pitch of M4 and M5, so that the lanes' edge pins stay on the top's
+tracks, and each channel is the narrowest such width of at least 10 um. A
+channel also runs south of row 0, where the lanes' scan pins are. The east
+column is as wide as the keep-out, because the top logic needs less than half
+of the column under it. The core keeps 1.08 um inside the die, and the rows
+stop 1.08 um short of the lanes and the keep-out.
+
+.. list-table:: Top outline from the first lane abstract and top synthesis
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - lane abstract
+     - 151.416 by 67.230 um
+   * - die
+     - 399.978 by 310.230 um, 1.29:1
+   * - channels between columns, between rows and south of row 0
+     - 10.008, 10.002 and 10.032 um
+   * - west strip
+     - 15.024 um
+   * - keep-out
+     - 62.100 um square
+   * - east column
+     - 62.114 um wide
+   * - top cells, with the scan swap, over the column under the keep-out
+     - 3,525 over 15,347 um2, 23%
+
+Each lane's tap pins hold its 40 ``tap_field`` bits and then its 12
+``tap_symbol`` bits, ascending from south to north on M4 at a 0.144 um pitch.
+The two groups of row ``r`` stack up from the row's south edge, lane ``2r``
+first, so the pins run in lane order and lane ``2r+1``'s bus turns east into
+the channel south of the row. ``clk_core``, ``rst_core_n``, ``tap_valid`` and
+``tap_ready`` sit at the middle of the west edge. A region holds the port
+registers and the registers of the port's take logic in the strip. On the
+south edge under the east column, the scan pins come first from the west and
+the management pins follow, on M5 at a 0.48 um pitch.
+
+The top's M8 and M9 mesh is shifted so that its last straps run 2 um outside
+the keep-out's south and west sides, where they form the keep-out's ring. The
+die edges close its other two sides.
+
 Power
 -----
 
