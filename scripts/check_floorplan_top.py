@@ -14,6 +14,8 @@ SUPPLIES = ("VDD", "VSS")
 MESH_LAYERS = ("M8", "M9")
 ROUTING_LAYERS = tuple(f"M{index}" for index in range(1, 10))
 SIGNAL_LAYER_LIMIT = 7
+# a ring strap ends at the last strap of its net that it crosses, within one mesh pitch and the core margin of the die edge
+RING_END = 10.0
 
 
 def lef_size(path, macro):
@@ -122,11 +124,10 @@ def floorplan_faults(def_file, lane_lef):
                 faults.append(f"{net} has no {layer} straps")
         if keepout is not None:
             kx0, ky0, kx1, ky1 = keepout
-            reach = 0.9 * (kx1 - kx0)
-            west = [box for layer, box in shapes if layer == "M9" and kx0 - 10.0 <= box[2] <= kx0
-                    and box[1] <= ky0 and box[3] >= ky0 + reach]
-            south = [box for layer, box in shapes if layer == "M8" and ky0 - 10.0 <= box[3] <= ky0
-                     and box[0] <= kx0 and box[2] >= kx0 + reach]
+            west = [box for layer, box in shapes if layer == "M9" and kx0 - RING_END <= box[2] <= kx0
+                    and box[1] <= ky0 and box[3] >= ky1 - RING_END]
+            south = [box for layer, box in shapes if layer == "M8" and ky0 - RING_END <= box[3] <= ky0
+                     and box[0] <= kx0 and box[2] >= kx1 - RING_END]
             if not west:
                 faults.append(f"no {net} M9 strap runs along the keep-out's west side")
             if not south:
