@@ -297,7 +297,7 @@ stop 1.08 um short of the lanes and the keep-out.
    * - east column
      - 62.114 um wide
    * - top cells, with the scan swap, over the column under the keep-out
-     - 3,525 over 15,347 um2, 23%
+     - 3,534 over 15,345 um2, 23%
 
 Each lane's tap pins hold its 40 ``tap_field`` bits and then its 12
 ``tap_symbol`` bits, ascending from south to north on M4 at a 0.144 um pitch.
