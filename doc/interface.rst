@@ -492,7 +492,8 @@ Lane partition ports
      - out
      - 1
      - west
-     - one-cycle pulse: a buffer pair has been stepped and is free
+     - one-cycle pulse in the cycle after the pair's last write-back, about
+       14 cycles before ``ctl_done``: the pair is free
    * - ``coef_taps``
      - in
      - 32 x STEP_TAPS
@@ -508,6 +509,8 @@ Lane partition ports
      - 1
      - east
      - loads ``coef_taps``, ``coef_scale`` and ``ctl_bins`` into the active set
+       in its own cycle. The reference level table follows a cycle later, so
+       the first beat reaches the lane at least one cycle after ``ctl_load``.
    * - ``ctl_first``
      - in
      - 1
@@ -518,7 +521,7 @@ Lane partition ports
      - in
      - 1
      - east
-     - while high, no new snapshot starts stepping
+     - registered: from the next cycle, no new snapshot starts stepping
    * - ``ctl_bins``
      - in
      - 8
@@ -528,7 +531,8 @@ Lane partition ports
      - out
      - 1
      - east
-     - a snapshot is being stepped
+     - a snapshot is being stepped, from its first slot until the cycle after
+       the ``ctl_done`` of the last snapshot in flight
    * - ``ctl_done``
      - out
      - 1
@@ -556,8 +560,17 @@ Lane partition ports
      - south
      - the lane's two scan chains
 
-Every lane input and output is registered inside the lane. The active set
-loads only on ``ctl_load``, which the top pulses between accumulations.
+Every lane input and output is registered inside the lane, except
+``rst_sync_n``, ``scan_en`` and ``test_mode``, which come from registers or
+static pins of the top. The active set loads only on ``ctl_load``, which the
+top pulses between accumulations.
+
+A full buffer pair starts stepping once the previous snapshot's last slot has
+been issued, so the last write-back and profile update of one snapshot overlap
+the first cycles of the next. Starts align to the four-cycle slot phase, which
+costs up to 3 cycles. The profile read-modify-write holds ``u_profile`` for 5
+cycles a bin, and a ``prof_req`` whose SRAM cycle (the cycle after the request
+reaches the lane input) falls in that window is dropped.
 
 Requests that meet on one resource
 ----------------------------------
