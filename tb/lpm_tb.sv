@@ -160,6 +160,7 @@ module lpm_tb;
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL %0d errors in %s", errors, test_name);
+      $fatal(1, "%0d checks failed", errors);
     end
     $finish;
   endfunction
