@@ -246,11 +246,13 @@ def case_config(step):
     case.send(packet(UNKNOWN_OPCODE, 0, [0x1234, 0x5678]))
     case.send(packet(0x00, 0, []))
     case.send(packet(0xFF, 3, [0x0001]))
+    case.send(packet(UNKNOWN_OPCODE, 0, [0x0500_0000, 0x0300_0001, 3], last_at=1))
     case.accumulate()
 
     zero_taps = [0] * step
     case.send(packet(model.SCALE, 0, [100, 200]))
     case.send(packet(model.SCALE, 1, [100]))
+    case.send(packet(model.SCALE, 1, [100], last_at=0))
     case.send(packet(model.COEF, 8, zero_taps))
     case.send(packet(model.COEF, 0, zero_taps[:-1]))
     case.send(packet(model.SPANS, 17, [0x0200] * 17))
@@ -432,11 +434,21 @@ def case_dark(step):
     generator = numpy.random.default_rng(101)
     strengths = link_strengths(generator)
     strengths[7] = -strengths[7]
-    stored = [snapshot(generator, strengths, dark_lanes=(6,))]
+    stored = [snapshot(generator, strengths, dark_lanes=(6,)), snapshot(generator, [0.008] * model.LANES)]
     case = Case("dark", step, stored)
     taps = random_taps(102, step)
     taps[5] = lane_taps(generator, step, main=8192)
     config = configuration(step, taps=taps, scale=MATCHED_SCALE, bins=6, spans=[(0, 3), (3, 3)])
+    case.send(model.config_packets(config))
+    case.accumulate()
+
+    # lanes 0 to 3 grow and 4 to 7 fade, so the slopes and the tilt saturate
+    taps = []
+    for lane in range(model.LANES):
+        lane_set = [(0, 0)] * step
+        lane_set[step // 2] = (26000 if lane < 4 else 9000, 0)
+        taps.append(lane_set)
+    config = configuration(step, taps=taps, scale=MATCHED_SCALE, bins=4, spans=[(1, 3), (0, 2)])
     case.send(model.config_packets(config))
     case.accumulate()
     return case
@@ -466,6 +478,10 @@ def case_commit_race(step):
         scale, spans = sets[(point + 1) % 2]
         case.send(scale_packet(scale) + spans_packet(spans))
         case.race(commit_packet())
+
+    case.send(scale_packet(500) + spans_packet([(0, 2)] * 3) + commit_packet())
+    case.send(scale_packet(1500) + spans_packet([(0, 2)] * 2) + commit_packet())
+    case.accumulate()
     return case
 
 
