@@ -809,7 +809,7 @@ module lpm_tb;
 
   task automatic run_config();
     int phases [8];
-    phases = '{12, 3, 10, 3, 3, 10, 12, 0};
+    phases = '{12, 4, 11, 3, 3, 10, 12, 0};
     foreach (phases[i]) begin
       if (phases[i] > 0) send_cfg_packets(phases[i]);
       settle();
@@ -1143,10 +1143,12 @@ module lpm_tb;
   endtask
 
   task automatic run_dark();
-    send_cfg_packets(12);
-    settle();
-    accumulation(1);
-    wait_results(20000);
+    repeat (2) begin
+      send_cfg_packets(12);
+      settle();
+      accumulation(1);
+      wait_results(20000);
+    end
   endtask
 
   task automatic run_abort();
@@ -1238,6 +1240,16 @@ module lpm_tb;
       wait_results(20000);
     end
     $display("commit_race: %0d accumulations kept the loaded set, %0d were reloaded", old_set, new_set);
+
+    // a second COMMIT that may land while the first one's set is being loaded
+    wait_tap_ready(100000);
+    wait_core(8);
+    lows = tap_ready_lows;
+    send_cfg_packets(6);
+    wait_core(200);
+    accumulation(1);
+    if (lows_at_first_beat == lows) fail("two COMMITs before the first beat did not reload the lanes");
+    wait_results(20000);
   endtask
 
   // watchdog
