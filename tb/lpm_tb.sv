@@ -244,13 +244,17 @@ module lpm_tb;
     core_skew = core_period / 4.0;
     fork
       forever begin
-        #(core_low) clk_core = 1'b1;
+        #(core_low);
+        core_edge_time = $realtime;
+        clk_core = 1'b1;
         #(core_high) clk_core = 1'b0;
       end
       begin
         #0.3;
         forever begin
-          #(MGMT_PERIOD / 2.0) clk_mgmt = 1'b1;
+          #(MGMT_PERIOD / 2.0);
+          mgmt_edge_time = $realtime;
+          clk_mgmt = 1'b1;
           #(MGMT_PERIOD / 2.0) clk_mgmt = 1'b0;
         end
       end
@@ -261,7 +265,6 @@ module lpm_tb;
 
   always @(posedge clk_core) begin
     core_cycle = core_cycle + 1;
-    core_edge_time = $realtime;
     if (checking) begin
       if ($isunknown(tap_ready)) fail("tap_ready is unknown");
       if (tap_pending && !core_reset_seen && rst_core_n === 1'b1 && !traffic_stop)
@@ -299,7 +302,6 @@ module lpm_tb;
   always @(posedge clk_mgmt) begin
     bit exempt;
     mgmt_cycle = mgmt_cycle + 1;
-    mgmt_edge_time = $realtime;
     if (checking) begin
       if ($isunknown(cfg_ready)) fail("cfg_ready is unknown");
       if ($isunknown(res_valid)) fail("res_valid is unknown");
@@ -503,6 +505,7 @@ module lpm_tb;
     end
   endtask
 
+  // the edge time is set before the edge, so a caller woken by the edge still waits
   task automatic set_res_ready(input logic value);
     if ($realtime == mgmt_edge_time) #(mgmt_skew);
     res_ready = value;
@@ -850,7 +853,7 @@ module lpm_tb;
     tap_gap_percent = 30;
     cfg_gap_percent = 40;
     res_mode = READY_MANUAL;
-    res_ready = 1'b0;
+    set_res_ready(1'b0);
     send_cfg_packets(12);
     settle();
     expect_packets(3);
