@@ -37,7 +37,7 @@ read_rtl {*}$sources {*}[read_list [dict get $setting files]]
 read_sdc -read_dir /opt/signoff [dict get $setting sdc]
 
 # an always-open clock gate would otherwise be swept
-set gates [get_cells -hierarchical -quiet -filter {ref_name =~ ICG*}]
+set gates [get_cells -quiet -of_objects [get_pins -hierarchical -quiet */GCLK]]
 if {[llength $gates]} { set_dont_touch $gates }
 
 set out [dict get $setting out]

@@ -15,12 +15,14 @@ SIM_RUN = $(SIM) sim
 SIM_VERILATE = $(SIM) verilate
 
 # synthesis of a level: $(call synthesize,TOP,FOLDER,SDC,BLACKBOXES,LIBERTY)
-# the timing notes go to timing.txt, and a clock relaxed for one far path is shouted, since the rest of that clock is then built slow
+# a constraint that synthesis could not apply is only a warning in its log, so it stops the make call here
+# a clock relaxed for one far path is shouted, since the rest of that clock is then built slow
 define synthesize
 @echo "synthesis of $(1) into $(2)"
 @$(SYNTH) tools/synth.tcl top=$(1) out=$(2) files=$(2)/files.f include=$(2)/include.f sdc=$(3) \
 	"blackbox=$(4)" "liberty=$(5)" dont_use=$(SYNTH_DONT_USE) threads=$(SYNTH_THREADS) \
 	> $(2)/synth.log 2>&1 || { tail -20 $(2)/synth.log; exit 1; }
+@if grep 'SDC-002' $(2)/synth.log; then echo "$(1): a constraint was not applied"; rm -f $(2)/$(1).v; exit 1; fi
 @grep -h -e 'FLOW-040' -e 'FLOW-041' -e 'FLOW-042' -e 'FLOW-046' -e 'PROOF-001' $(2)/synth.log > $(2)/timing.txt || true
 @cat $(2)/timing.txt
 @if grep -q 'FLOW-042' $(2)/timing.txt; then echo "$(1): a path misses the clock by far and synthesis relaxed the whole clock: mend that path first"; fi
