@@ -294,7 +294,9 @@ def case_config(step):
 def case_workload(step, count):
     case = Case("workload", step, snapshots(31, 2))
     taps = random_taps(32, step)
-    tuned = configuration(step, taps=taps, scale=MATCHED_SCALE, bins=128, spans=[(0, 32), (32, 32), (64, 32), (96, 32)])
+    spans = [(0, 128), (0, 127), (1, 100), (3, 77), (5, 64), (10, 50), (20, 33), (30, 17),
+             (40, 13), (50, 11), (60, 9), (70, 7), (80, 6), (90, 5), (100, 3), (126, 2)]
+    tuned = configuration(step, taps=taps, scale=MATCHED_SCALE, bins=128, spans=spans)
     case.accumulate(during=model.config_packets(tuned))
     for _ in range(count - 1):
         case.accumulate()
@@ -349,7 +351,7 @@ def case_core_reset(step):
     case.send(table_packets(2, [(0, 2)]))
     case.accumulate()
 
-    case.send_lost(packet(model.COEF, 4, [0x0500_0000, 0x0300_0001, 0x0500_0000, 0x0300_0001][:step]))
+    case.send_lost(packet(model.COEF, 4, [0x0500_0000] * step))
     case.block.core_reset()
     case.send(table_packets(3, [(0, 2), (1, 2)], scale=700))
     case.accumulate()
