@@ -118,6 +118,7 @@ module lpm_tb;
   int snapshots_started = 0;
   longint first_beat_cycle [$];
   longint last_beat_cycle = 0;
+  longint last_beat_cycles [$];
   realtime last_beat_time = 0.0;
   int tap_ready_lows = 0;
   int lows_at_first_beat = 0;
@@ -287,6 +288,7 @@ module lpm_tb;
           if (snapshot_beats == BEATS) begin
             snapshot_beats = 0;
             last_beat_cycle = core_cycle;
+            last_beat_cycles.push_back(core_cycle);
             last_beat_time = $realtime;
           end
         end
@@ -872,6 +874,21 @@ module lpm_tb;
     wait_results(100000);
   endtask
 
+  // stepping starts only when a pair is full, and the next snapshot of the accumulation
+  // comes in the last 300 cycles of the running one, so it never waits for a whole snapshot
+  function automatic void check_admission(input int first, input int count, input int bin_count);
+    longint stepping;
+    longint lead;
+    stepping = bin_count * 1032;
+    for (int k = first; k < first + count - 1; k++) begin
+      lead = last_beat_cycles[k] + stepping - first_beat_cycle[k + 1];
+      if (lead > 300) fail($sformatf("snapshot %0d admitted %0d cycles before the running one can end its stepping", k + 1, lead));
+      if (k == first && lead <= -4) fail($sformatf("snapshot %0d admitted only after the running one ended its stepping", k + 1));
+      if (k > first && first_beat_cycle[k + 1] - first_beat_cycle[k] >= stepping + 261)
+        fail($sformatf("snapshot %0d waited for a whole snapshot", k + 1));
+    end
+  endfunction
+
   task automatic run_accumulate();
     tap_hold = 1'b1;
     check_cfg_ready = 1'b1;
@@ -887,6 +904,7 @@ module lpm_tb;
         send_cfg_packets(11);
       end
     join
+    check_admission(0, 3, 3);
     res_mode = READY_MANUAL;
     wait (packets_whole == 1);
     set_res_ready(1'b0);
