@@ -54,17 +54,19 @@ $(LANE)/synth/lpm_lane.v: $(LANE)/synth/inputs.sha
 	$(CELL_COUNTS) $@ > $(@D)/counts.txt
 	head -28 $(@D)/counts.txt
 
-# top synthesis, with the lane as a black box of its RTL ports
+# top synthesis, with the lane as a black box of its RTL ports, or of its slow view when LANE_VIEW names it
 synth-top: $(TOP)/synth/lpm_top.v
 
+LANE_VIEW ?=
+
 $(TOP)/synth/inputs.sha: FORCE
-	@$(STAMP) $@ --design designs/lpm_top.json --file constraints/lpm_top $(addprefix --file ,$(SYNTH_INPUTS)) \
+	@$(STAMP) $@ --design designs/lpm_top.json --file constraints/lpm_top $(addprefix --file ,$(SYNTH_INPUTS) $(LANE_VIEW)) \
 		--setting "$(SYNTH_VERSION)" --setting "blackbox lpm_lane"
 
 $(TOP)/synth/lpm_top.v: $(TOP)/synth/inputs.sha
 	$(DESIGN_FILES) designs/lpm_top.json > $(@D)/files.f
 	$(DESIGN_FILES) --include designs/lpm_top.json > $(@D)/include.f
-	$(call synthesize,lpm_top,$(@D),constraints/lpm_top/func.sdc,lpm_lane,$(SYNTH_LIBERTY))
+	$(call synthesize,lpm_top,$(@D),constraints/lpm_top/func.sdc,lpm_lane,$(SYNTH_LIBERTY) $(LANE_VIEW))
 	$(CELL_COUNTS) $@ > $(@D)/counts.txt
 	head -28 $(@D)/counts.txt
 
