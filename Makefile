@@ -19,6 +19,7 @@ SYNTH_LIBERTY = $(call asap7_liberty,LVT SLVT RVT) $(SRAM_LIBERTY)
 # synthesis
 SYNTH_DONT_USE = flow/synth/dont_use.txt
 SYNTH_THREADS = 8
+SLVT_MAX_PERCENT = 32
 SYNTH_INPUTS = tools/tools.mk tools/synth.tcl $(SYNTH_DONT_USE) $(SYNTH_LIBERTY)
 
 # equivalence
@@ -29,7 +30,7 @@ PHYSICAL_CELLS = TAPCELL_* FILLER* DECAP*
 
 STAMP = python3 scripts/stamp.py
 DESIGN_FILES = python3 scripts/design_files.py
-CELL_COUNTS = python3 scripts/cell_counts.py
+CELL_COUNTS = python3 scripts/cell_counts.py --max-slvt $(SLVT_MAX_PERCENT) --dont-use $(SYNTH_DONT_USE)
 
 LANE = build/lpm_lane
 TOP = build/lpm_top
@@ -45,7 +46,7 @@ synth-lane: $(LANE)/synth/lpm_lane.v
 
 $(LANE)/synth/inputs.sha: FORCE
 	@$(STAMP) $@ --design designs/lpm_lane.json --file constraints/lpm_lane $(addprefix --file ,$(SYNTH_INPUTS)) \
-		--setting "$(SYNTH_VERSION)"
+		--setting "$(SYNTH_VERSION)" --setting "slvt $(SLVT_MAX_PERCENT)"
 
 $(LANE)/synth/lpm_lane.v: $(LANE)/synth/inputs.sha
 	$(DESIGN_FILES) designs/lpm_lane.json > $(@D)/files.f
@@ -61,7 +62,7 @@ LANE_VIEW ?=
 
 $(TOP)/synth/inputs.sha: FORCE
 	@$(STAMP) $@ --design designs/lpm_top.json --file constraints/lpm_top $(addprefix --file ,$(SYNTH_INPUTS) $(LANE_VIEW)) \
-		--setting "$(SYNTH_VERSION)" --setting "blackbox lpm_lane"
+		--setting "$(SYNTH_VERSION)" --setting "slvt $(SLVT_MAX_PERCENT)" --setting "blackbox lpm_lane"
 
 $(TOP)/synth/lpm_top.v: $(TOP)/synth/inputs.sha
 	$(DESIGN_FILES) designs/lpm_top.json > $(@D)/files.f

@@ -1,5 +1,6 @@
 import argparse
 import collections
+import fnmatch
 import re
 import sys
 
@@ -52,6 +53,8 @@ def read_cells(path):
 def main():
     parser = argparse.ArgumentParser(description="Count the cells of a flat netlist by kind and threshold voltage.")
     parser.add_argument("netlist")
+    parser.add_argument("--max-slvt", type=float, help="fail above this share of SLVT standard cells, in percent")
+    parser.add_argument("--dont-use", help="fail on any cell that this list bars")
     args = parser.parse_args()
 
     cells = read_cells(args.netlist)
@@ -91,6 +94,20 @@ def main():
     print("cell kinds")
     for name, count in sorted(cells.items(), key=lambda item: (-item[1], item[0])):
         print(f"{name:32} {count}")
+
+    failures = []
+    if args.max_slvt is not None and share > args.max_slvt:
+        failures.append(f"SLVT cells are {share:.1f}% of the standard cells, over {args.max_slvt:g}%")
+    if args.dont_use:
+        with open(args.dont_use) as handle:
+            patterns = [line.split("#")[0].split()[0] for line in handle if line.split("#")[0].strip()]
+        barred = sorted(name for name in cells if any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns))
+        if barred:
+            failures.append("barred cells in the netlist: " + " ".join(barred))
+    for failure in failures:
+        print(f"{args.netlist}: {failure}", file=sys.stderr)
+    if failures:
+        sys.exit(1)
 
 
 if __name__ == "__main__":
