@@ -53,7 +53,7 @@ $(LANE)/synth/lpm_lane.v: $(LANE)/synth/inputs.sha
 	$(DESIGN_FILES) --include designs/lpm_lane.json > $(@D)/include.f
 	$(call synthesize,lpm_lane,$(@D),constraints/lpm_lane/func.sdc,,$(SYNTH_LIBERTY))
 	$(CELL_COUNTS) $@ > $(@D)/counts.txt
-	head -28 $(@D)/counts.txt
+	@sed -n "1,/^$$/p" $(@D)/counts.txt
 
 # top synthesis, with the lane as a black box of its RTL ports, or of its slow view when LANE_VIEW names it
 synth-top: $(TOP)/synth/lpm_top.v
@@ -69,7 +69,7 @@ $(TOP)/synth/lpm_top.v: $(TOP)/synth/inputs.sha
 	$(DESIGN_FILES) --include designs/lpm_top.json > $(@D)/include.f
 	$(call synthesize,lpm_top,$(@D),constraints/lpm_top/func.sdc,lpm_lane,$(SYNTH_LIBERTY) $(LANE_VIEW))
 	$(CELL_COUNTS) $@ > $(@D)/counts.txt
-	head -28 $(@D)/counts.txt
+	@sed -n "1,/^$$/p" $(@D)/counts.txt
 
 # lane equivalence, of the synthesized netlist and of the placed one with its scan chains
 equiv-lane: $(LANE)/equiv/synth.pass
