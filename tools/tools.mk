@@ -28,9 +28,9 @@ define synthesize
 @if grep -q 'FLOW-042' $(2)/timing.txt; then echo "$(1): a path misses the clock by far and synthesis relaxed the whole clock: mend that path first"; fi
 endef
 
-# equivalence of a netlist with the RTL: $(call equivalence,TOP,NETLIST,STAGES,DESIGN,FOLDER,CLOCKS,SCAN_OUTPUTS,PHYSICAL_CELLS)
+# equivalence of a netlist with the RTL: $(call equivalence,TOP,NETLIST,STAGES,DESIGN,FOLDER,CLOCKS,SCAN_OUTPUTS,PHYSICAL_CELLS,BLACKBOXES)
 define equivalence
 @echo "equivalence of $(2) with the RTL of $(1)"
 @tools/equiv top=$(1) netlist=$(2) stages=$(3) design=$(4) work=$(5) "clocks=$(6)" "scan_ports=$(7)" \
-	"drop_cells=$(8)" "liberty=$(SYNTH_LIBERTY)" threads=$(EQUIV_THREADS) budget=$(EQUIV_BUDGET)
+	"drop_cells=$(8)" "blackbox=$(9)" "liberty=$(SYNTH_LIBERTY)" threads=$(EQUIV_THREADS) budget=$(EQUIV_BUDGET)
 endef
