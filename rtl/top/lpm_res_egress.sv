@@ -23,8 +23,7 @@ module lpm_res_egress (
   assign out_free = ~res_valid | res_ready;
   assign load_abort = abort_pending & out_free;
 
-  // the fifo unblocks a cycle before this domain leaves reset
-  assign fifo_ready = rst_n & out_free & ~abort_pending;
+  assign fifo_ready = out_free & ~abort_pending;
   assign pop = fifo_valid & fifo_ready;
   assign in_packet_next = pop ? ~fifo_data[32] : in_packet;
 
