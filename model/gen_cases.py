@@ -266,6 +266,8 @@ def case_config(step):
     cut_taps = [0x0500_0000, 0x0300_0001, 0x7FFF_7FFF, 0x0100_0003][:step]
     case.send(packet(model.COEF, 2, cut_taps, last_at=step - 1))
     case.send(packet(model.SCALE, 0, [40, 0x0200_0001], length=1))
+    case.send(packet(model.SCALE, 0, [40], last_at=0))
+    case.send(packet(model.SCALE, 0, [40, 0x0200_0001, 0x0500_0000], length=1))
     case.send(packet(model.COMMIT, 0, [0x0500_0000], length=0))
     case.accumulate()
 
@@ -436,7 +438,8 @@ def case_dark(step):
     generator = numpy.random.default_rng(101)
     strengths = link_strengths(generator)
     strengths[7] = -strengths[7]
-    stored = [snapshot(generator, strengths, dark_lanes=(6,)), snapshot(generator, [0.008] * model.LANES)]
+    stored = [snapshot(generator, strengths, dark_lanes=(6,))]
+    stored += [snapshot(generator, [0.008] * model.LANES) for _ in range(2)]
     case = Case("dark", step, stored)
     taps = random_taps(102, step)
     taps[5] = lane_taps(generator, step, main=8192)
@@ -444,15 +447,16 @@ def case_dark(step):
     case.send(model.config_packets(config))
     case.accumulate()
 
-    # lanes 0 to 3 grow and 4 to 7 fade, so the slopes and the tilt saturate
-    taps = []
-    for lane in range(model.LANES):
-        lane_set = [(0, 0)] * step
-        lane_set[step // 2] = (26000 if lane < 4 else 9000, 0)
-        taps.append(lane_set)
-    config = configuration(step, taps=taps, scale=MATCHED_SCALE, bins=4, spans=[(1, 3), (0, 2)])
-    case.send(model.config_packets(config))
-    case.accumulate()
+    # half the lanes grow and half fade, so the slopes and the tilt saturate both ways
+    for growing in (range(4), range(4, 8)):
+        taps = []
+        for lane in range(model.LANES):
+            lane_set = [(0, 0)] * step
+            lane_set[step // 2] = (26000 if lane in growing else 9000, 0)
+            taps.append(lane_set)
+        config = configuration(step, taps=taps, scale=MATCHED_SCALE, bins=4, spans=[(1, 3), (0, 2)])
+        case.send(model.config_packets(config))
+        case.accumulate()
     return case
 
 
@@ -483,6 +487,10 @@ def case_commit_race(step):
 
     case.send(scale_packet(500) + spans_packet([(0, 2)] * 3) + commit_packet())
     case.send(scale_packet(1500) + spans_packet([(0, 2)] * 2) + commit_packet())
+    case.accumulate()
+    case.send(scale_packet(900) + spans_packet([(0, 2)]) + commit_packet() + commit_packet())
+    case.accumulate()
+    case.send(scale_packet(1300) + spans_packet([(0, 2)] * 2) + commit_packet() + scale_packet(1400) + commit_packet())
     case.accumulate()
     return case
 
