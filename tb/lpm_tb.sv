@@ -814,7 +814,7 @@ module lpm_tb;
 
   task automatic run_config();
     int phases [8];
-    phases = '{12, 4, 11, 3, 3, 10, 12, 0};
+    phases = '{12, 4, 11, 5, 3, 10, 12, 0};
     foreach (phases[i]) begin
       if (phases[i] > 0) send_cfg_packets(phases[i]);
       settle();
@@ -1164,7 +1164,7 @@ module lpm_tb;
   endtask
 
   task automatic run_dark();
-    repeat (2) begin
+    repeat (3) begin
       send_cfg_packets(12);
       settle();
       accumulation(1);
@@ -1222,11 +1222,13 @@ module lpm_tb;
   endtask
 
   task automatic run_commit_race();
+    int doubles [3];
     int offset;
     int lows;
     bit reloaded;
     int old_set;
     int new_set;
+    doubles = '{6, 4, 5};
     send_cfg_packets(4);
     settle();
     old_set = 0;
@@ -1263,14 +1265,16 @@ module lpm_tb;
     $display("commit_race: %0d accumulations kept the loaded set, %0d were reloaded", old_set, new_set);
 
     // a second COMMIT that may land while the first one's set is being loaded
-    wait_tap_ready(100000);
-    wait_core(8);
-    lows = tap_ready_lows;
-    send_cfg_packets(6);
-    wait_core(200);
-    accumulation(1);
-    if (lows_at_first_beat == lows) fail("two COMMITs before the first beat did not reload the lanes");
-    wait_results(20000);
+    foreach (doubles[i]) begin
+      wait_tap_ready(100000);
+      wait_core(8);
+      lows = tap_ready_lows;
+      send_cfg_packets(doubles[i]);
+      wait_core(200);
+      accumulation(1);
+      if (lows_at_first_beat == lows) fail("two COMMITs before the first beat did not reload the lanes");
+      wait_results(20000);
+    end
   endtask
 
   // watchdog
