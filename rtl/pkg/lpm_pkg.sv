@@ -1,7 +1,7 @@
 package lpm_pkg;
 
   // sizing
-  localparam int STEP_TAPS = 3;
+  localparam int STEP_TAPS = 4;
   localparam int STEP_DELAY = STEP_TAPS / 2;
 
   // snapshot and bins
