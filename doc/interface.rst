@@ -561,8 +561,8 @@ Lane partition ports
      - the lane's two scan chains
 
 Every lane input and output is registered inside the lane, except
-``rst_sync_n``, ``scan_en`` and ``test_mode``, which come from registers or
-static pins of the top. The active set loads only on ``ctl_load``, which the
+``scan_en`` and ``test_mode``, which are static in each mode. The registered
+``rst_sync_n`` releases the lane one cycle after the top's core logic. The active set loads only on ``ctl_load``, which the
 top pulses between accumulations.
 
 A full buffer pair starts stepping once the previous snapshot's last slot has

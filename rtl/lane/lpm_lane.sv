@@ -36,6 +36,13 @@ module lpm_lane
   // chains are stitched in the layout flow
   assign scan_out = '0;
 
+  // the reset is registered at the port like every other input, so its fan-out has a whole cycle
+  logic                 reset_n;
+
+  always_ff @(posedge clk_core) begin
+    reset_n <= rst_sync_n;
+  end
+
   logic                 write_valid;
   logic                 write_pair;
   logic [7:0]           write_address;
@@ -84,7 +91,7 @@ module lpm_lane
 
   lpm_ingest u_ingest (
     .clk            (clk_core),
-    .rst_sync_n     (rst_sync_n),
+    .rst_sync_n     (reset_n),
     .scan_en        (scan_en),
     .ctl_load       (ctl_load),
     .coef_scale     (coef_scale),
@@ -102,7 +109,7 @@ module lpm_lane
 
   lpm_step_engine u_step (
     .clk               (clk_core),
-    .rst_sync_n        (rst_sync_n),
+    .rst_sync_n        (reset_n),
     .scan_en           (scan_en),
     .test_mode         (test_mode),
     .ctl_load          (ctl_load),
@@ -185,7 +192,7 @@ module lpm_lane
 
   lpm_step_fir u_fir (
     .clk         (clk_core),
-    .rst_sync_n  (rst_sync_n),
+    .rst_sync_n  (reset_n),
     .scan_en     (scan_en),
     .ctl_load    (ctl_load),
     .coef_taps   (coef_taps),
@@ -199,7 +206,7 @@ module lpm_lane
 
   lpm_manakov u_manakov (
     .clk         (clk_core),
-    .rst_sync_n  (rst_sync_n),
+    .rst_sync_n  (reset_n),
     .scan_en     (scan_en),
     .enable      (manakov_enable),
     .phase       (phase),
@@ -211,7 +218,7 @@ module lpm_lane
 
   lpm_correlator u_corr (
     .clk              (clk_core),
-    .rst_sync_n       (rst_sync_n),
+    .rst_sync_n       (reset_n),
     .scan_en          (scan_en),
     .enable           (correlator_enable),
     .phase            (phase),
@@ -227,7 +234,7 @@ module lpm_lane
 
   lpm_profile_port u_prof (
     .clk            (clk_core),
-    .rst_sync_n     (rst_sync_n),
+    .rst_sync_n     (reset_n),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
     .phase          (phase),
