@@ -40,12 +40,12 @@ set_false_path -hold -from [get_ports rst_core_n]
 set_max_delay -ignore_clock_latency 2500 -from [get_ports rst_mgmt_n]
 set_false_path -hold -from [get_ports rst_mgmt_n]
 
-# scan chains 0 to 17 on clk_core and 18 on clk_mgmt
+# scan chains 0 to 19 on clk_core and 20 on clk_mgmt
 set core_scan_in {}
 set core_scan_out {}
-for {set chain 0} {$chain < 18} {incr chain} {
+for {set chain 0} {$chain < 20} {incr chain} {
     lappend core_scan_in {*}[get_ports "scan_in\[$chain\]"]
     lappend core_scan_out {*}[get_ports "scan_out\[$chain\]"]
 }
-set mgmt_scan_in [get_ports {scan_in[18]}]
-set mgmt_scan_out [get_ports {scan_out[18]}]
+set mgmt_scan_in [get_ports {scan_in[20]}]
+set mgmt_scan_out [get_ports {scan_out[20]}]

@@ -21,6 +21,9 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
+
+# setup repair, mostly buffering of the long wires between units
+repair_timing -setup
 detailed_placement
 global_connect
 

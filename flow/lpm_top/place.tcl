@@ -24,7 +24,7 @@ if {[llength $keepout] != 4} {
 # first placement, for the chain order
 global_placement -density $place_density
 
-# scan chains, two on clk_core and one on clk_mgmt
+# scan chains, four on clk_core and one on clk_mgmt
 set domains {}
 foreach clock {clk_core clk_mgmt} {
   foreach cell [all_registers -clock $clock -cells] {
@@ -75,6 +75,9 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
+
+# setup repair, mostly buffering of the long wires between units
+repair_timing -setup
 detailed_placement
 global_connect
 
