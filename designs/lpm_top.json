@@ -88,7 +88,8 @@
   "model": "model/lpm_model.py",
   "macros": [
     "fakeram_256x64",
-    "fakeram7_128x64"
+    "fakeram7_128x64",
+    "lpm_lane"
   ],
   "platform": "asap7",
   "flow": {

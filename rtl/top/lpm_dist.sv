@@ -40,6 +40,14 @@ module lpm_dist
   logic [LANES-1:0]    credit_free;
   logic                credits_ready;
 
+  // the core reset comes from the east column, so the strip takes its own copy a cycle later;
+  // tap_ready alone keeps the direct reset, which closes the port a cycle before the rest clears
+  logic                reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   assign take = tap_valid & tap_ready;
   assign count_zero = (beat_count == 8'd0);
   assign count_last = (beat_count == 8'd255);
@@ -49,18 +57,20 @@ module lpm_dist
 
   // beat count and ready
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       beat_count <= 8'd0;
+    end else if (take) begin
+      beat_count <= beat_count + 8'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       tap_ready <= 1'b0;
+    end else if (take) begin
+      tap_ready <= ~count_last | open_between;
     end else begin
-      if (take) begin
-        beat_count <= beat_count + 8'd1;
-      end
-      if (take) begin
-        tap_ready <= ~count_last | open_between;
-      end else begin
-        tap_ready <= ~count_zero | open_between;
-      end
+      tap_ready <= ~count_zero | open_between;
     end
   end
 
@@ -71,7 +81,7 @@ module lpm_dist
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       port_valid <= 1'b0;
       port_first <= 1'b0;
       snapshot_start <= 1'b0;
@@ -93,7 +103,7 @@ module lpm_dist
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       ing_valid <= '0;
       lane_first <= '0;
     end else begin
@@ -104,7 +114,7 @@ module lpm_dist
 
   // free buffer pair credits
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       release_seen <= '0;
     end else begin
       release_seen <= ing_release;
@@ -119,7 +129,7 @@ module lpm_dist
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       for (int lane = 0; lane < LANES; lane++) begin
         credit[lane] <= 2'd2;
       end
