@@ -49,6 +49,8 @@ model = ["tb/macros/fakeram7_128x64.sv"]
 
 [[macro]]
 name = "lpm_lane"
+lef = "build/lpm_lane/views/lpm_lane.lef"
+lib = { slow = "build/lpm_lane/views/lpm_lane_SS.lib", typical = "build/lpm_lane/views/lpm_lane_TT.lib", fast = "build/lpm_lane/views/lpm_lane_FF.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
