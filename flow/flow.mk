@@ -61,3 +61,6 @@ $(LANE)/views/lpm_lane_%.lib: $(LANE)/views/inputs.sha
 $(LANE)/views/lpm_lane.lef: $(LANE)/views/lpm_lane_SS.lib
 
 include flow/lpm_top/top.mk
+
+# the default build takes both levels through placement
+all: place-lane check-lane-floorplan abstract-lane place-top
