@@ -267,13 +267,15 @@ The committed set becomes active at the start of an accumulation, which is
 after a core reset and after each accumulation's readout and fits. The
 sequencer then pulses ``ctl_load`` to every lane, copies the span table, the
 bin count and the accumulation count, and opens admission once the load has
-taken effect. If a COMMIT lands after the load and before the first beat of
-the accumulation has been taken, ``tap_ready`` is lowered, the new set is
-loaded in the same way, and admission reopens. A beat taken in the same cycle
-as the COMMIT wins: that accumulation keeps the set it was loaded with, and
-the new one waits for the next accumulation. A COMMIT lands in the first cycle
-in which the committed set holds the new values. Configuration packets never
-stall on the datapath and never lower ``tap_ready`` during a snapshot.
+taken effect. A COMMIT lands in the first cycle in which the committed set
+holds the new values. If a COMMIT lands after the load and before the first
+beat of the accumulation has been taken, ``tap_ready`` is low from the second
+clock edge after the COMMIT lands, the new set is loaded in the same way, and
+admission reopens. A first beat taken before ``tap_ready`` falls, in the cycle
+in which the COMMIT lands or in the cycle after it, wins: that accumulation
+keeps the set it was loaded with, and the new one waits for the next
+accumulation. Configuration packets never stall on the datapath and
+never lower ``tap_ready`` during a snapshot.
 
 Lane datapath
 -------------

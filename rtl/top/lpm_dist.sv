@@ -39,6 +39,9 @@ module lpm_dist
   logic [1:0]          credit_next [LANES];
   logic [LANES-1:0]    credit_free;
   logic                credits_ready;
+  logic                admit_seen;
+  logic                admit_first_seen;
+  logic                commit_seen;
 
   // the core reset comes from the east column, so the strip takes its own copy a cycle later;
   // tap_ready alone keeps the direct reset, which closes the port a cycle before the rest clears
@@ -48,12 +51,26 @@ module lpm_dist
     reset_n <= rst_n;
   end
 
+  // the sequencer's controls cross the die from the east column and are registered here before any logic,
+  // so a commit closes the port a cycle after it lands and a first beat taken in either cycle wins
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      admit_seen <= 1'b0;
+      admit_first_seen <= 1'b0;
+      commit_seen <= 1'b0;
+    end else begin
+      admit_seen <= admit;
+      admit_first_seen <= admit_first;
+      commit_seen <= commit_pulse;
+    end
+  end
+
   assign take = tap_valid & tap_ready;
   assign count_zero = (beat_count == 8'd0);
   assign count_last = (beat_count == 8'd255);
 
   // a commit landing while the port waits for an accumulation's first beat closes it until the new set is loaded
-  assign open_between = admit & credits_ready & ~(admit_first & commit_pulse);
+  assign open_between = admit_seen & credits_ready & ~(admit_first_seen & commit_seen);
 
   // beat count and ready
   always_ff @(posedge clk) begin
@@ -89,7 +106,7 @@ module lpm_dist
     end else begin
       port_valid <= take;
       if (take & count_zero) begin
-        port_first <= admit_first;
+        port_first <= admit_first_seen;
       end
       snapshot_start <= take & count_zero;
       snapshot_end <= take & count_last;

@@ -41,8 +41,8 @@ module lpm_seq
   output logic [15:0]              acc_number
 );
 
-  // cycles from the last beat until every lane's pair is full
-  localparam int FILL_CYCLES = 7;
+  // cycles from the registered end of a snapshot until every lane's pair is full
+  localparam int FILL_CYCLES = 6;
   localparam int BIN_CYCLES = SLOTS * 4;
 
   typedef enum logic [2:0] {
@@ -78,6 +78,9 @@ module lpm_seq
   logic          run_admit;
   logic          readout_pending;
 
+  logic             start_seen;
+  logic             end_seen;
+  logic [LANES-1:0] lane_released;
   logic [LANES-1:0] busy_seen;
   logic [LANES-1:0] done_seen;
   logic [LANES-1:0] done_pending;
@@ -108,19 +111,26 @@ module lpm_seq
   logic          divide_store;
   logic          recip_done;
 
-  // lane status
+  // distributor and lane status
+  // the distributor's flags come across the die from the tap strip, so they are registered here before any logic
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      start_seen <= 1'b0;
+      end_seen <= 1'b0;
+      lane_released <= '0;
       busy_seen <= '0;
       done_seen <= '0;
     end else begin
+      start_seen <= snapshot_start;
+      end_seen <= snapshot_end;
+      lane_released <= release_seen;
       busy_seen <= ctl_busy;
       done_seen <= ctl_done;
     end
   end
 
   assign all_done = &(done_pending | done_seen);
-  assign all_released = &(release_pending | release_seen);
+  assign all_released = &(release_pending | lane_released);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -135,7 +145,7 @@ module lpm_seq
       if (all_released) begin
         release_pending <= '0;
       end else begin
-        release_pending <= release_pending | release_seen;
+        release_pending <= release_pending | lane_released;
       end
     end
   end
@@ -162,16 +172,18 @@ module lpm_seq
         end
       end
       STATE_OPEN: begin
-        if (snapshot_start) begin
+        if (start_seen) begin
           state_next = STATE_RUN;
         end else if (commit_pulse) begin
           state_next = STATE_CHECK;
         end
       end
+      // a first beat taken up to a cycle after the commit shows here within three cycles,
+      // so the reload waits for the wait count to run out
       STATE_CHECK: begin
-        if (snapshot_start) begin
+        if (start_seen) begin
           state_next = STATE_RUN;
-        end else begin
+        end else if (wait_count == 3'd0) begin
           state_next = STATE_LOAD;
         end
       end
@@ -214,7 +226,7 @@ module lpm_seq
     end else begin
       if (state == STATE_LOAD) begin
         admitted <= 8'd0;
-      end else if (snapshot_start) begin
+      end else if (start_seen) begin
         admitted <= admitted + 8'd1;
       end
       if (state == STATE_LOAD) begin
@@ -222,9 +234,9 @@ module lpm_seq
       end else if (all_done) begin
         finished <= finished + 8'd1;
       end
-      if (snapshot_start) begin
+      if (start_seen) begin
         ingesting <= 1'b1;
-      end else if (snapshot_end) begin
+      end else if (end_seen) begin
         ingesting <= 1'b0;
       end
     end
@@ -241,8 +253,8 @@ module lpm_seq
       stepping <= 1'b0;
       step_left <= 18'd0;
     end else begin
-      queued <= queued + 2'(snapshot_end) - 2'(step_begin);
-      if (snapshot_end) begin
+      queued <= queued + 2'(end_seen) - 2'(step_begin);
+      if (end_seen) begin
         fill_wait <= 3'(FILL_CYCLES);
       end else if (fill_wait != 3'd0) begin
         fill_wait <= fill_wait - 3'd1;
@@ -257,8 +269,8 @@ module lpm_seq
   end
 
   assign run_admit = (state == STATE_RUN)
-                   & ~snapshot_start
-                   & ~snapshot_end
+                   & ~start_seen
+                   & ~end_seen
                    & ~ingesting
                    & (admitted != acc_count)
                    & (queued == 2'd0)
