@@ -591,7 +591,8 @@ Requests that meet on one resource
      - the packet writes the staging set, and a COMMIT the committed set, at
        once. Neither touches the active set, which changes only between
        accumulations.
-   * - COMMIT in the cycle that an accumulation's first beat is taken
+   * - COMMIT in the cycle that an accumulation's first beat is taken, or in
+       the cycle before
      - the beat wins, and the commit waits for the next accumulation
    * - a snapshot's beats and a buffer pair being stepped
      - never meet: ingest writes only a free pair, by credit
