@@ -43,6 +43,61 @@ be 2 to 4 and is planned at 3. It is set in the package ``lpm_pkg`` so that
 the lane is instantiated with no parameter override. The cycle count does not
 depend on it.
 
+Sizing
+~~~~~~
+
+The lane was synthesized at each tap count with the committed flow (synthesis
+of the lane, ``make synth-lane``, on the RTL of the commit that set four taps,
+with the package edited for the other two). Four taps brings the lane nearest
+its planned 24,000 cells, so ``STEP_TAPS`` is 4. The lane is smaller than
+planned because its products are radix-4 carry-save trees shared across the
+four streams, and the top is larger because the staging and committed sets of
+the configuration hold about 2,200 registers.
+
+.. list-table:: Synthesized cells by tap count
+   :header-rows: 1
+
+   * - ``STEP_TAPS``
+     - Lane cells
+     - Lane flops
+   * - 2
+     - 12,481
+     - 2,148
+   * - 3
+     - 15,245
+     - 2,466
+   * - 4
+     - 18,389
+     - 2,784
+
+The late kit update bans full adders, majority cells and fractional-drive
+inverters and buffers. The frozen flow does not anticipate it, so synthesis
+uses them freely. Their counts after synthesis at four taps:
+
+.. list-table:: Cells of the kinds that the kit update bans
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Full adders
+     - Majority
+     - Fractional-drive inverters and buffers
+   * - lane
+     - 18,389
+     - 2,613
+     - 104
+     - 1,876
+   * - top
+     - 22,051
+     - 353
+     - 65
+     - 3,000
+
+A full adder rebuilt from allowed cells takes about twice its area. The lane's
+full adders are about a fifth of its standard-cell area, so the replacement
+adds about that much again to the cells, which the 54% start utilization
+leaves room for.
+
 Lane pipeline
 -------------
 

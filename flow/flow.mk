@@ -64,3 +64,18 @@ include flow/lpm_top/top.mk
 
 # the default build takes both levels through placement
 all: place-lane check-lane-floorplan abstract-lane place-top
+
+# small pictures of the placed levels for the documents, drawn from the placed DEFs
+.PHONY: pictures
+
+pictures: doc/images/lpm_lane_place.png doc/images/lpm_top_place.png
+
+doc/images/lpm_lane_place.png: $(LANE)/place/lpm_lane.odb $(LANE_FLOW)/picture.tcl
+	@mkdir -p $(@D)
+	@env QT_QPA_PLATFORM=offscreen DEF=$(LANE)/place/lpm_lane.def IMAGE=$@ RESOLUTION=0.2 \
+		$(VIEWER_RUN) $(LANE_FLOW)/picture.tcl > $(LANE)/place/doc_picture.log 2>&1 || { tail -20 $(LANE)/place/doc_picture.log; exit 1; }
+
+doc/images/lpm_top_place.png: $(TOP)/place/lpm_top.odb $(TOP_FLOW)/picture.tcl
+	@mkdir -p $(@D)
+	@env QT_QPA_PLATFORM=offscreen LANE_LEF=$(TOP_LANE_LEF) DEF=$(TOP)/place/lpm_top.def IMAGE=$@ SUPPLIES=0 RESOLUTION=0.5 \
+		$(VIEWER_RUN) $(TOP_FLOW)/picture.tcl > $(TOP)/place/doc_picture.log 2>&1 || { tail -20 $(TOP)/place/doc_picture.log; exit 1; }
