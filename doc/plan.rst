@@ -300,29 +300,29 @@ tracks, which leaves it up to 0.048 um below the north core edge.
 
 Lane utilization starts at 54% of the core, counting cells, taps and macros,
 and the lane's outline follows from it. The estimate of 24,000 cells gave
-about 172 by 76 um. The first synthesis has 15,240 cells, 2,414 of them flops,
-and gives the outline below.
+about 172 by 76 um. The synthesis at four taps has 18,389 cells, 2,784 of
+them flops, and gives the outline below.
 
-.. list-table:: Lane outline from the first synthesis
+.. list-table:: Lane outline from the synthesis at four taps
    :header-rows: 1
 
    * - Item
      - Area (um2)
    * - standard cells as synthesized
-     - 2,026.5
+     - 2,439.5
    * - growth of the scan swap, each flop replaced by its scan twin
-     - 176.0
+     - 203.0
    * - four ``fakeram_256x64`` and one ``fakeram7_128x64``
      - 3,170.1
    * - taps and end caps, estimated from the outline
-     - 50.4
+     - 53.3
    * - core, the sum over 0.54
-     - 10,043
+     - 10,863
 
 The core keeps the estimate's height to width ratio of 0.44 and is rounded to
-246 rows of 0.27 um and 2,800 sites of 0.054 um, which makes it 151.200 by
-66.420 um. The die adds 0.27 um north and south and 0.216 um east and west,
-so that the edge rails stay inside it, and measures 151.632 by 66.960 um. The
+256 rows of 0.27 um and 2,910 sites of 0.054 um, which makes it 157.140 by
+69.120 um. The die adds 0.27 um north and south and 0.216 um east and west,
+so that the edge rails stay inside it, and measures 157.572 by 69.660 um. The
 floorplan then fills 53.94% of the core. The floorplan check holds it to 54%
 within half a point, which covers the rounding and the tap estimate.
 
@@ -334,25 +334,25 @@ column is as wide as the keep-out, because the top logic needs less than half
 of the column under it. The core keeps 1.08 um inside the die, and the rows
 stop 1.08 um short of the lanes and the keep-out.
 
-.. list-table:: Top outline from the first lane abstract and top synthesis
+.. list-table:: Top outline from the lane abstract and the top synthesis at four taps
    :header-rows: 1
 
    * - Item
      - Value
    * - lane abstract
-     - 151.416 by 67.230 um
+     - 157.572 by 69.660 um
    * - die
-     - 399.978 by 310.230 um, 1.29:1
+     - 414.234 by 319.950 um, 1.295:1
    * - channels between columns, between rows and south of row 0
-     - 10.008, 10.002 and 10.032 um
+     - 10.044, 10.020 and 10.032 um
    * - west strip
      - 15.024 um
    * - keep-out
-     - 62.100 um square
+     - 63.990 um square, a fifth of the die height
    * - east column
-     - 62.114 um wide
+     - 64.022 um wide
    * - top cells, with the scan swap, over the column under the keep-out
-     - 3,534 over 15,345 um2, 23%
+     - 3,769 over 16,318 um2, 23%
 
 Each lane's tap pins hold its 40 ``tap_field`` bits and then its 12
 ``tap_symbol`` bits, ascending from south to north on M4 at a 0.144 um pitch.
