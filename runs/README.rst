@@ -1,0 +1,93 @@
+Runs
+====
+
+Each row is one run of the committed flow, or of a copy of it where the row
+says so. Timing is at SS with 5% derates and the specification's uncertainty,
+with ideal clocks, since no level has a clock tree yet. Overflow is the
+global router's estimate after placement. No level has been routed, so no
+DRC count exists yet. Area is the placer's design area (cells and macros) and
+its share of the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+   * - lane-place-1
+     - 5772561 (three taps)
+     - placement
+     - +12.3
+     - 0
+     - -6.5
+     - 0
+     - not routed
+     - not recorded
+   * - lane-place-2
+     - before 212bb40 (three taps)
+     - placement
+     - -12.3
+     - -12.3
+     - -6.2
+     - 0
+     - not routed
+     - 5,535 um2, 55%
+   * - lane-place-3
+     - 66329a3 (four taps)
+     - placement
+     - +32.9
+     - 0
+     - -9.9
+     - 0
+     - not routed
+     - 5,974 um2, 55%
+   * - top-place-1
+     - 77d563b, constraints copy with 21 chains
+     - placement
+     - -96.6
+     - -213.2
+     - -6.4
+     - 0
+     - not routed
+     - not recorded
+   * - top-place-2
+     - 66329a3
+     - placement
+     - -307.4
+     - -405.1
+     - -6.9
+     - 0
+     - not routed
+     - 92,789 um2, 71%
+   * - top-place-3
+     - 0b1824f
+     - placement
+     - -437.1
+     - -6,756.5
+     - -7.5
+     - 0
+     - not routed
+     - 92,774 um2, 71%
+   * - top-place-4
+     - d97c116
+     - placement
+     - +60.9
+     - 0
+     - -6.6
+     - 0
+     - not routed
+     - 92,948 um2, 71%
+
+The records below give the cause and the fix behind each change.
+
+.. toctree::
+
+   sizing
+   lane-placement
+   top-placement
