@@ -465,12 +465,11 @@ def case_abort(step):
     running = table_packets(2, [(0, 2), (0, 2)], scale=MATCHED_SCALE)
     case.send(running)
     case.accumulate()
-    case.block.core_reset()
-    case.send(running)
-    case.accumulate()
-    case.block.core_reset()
-    case.send(running)
-    case.accumulate()
+    for resets in (1, 2, 1):
+        for _ in range(resets):
+            case.block.core_reset()
+        case.send(running)
+        case.accumulate()
     return case
 
 

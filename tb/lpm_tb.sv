@@ -1215,6 +1215,25 @@ module lpm_tb;
     res_mode = READY_HIGH;
     wait_results(5000);
 
+    // an abort trailer still owed when a second core reset comes is kept
+    send_cfg_packets(4);
+    settle();
+    expect_cut_packet(0);
+    set_res_ready(1'b1);
+    res_mode = READY_MANUAL;
+    send_snapshots(1);
+    wait_taken(res_taken + 5, 100000);
+    set_res_ready(1'b0);
+    wait_offered(100);
+    expected_cut[0] = rx.size() + 1;
+    wait_mgmt(10);
+    core_reset(8, 1'b0);
+    wait_mgmt(40);
+    core_reset(8, 1'b0);
+    wait_mgmt(40);
+    res_mode = READY_HIGH;
+    wait_results(5000);
+
     send_cfg_packets(4);
     settle();
     accumulation(1);
