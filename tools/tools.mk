@@ -14,6 +14,10 @@ PNR_RUN = $(PNR) -exit -no_init -no_splash -threads $(PNR_THREADS)
 SIM_RUN = $(SIM) sim
 SIM_VERILATE = $(SIM) verilate
 
+# netlist runs with the kit's cell models, their timing paths and checks left out
+SIM_THREADS ?= 4
+SIM_CELL_RUN = $(SIM_RUN) --threads $(SIM_THREADS) -nospecify
+
 # synthesis of a level: $(call synthesize,TOP,FOLDER,SDC,BLACKBOXES,LIBERTY)
 # a constraint that synthesis could not apply is only a warning in its log, so it stops the make call here
 # a clock relaxed for one far path is shouted, since the rest of that clock is then built slow
