@@ -38,6 +38,7 @@ TOP = build/lpm_top
 all: synth-lane synth-top equiv-lane
 
 -include flow/flow.mk
+include checks.mk
 
 .PHONY: all synth-lane synth-top equiv-lane equiv-lane-placed FORCE
 

@@ -57,9 +57,18 @@ module lpm_res_egress (
   always_ff @(posedge clk) begin
     if (load_abort) begin
       res_data <= ABORT_TRAILER;
-      res_last <= 1'b1;
     end else if (pop) begin
       res_data <= fifo_data[31:0];
+    end
+  end
+
+  // res_last is a control output, so it is known from reset on even without a word
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      res_last <= 1'b0;
+    end else if (load_abort) begin
+      res_last <= 1'b1;
+    end else if (pop) begin
       res_last <= fifo_data[32];
     end
   end
