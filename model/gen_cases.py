@@ -220,9 +220,56 @@ class Case:
 
 # cases
 
+# symbols in pairs with I and Q swapped cancel, and four more at the reference saturation leave
+# a bin sum of 101, so any saturated level off by one changes the log codes
+EDGE_SCALE = 12345
+EDGE_PAIR_LEVELS = [0, 1, 3, 4, 5, 6, 7]
+EDGE_SYMBOLS = [
+    ([2, 4, 3, 4], [-512, 300, -200, 100]),
+    ([3, 5, 3, 4], [-310, 511, -110, 201]),
+    ([0, 7, 3, 4], [-400, 350, 120, -80]),
+    ([7, 0, 4, 3], [343, -405, -71, 120]),
+]
+
+
+def swap_rails(values):
+    return [values[1], values[0], values[3], values[2]]
+
+
+def saturation_snapshot(seed):
+    generator = numpy.random.default_rng(seed)
+    lane_symbols = list(EDGE_SYMBOLS)
+    for _ in range((model.SYMBOLS - len(EDGE_SYMBOLS)) // 2):
+        indices = [int(value) for value in generator.choice(EDGE_PAIR_LEVELS, size=4)]
+        samples = [int(value) for value in generator.integers(-512, 512, size=4)]
+        lane_symbols += [(indices, samples), (swap_rails(indices), swap_rails(samples))]
+    fields = [pack_rails(samples, 10) for _, samples in lane_symbols]
+    symbols = [pack_rails(indices, 3) for indices, _ in lane_symbols]
+    return [list(fields) for _ in range(model.LANES)], [list(symbols) for _ in range(model.LANES)]
+
+
+# main taps whose radix-4 digits hold every +2 pattern somewhere, the other taps random
+def pattern_taps(seed, step):
+    generator = numpy.random.default_rng(seed)
+    mains = [(0x3666, 0x1998), (0x3998, 0x0666), (0x3666, -0x1998), (0x3998, -0x0666)]
+    taps = []
+    for lane in range(model.LANES):
+        lane_set = lane_taps(generator, step)
+        lane_set[step // 2] = mains[lane % len(mains)]
+        taps.append(lane_set)
+    return taps
+
+
 def case_short(step):
-    case = Case("short", step, snapshots(11, 1))
+    case = Case("short", step, snapshots(11, 1) + [saturation_snapshot(7)] + snapshots(13, 1))
     case.send(table_packets(4, [(0, 2), (2, 2)]))
+    case.accumulate()
+
+    case.send(table_packets(2, [(0, 2)], scale=EDGE_SCALE))
+    case.accumulate()
+
+    taps = pattern_taps(14, step)
+    case.send(model.config_packets(configuration(step, taps=taps, scale=MATCHED_SCALE, bins=3, spans=[(0, 3)])))
     case.accumulate()
     return case
 

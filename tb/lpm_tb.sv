@@ -810,6 +810,16 @@ module lpm_tb;
     settle();
     accumulation(1);
     wait_results(20000);
+
+    // a snapshot at the reference saturation, then taps of every digit pattern
+    send_cfg_packets(4);
+    settle();
+    accumulation(1);
+    wait_results(20000);
+    send_cfg_packets(12);
+    settle();
+    accumulation(1);
+    wait_results(20000);
   endtask
 
   task automatic run_config();
