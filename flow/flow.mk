@@ -60,6 +60,82 @@ $(LANE)/views/lpm_lane_%.lib: $(LANE)/views/inputs.sha
 
 $(LANE)/views/lpm_lane.lef: $(LANE)/views/lpm_lane_SS.lib
 
+# clock tree, routing and the GDS of the lane
+.PHONY: cts-lane route-lane gds-lane views-lane-routed
+
+STREAM_RUN ?= klayout -zz
+ASAP7_PLATFORM = $(FLOW_HOME)/platforms/asap7
+LANE_LEFS = $(ASAP7_PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(ASAP7_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(ASAP7_PLATFORM)/lef/fakeram_256x64.lef $(ASAP7_PLATFORM)/lef/fakeram7_128x64.lef
+LANE_CELL_GDS = $(foreach vt,R L SL,$(ASAP7_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+LANE_VIA_LAYERS = 21/0 25/0 35/0 45/0 55/0
+
+$(LANE)/cts/lpm_lane.odb $(LANE)/final/lpm_lane.odb $(LANE)/views_routed/lpm_lane_%.lib: PNR_THREADS = 4
+$(LANE)/route/lpm_lane.odb: PNR_THREADS = 8
+
+# clock checks of a stage's database at every corner: $(call lane_clocks,FOLDER,PARASITICS)
+define lane_clocks
+@for corner in $(LANE_CORNERS); do \
+	env RESULTS_DIR=$(1) CORNER=$$corner DB=$(1)/lpm_lane.odb PARASITICS=$(2) SDC=$(LANE_SDC) \
+		$(PNR_RUN) $(LANE_FLOW)/clocks.tcl > $(1)/clocks_$$corner.log 2>&1 || { tail -5 $(1)/clocks_$$corner.log; exit 1; }; \
+done
+@cat $(foreach corner,$(LANE_CORNERS),$(1)/clocks_$(corner).rpt)
+endef
+
+cts-lane: $(LANE)/cts/lpm_lane.odb
+
+$(LANE)/cts/inputs.sha: $(LANE)/place/lpm_lane.odb FORCE
+	@$(STAMP) $@ --file $(LANE)/place/lpm_lane.odb --file constraints/lpm_lane $(addprefix --file ,$(LANE_COMMON)) \
+		--file $(LANE_FLOW)/scenes.tcl --file $(LANE_FLOW)/cts.tcl --file $(LANE_FLOW)/clocks.tcl --setting "$(PNR_VERSION)"
+
+$(LANE)/cts/lpm_lane.odb: $(LANE)/cts/inputs.sha
+	$(call lane_step,cts.tcl,$(@D),cts.log,PLACE_DB=$(LANE)/place/lpm_lane.odb SDC=$(LANE_SDC))
+	@cat $(@D)/slack.rpt
+	$(call lane_clocks,$(@D),estimated)
+
+route-lane: $(LANE)/route/lpm_lane.odb
+
+$(LANE)/route/inputs.sha: $(LANE)/cts/lpm_lane.odb FORCE
+	@$(STAMP) $@ --file $(LANE)/cts/lpm_lane.odb --file constraints/lpm_lane $(addprefix --file ,$(LANE_COMMON)) \
+		--file $(LANE_FLOW)/scenes.tcl --file $(LANE_FLOW)/route.tcl --file $(LANE_FLOW)/clocks.tcl --setting "$(PNR_VERSION)"
+
+$(LANE)/route/lpm_lane.odb: $(LANE)/route/inputs.sha
+	$(call lane_step,route.tcl,$(@D),route.log,CTS_DB=$(LANE)/cts/lpm_lane.odb SDC=$(LANE_SDC))
+	@cat $(@D)/slack.rpt
+	$(call lane_clocks,$(@D),extracted)
+
+gds-lane: $(LANE)/final/lpm_lane.gds $(LANE)/final/lpm_lane.png
+
+$(LANE)/final/inputs.sha: $(LANE)/route/lpm_lane.odb FORCE
+	@$(STAMP) $@ --file $(LANE)/route/lpm_lane.odb $(addprefix --file ,$(LANE_COMMON) $(LANE_CELL_GDS)) \
+		--file $(LANE_FLOW)/finish.tcl --file $(LANE_FLOW)/stream.py --setting "$(PNR_VERSION)" --setting "$$($(STREAM_RUN) -v)"
+
+$(LANE)/final/lpm_lane.odb: $(LANE)/final/inputs.sha
+	$(call lane_step,finish.tcl,$(@D),finish.log,ROUTE_DB=$(LANE)/route/lpm_lane.odb)
+
+# the kit ships no layout for its fakeram SRAMs, so they stream as empty cells
+$(LANE)/final/lpm_lane.gds: $(LANE)/final/lpm_lane.odb
+	@$(STREAM_RUN) -r $(LANE_FLOW)/stream.py -rd technology=$(ASAP7_PLATFORM)/KLayout/asap7.lyt -rd def=$(@D)/lpm_lane.def \
+		-rd "lefs=$(LANE_LEFS)" -rd "gds=$(LANE_CELL_GDS)" -rd "empty=fakeram*" -rd "via_layers=$(LANE_VIA_LAYERS)" -rd out=$@ \
+		> $(@D)/stream.log 2>&1 || { tail -20 $(@D)/stream.log; exit 1; }
+	@tail -1 $(@D)/stream.log
+
+$(LANE)/final/lpm_lane.png: $(LANE)/final/lpm_lane.odb $(LANE_FLOW)/routed_picture.tcl
+	@env QT_QPA_PLATFORM=offscreen DEF=$(@D)/lpm_lane.def IMAGE=$@ RESOLUTION=0.08 \
+		$(VIEWER_RUN) $(LANE_FLOW)/routed_picture.tcl > $(@D)/picture.log 2>&1 || { tail -20 $(@D)/picture.log; exit 1; }
+
+views-lane-routed: $(foreach corner,$(LANE_CORNERS),$(LANE)/views_routed/lpm_lane_$(corner).lib) $(LANE)/views_routed/lpm_lane.lef
+
+$(LANE)/views_routed/inputs.sha: $(LANE)/route/lpm_lane.odb FORCE
+	@$(STAMP) $@ --file $(LANE)/route/lpm_lane.odb --file constraints/lpm_lane $(addprefix --file ,$(LANE_COMMON)) \
+		--file $(LANE_FLOW)/scenes.tcl --file $(LANE_FLOW)/routed_views.tcl --setting "$(PNR_VERSION)"
+
+# each corner in a session of its own, as for the placed views
+$(LANE)/views_routed/lpm_lane_%.lib: $(LANE)/views_routed/inputs.sha
+	$(call lane_step,routed_views.tcl,$(@D),views_$*.log,CORNER=$* ROUTE_DB=$(LANE)/route/lpm_lane.odb SDC=$(LANE_SDC))
+
+$(LANE)/views_routed/lpm_lane.lef: $(LANE)/views_routed/lpm_lane_SS.lib
+
 include flow/lpm_top/top.mk
 
 # the default build takes both levels through placement

@@ -42,3 +42,21 @@ set scan_buffer BUFx2_ASAP7_75t_R
 # placement
 set place_density 0.62
 set dont_use {DFFHQx4* DFFLQx4* HB*}
+
+# clock tree and repair
+set timing_scenes {slow SS fast FF}
+set clock_max_skew 20
+set clock_max_slew 50
+# the delay cells, free in hold repair alone
+set hold_cells {HB*}
+set hold_margin 10
+
+# clock limits, slew at typical and the port registers' distance from the mean arrival at every corner
+set clock_slew_corner TT
+set clock_slew_limit 60
+set port_skew_share 0.05
+set port_skew_limit 30
+
+# detailed routing and fill
+set route_threads 8
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
