@@ -26,6 +26,7 @@ CONFIG_MGMT_POINTS = 6
 RESULT_CORE_POINTS = 14
 RESULT_MGMT_POINTS = 11
 RACE_POINTS = 16
+SPACED_POINTS = 6
 
 
 def package_step_taps():
@@ -537,6 +538,13 @@ def case_commit_race(step):
     case.send(scale_packet(900) + spans_packet([(0, 2)]) + commit_packet() + commit_packet())
     case.accumulate()
     case.send(scale_packet(1300) + spans_packet([(0, 2)] * 2) + commit_packet() + scale_packet(1400) + commit_packet())
+    case.accumulate()
+
+    # COMMITs two management cycles apart, so that the second may land while the first one's reload is loading
+    case.sweeps[1] = SPACED_POINTS
+    case.send(scale_packet(1100) + spans_packet([(0, 2)] * 2))
+    for point in range(SPACED_POINTS):
+        case.send(commit_packet() * 2)
     case.accumulate()
     return case
 

@@ -1304,6 +1304,21 @@ module lpm_tb;
       if (lows_at_first_beat == lows) fail("two COMMITs before the first beat did not reload the lanes");
       wait_results(20000);
     end
+
+    // two COMMITs a management cycle apart, each pair a management cycle later against the core clock
+    send_cfg_packets(2);
+    for (int point = 0; point < sweep[1]; point++) begin
+      wait_tap_ready(100000);
+      wait_core(8);
+      wait_mgmt(point);
+      lows = tap_ready_lows;
+      send_cfg_packets(1);
+      send_cfg_packets(1);
+      wait_core(200);
+      if (tap_ready_lows == lows) fail("two COMMITs before the first beat did not reload the lanes");
+    end
+    accumulation(1);
+    wait_results(20000);
   endtask
 
   // watchdog
