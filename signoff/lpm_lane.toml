@@ -1,8 +1,11 @@
 include = "signoff/lpm_lane.limits.toml"
 design = "designs/lpm_lane.json"
 
+# the final layout goes to sign-off as DEF, which its own OpenROAD reads
 [files]
 synth = "build/lpm_lane/synth/lpm_lane.v"
+def = "build/lpm_lane/final/lpm_lane.def"
+gds = "build/lpm_lane/final/lpm_lane.gds"
 
 [[mode]]
 name = "func"
