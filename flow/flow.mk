@@ -138,7 +138,7 @@ $(LANE)/views_routed/lpm_lane.lef: $(LANE)/views_routed/lpm_lane_SS.lib
 
 include flow/lpm_top/top.mk
 
-# the default build takes both levels through placement
+# the default build takes both levels through placement and the lane to its GDS
 all: place-lane check-lane-floorplan abstract-lane place-top gds-lane views-lane-routed
 
 # small pictures of the placed levels for the documents, drawn from the placed DEFs
