@@ -3,6 +3,7 @@
 module lpm_tb;
 
   import lpm_pkg::STEP_TAPS;
+  import lpm_pkg::SCAN_CHAINS;
 
   localparam int BEATS = 256;
   localparam int MAX_BEATS = 16 * BEATS;
@@ -35,8 +36,8 @@ module lpm_tb;
   logic res_ready = 1'b0;
   logic scan_en = 1'b0;
   logic test_mode = 1'b0;
-  logic [18:0] scan_in = '0;
-  wire [18:0] scan_out;
+  logic [SCAN_CHAINS-1:0] scan_in = '0;
+  wire [SCAN_CHAINS-1:0] scan_out;
 
   lpm_top dut (
     .clk_core(clk_core),
