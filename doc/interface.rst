@@ -452,7 +452,16 @@ acknowledges. The requesting side then clears its pointer, drops the request
 once its reset has ended, and unblocks when the acknowledge has dropped. A
 pointer and the request are therefore never seen in the wrong order. The
 internal reset is held until the handshake has finished, which takes at most
-8 cycles of each clock after the reset pin rises.
+8 cycles of the core clock plus 8 of the management clock (27.5 ns at the
+specification's clocks) after the later reset pin rises. When the two resets
+overlap, each domain's internal reset waits for both flushes.
+
+A configuration word is taken at the port for about 3 cycles of each clock
+after the core reset pin falls, before the block reaches the port. Such words
+are lost. A packet still open when the port closes is dropped up to its
+``cfg_last``, and whole packets among them are lost without a status.
+Likewise, whole result packets still in the crossing FIFO at a management
+reset are lost. A result packet that the formatter had not started is kept.
 
 Lane partition ports
 --------------------
