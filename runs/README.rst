@@ -85,9 +85,12 @@ its share of the core.
      - 92,948 um2, 71%
 
 The records below give the cause and the fix behind each change.
+``signoff.csv`` holds the figures of the last whole sign-off run of each
+level, written by the sign-off command's ``--record``.
 
 .. toctree::
 
    sizing
    lane-placement
    top-placement
+   signoff-lane
