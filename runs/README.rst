@@ -3,10 +3,10 @@ Runs
 
 Each row is one run of the committed flow, or of a copy of it where the row
 says so. Timing is at SS with 5% derates and the specification's uncertainty,
-with ideal clocks, since no level has a clock tree yet. Overflow is the
-global router's estimate after placement. No level has been routed, so no
-DRC count exists yet. Area is the placer's design area (cells and macros) and
-its share of the core.
+with ideal clocks up to placement, and from the sign-off command's extraction
+for a routed run. Overflow is the global router's estimate. Area is the
+placer's design area (cells and macros) and its share of the core, or the
+sign-off command's cell area for a routed run.
 
 .. list-table::
    :header-rows: 1
@@ -47,6 +47,15 @@ its share of the core.
      - 0
      - not routed
      - 5,974 um2, 55%
+   * - lane-route-1
+     - 533137a
+     - GDS, whole sign-off
+     - +7.1
+     - 0
+     - +7.8
+     - 0
+     - 0 router markers; sign-off DRC passes
+     - 2,914 um2 of cells, 56.4%
    * - top-place-1
      - 77d563b, constraints copy with 21 chains
      - placement
