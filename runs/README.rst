@@ -103,3 +103,4 @@ level, written by the sign-off command's ``--record``.
    lane-placement
    top-placement
    signoff-lane
+   mutants

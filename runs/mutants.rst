@@ -1,0 +1,66 @@
+Mutant survivors
+================
+
+The sign-off command's mutant check passes at both levels. The last draws
+(``signoff run ... --only mutants,coverage -j 6``) left the survivors below.
+Each was answered with a better test where a test at the ports could reach
+it. Those that remain are listed with the reason no port-visible test kills
+them. The proofs named here were run by hand with Yosys's ``sat`` in a
+scratch copy, and are not part of the project's checks.
+
+.. list-table:: Top level, 26 of 30 over all modules, 19 of 20 in control logic
+   :header-rows: 1
+
+   * - Survivor
+     - Answer
+   * - ``lpm_res_egress.sv:37``, ``abort_pending & ~load_abort`` stuck at 0
+     - killed: the ``abort`` run holds an offered word through two core
+       resets and expects the word and then the abort trailer
+   * - ``lpm_readout.sv:101``, the IDLE match stuck at 0 in ``issue_lane``
+     - remains: ``issue_lane`` is 0 whenever the readout is idle, proved by
+       induction, so the lost assignment changes nothing
+   * - ``lpm_csa_tree.sv:51``, bit 1 of a carry-save row in lane 2's
+       nonlinear term
+     - remains: the bit reaches only ``term[15:0]``, which the unit drops. A
+       miter over all inputs proves ``term[31:16]`` unchanged.
+   * - ``lpm_amp_fit.sv:151``, the tilt's finish after lane 3 instead of 7
+     - remains: lane 7's result overwrites the early one 8 cycles after its
+       end, 19 cycles before the formatter reads it, and the next early
+       finish is at least 108 cycles later. Reasoning only.
+   * - ``lpm_top.sv:136``, the result FIFO's flush-done stuck at 1 in the
+       core reset bridge
+     - remains: both FIFOs' core-side handshakes are the same circuit on the
+       same clocks, so the two flush-done terms are equal. Random resets at
+       management periods of 2.5, 5 and 10 ns never told them apart. A formal
+       run did, but only for one-cycle side resets that the synchronizer
+       cannot produce.
+   * - ``lpm_readout.sv:177``, the reset value of ``receive_span``
+     - remains: the value matters only before the first readout starts, and
+       no profile word can return before that. Reasoning only.
+   * - ``lpm_seq.sv:383``, the normalize step of the reciprocal divider
+     - set aside by the command in the last draw; the exponent it stores was
+       proved equal under both readings
+
+.. list-table:: Lane, 30 of 30 over all modules, 18 of 20 in control logic
+   :header-rows: 1
+
+   * - Survivor
+     - Answer
+   * - ``lpm_booth_recode.sv:28``, a +2 digit lost in the FIR
+     - killed: the ``short`` run has an accumulation whose taps hold that
+       digit pattern on both rails
+   * - ``lpm_ingest.sv:106``, the saturated level constant off by one
+     - killed: the ``short`` run has a snapshot whose bins sum to a known
+       value only with exact saturated levels
+   * - ``lpm_profile_port.sv:87``, ``!test_mode`` stuck at 1 in the profile
+       SRAM's enable
+     - remains: it shows only with ``test_mode`` at 1, where the
+       specification gives no functional result to check
+   * - ``lpm_ingest.sv:31``, the reset term of the scale table's clock gate
+       inverted
+     - remains: it changes the table only between a reset and the first
+       ``ctl_load``, and the top always loads the lanes before a beat
+
+Two branches of the top stay uncovered: the amplifier gain's saturation,
+which needs a mean gain of 128 dB, about 190 full-scale snapshots in one
+accumulation, and case defaults for state codes that are never used.
