@@ -13,13 +13,14 @@ set block [ord::get_db_block]
 set results $::env(RESULTS_DIR)
 estimate_parasitics -placement
 
-# a buffer behind each input that still meets logic after placement
+# a buffer behind each input that still meets logic after placement, where registers and lanes count as no logic
 # repairs take out buffers that they did not place, so these and their input nets are kept untouched
 foreach port [all_inputs -no_clocks] {
   set net [[$block findBTerm [get_full_name $port]] getNet]
   set bare 0
   foreach iterm [$net getITerms] {
-    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+    set master [[$iterm getInst] getMaster]
+    if {![string match BUF* [$master getName]] && ![is_flop $master] && ![$master isBlock]} {
       set bare 1
     }
   }
@@ -76,49 +77,54 @@ estimate_parasitics -placement
 set balance [open [file join $results balance.rpt] w]
 puts $balance "lanes from the top on the trial route: [format_offsets $offsets]"
 
-# the earlier side gets the count of delay buffers that leaves the smallest offset over both scenes,
-# each buffer's delay taken from the first one on the estimate
-set worst [tcl::mathfunc::max {*}[lmap offset [dict values $offsets] {expr {abs($offset)}}]]
-if {$worst > $clock_balance_tolerance} {
-  if {[mean [dict values $offsets]] < 0} {
-    set delayed lane_clock_root/A
-    set sign 1
-  } else {
-    set delayed $register_root
-    set sign -1
+# delay buffers go one at a time in front of the earlier side's root, each the cell of the list that leaves the
+# smallest offset over both scenes, until none does better; the offsets follow the shift between the two roots
+proc root_shift {scenes} {
+  global register_root
+  set shifts {}
+  dict for {scene corner} $scenes {
+    set lane [midway_arrival [get_pins lane_clock_root/A] clk_core $scene]
+    dict set shifts $scene [expr {$lane - [midway_arrival [get_pins $register_root] clk_core $scene]}]
   }
-  set location [list $core_margin [to_microns [$pin_box yMin]]]
-  set first [insert_buffer -buffer_cell $clock_delay_cell -load_pins [get_pins $delayed] -location $location \
-    -buffer_name clock_delay -net_name clock_delay]
-  estimate_parasitics -placement
-  set steps {}
-  dict for {scene corner} $timing_scenes {
-    set input [midway_arrival [get_pins [get_full_name $first]/A] clk_core $scene]
-    dict set steps $scene [expr {[midway_arrival [get_pins [get_full_name $first]/Y] clk_core $scene] - $input}]
-  }
-  set count 0
-  set best $worst
-  for {set trial 1} {$trial <= $clock_delay_limit} {incr trial} {
-    set trial_worst 0.0
-    dict for {scene offset} $offsets {
-      set trial_worst [expr {max($trial_worst, abs($offset + $sign * $trial * [dict get $steps $scene]))}]
-    }
-    if {$trial_worst < $best} {
-      set count $trial
-      set best $trial_worst
-    }
-  }
-  if {$count == 0} {
-    remove_buffer [sta::sta_to_db_inst $first]
-  }
-  for {set added 1} {$added < $count} {incr added} {
-    insert_buffer -buffer_cell $clock_delay_cell -load_pins [get_pins $delayed] -location $location \
-      -buffer_name clock_delay -net_name clock_delay
-  }
-  set expected [dict map {scene offset} $offsets {expr {$offset + $sign * $count * [dict get $steps $scene]}}]
-  puts $balance "$count delay buffers before $delayed, each [format_offsets $steps]"
-  puts $balance "lanes from the top expected on routed wires: [format_offsets $expected]"
+  return $shifts
 }
+
+proc worst_offset {offsets} {
+  return [tcl::mathfunc::max {*}[lmap offset [dict values $offsets] {expr {abs($offset)}}]]
+}
+
+set delayed [expr {[mean [dict values $offsets]] < 0 ? "lane_clock_root/A" : $register_root}]
+set location [list $core_margin [to_microns [$pin_box yMin]]]
+set base_shift [root_shift $timing_scenes]
+set delays {}
+while {[worst_offset $offsets] > $clock_balance_tolerance && [llength $delays] < $clock_delay_limit} {
+  set best_cell ""
+  set best_offsets $offsets
+  foreach cell $clock_delay_cells {
+    set trial [insert_buffer -buffer_cell $cell -load_pins [get_pins $delayed] -location $location \
+      -buffer_name clock_delay -net_name clock_delay]
+    estimate_parasitics -placement
+    set shift [root_shift $timing_scenes]
+    set trial_offsets [dict map {scene offset} $offsets {
+      expr {$offset + [dict get $shift $scene] - [dict get $base_shift $scene]}
+    }]
+    if {[worst_offset $trial_offsets] < [worst_offset $best_offsets]} {
+      set best_cell $cell
+      set best_offsets $trial_offsets
+    }
+    remove_buffer [sta::sta_to_db_inst $trial]
+  }
+  if {$best_cell eq ""} {
+    break
+  }
+  insert_buffer -buffer_cell $best_cell -load_pins [get_pins $delayed] -location $location -buffer_name clock_delay -net_name clock_delay
+  estimate_parasitics -placement
+  set base_shift [root_shift $timing_scenes]
+  set offsets $best_offsets
+  lappend delays $best_cell
+}
+puts $balance "delay before $delayed: [expr {[llength $delays] ? [join $delays {, }] : {none}}]"
+puts $balance "lanes from the top expected on routed wires: [format_offsets $offsets]"
 close $balance
 detailed_placement
 

@@ -9,8 +9,8 @@ set lane_root_cell BUFx12f_ASAP7_75t_R
 set lane_tree_skew 5
 # the lane's clock pin carries 10 fF, and its insertion delay grows with the slew there
 set lane_tree_slew 30
-set clock_delay_cell BUFx4_ASAP7_75t_R
-set clock_delay_limit 20
+set clock_delay_cells {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_R}
+set clock_delay_limit 8
 set clock_balance_tolerance 10
 set hold_cells {HB*}
 set hold_margin 10
