@@ -1,8 +1,16 @@
-include = "signoff/lpm_top.limits.toml"
+include = ["signoff/lpm_top.limits.toml", "build/lpm_top/floorplan/power_sources.toml"]
 design = "designs/lpm_top.json"
 
+# the routed lane's views; a run before the lane is routed points these at the placed views
+[vars]
+lane_views = "build/lpm_lane/views_routed"
+lane_gds = "build/lpm_lane/final/lpm_lane.gds"
+
+# the final layout goes to sign-off as DEF, which its own OpenROAD reads
 [files]
 synth = "build/lpm_top/synth/lpm_top.v"
+def = "build/lpm_top/final/lpm_top.def"
+gds = "build/lpm_top/final/lpm_top.gds"
 
 [[mode]]
 name = "func"
@@ -49,8 +57,9 @@ model = ["tb/macros/fakeram7_128x64.sv"]
 
 [[macro]]
 name = "lpm_lane"
-lef = "build/lpm_lane/views/lpm_lane.lef"
-lib = { slow = "build/lpm_lane/views/lpm_lane_SS.lib", typical = "build/lpm_lane/views/lpm_lane_TT.lib", fast = "build/lpm_lane/views/lpm_lane_FF.lib" }
+lef = "$lane_views/lpm_lane.lef"
+gds = "$lane_gds"
+lib = { slow = "$lane_views/lpm_lane_SS.lib", typical = "$lane_views/lpm_lane_TT.lib", fast = "$lane_views/lpm_lane_FF.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
