@@ -98,3 +98,19 @@ $(LANE)/equiv/placed.pass: $(LANE)/equiv/placed.sha
 	cp $(LANE)/equiv/placed/result.txt $@
 
 FORCE:
+
+# whole sign-off: every level from the committed files to GDS, the sign-off command at each level,
+# then the project's own checks; every step runs, and the target fails if any of them failed
+SIGNOFF_CORES = 8
+
+.PHONY: signoff
+
+signoff: all gds-top
+	@failed=""; \
+	signoff run signoff/lpm_lane.toml -j $(SIGNOFF_CORES) || failed="$$failed lpm_lane"; \
+	signoff run signoff/lpm_top.toml -j $(SIGNOFF_CORES) || failed="$$failed lpm_top"; \
+	for check in check-lane-floorplan check-scan-lane check-scan-top check-reset; do \
+		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi; \
+	echo "signoff: every level and every own check passed"
