@@ -66,3 +66,32 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout flow swaps in the scan flops and stitches the chains after global placement"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_fifo.rd_gray", "u_cfg_fifo.wr_gray", "u_res_fifo.rd_gray", "u_res_fifo.wr_gray"]
+reason = "Gray-coded FIFO pointers, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_fifo.u_rd_flush.req", "u_cfg_fifo.u_rd_flush.ack", "u_cfg_fifo.u_wr_flush.req", "u_cfg_fifo.u_wr_flush.ack", "u_res_fifo.u_rd_flush.req", "u_res_fifo.u_rd_flush.ack", "u_res_fifo.u_wr_flush.req", "u_res_fifo.u_wr_flush.ack"]
+reason = "flush request and acknowledge levels of the four-phase handshake, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_fifo.storage", "u_res_fifo.storage"]
+reason = "FIFO words, read only where the synchronized write pointer shows them written and stable"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_core_n"]
+to = ["u_rst_core.u_sync.sync_stage"]
+reason = "the core reset pin, asserted asynchronously and released through the reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_mgmt_n"]
+to = ["u_rst_mgmt.u_sync.sync_stage"]
+reason = "the management reset pin, asserted asynchronously and released through the reset synchronizer"
