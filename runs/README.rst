@@ -92,6 +92,15 @@ sign-off command's cell area for a routed run.
      - 0
      - not routed
      - 92,948 um2, 71%
+   * - top-route-1
+     - e4f19ce
+     - GDS, whole sign-off
+     - -4.0
+     - -4.0
+     - met at SS and FF
+     - 0
+     - 0 router markers
+     - 93,265 um2, 71%
 
 The records below give the cause and the fix behind each change.
 ``signoff.csv`` holds the figures of the last whole sign-off run of each
@@ -103,4 +112,5 @@ level, written by the sign-off command's ``--record``.
    lane-placement
    top-placement
    signoff-lane
+   signoff-top
    mutants
