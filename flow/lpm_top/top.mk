@@ -68,16 +68,15 @@ TOP_LATE_COMMON = $(TOP_COMMON) $(TOP_FLOW)/route_settings.tcl $(TOP_FLOW)/scene
 TOP_PLATFORM = $(FLOW_HOME)/platforms/asap7
 STREAM_RUN ?= klayout -zz
 
-# the lane's routed views once they exist, and its placed views until then
-TOP_ROUTED_LANE := $(wildcard $(LANE)/views_routed/lpm_lane_SS.lib)
-TOP_LANE_VIEWS = $(if $(TOP_ROUTED_LANE),$(LANE)/views_routed,$(LANE)/views)
+# the clock tree and everything after it take the routed lane's views, which make builds first
+TOP_LANE_VIEWS = $(LANE)/views_routed
 TOP_LANE_VIEW_FILES = $(TOP_LANE_VIEWS)/lpm_lane.lef $(foreach corner,$(TOP_CORNERS),$(TOP_LANE_VIEWS)/lpm_lane_$(corner).lib)
 TOP_LANE_ENV = LANE_LEF=$(TOP_LANE_VIEWS)/lpm_lane.lef LANE_VIEWS=$(TOP_LANE_VIEWS)
 TOP_LANE_DB = $(LANE)/route/lpm_lane.odb
 TOP_LANE_NETLIST = $(LANE)/route/lpm_lane.v
 TOP_LANE_SPEF = $(TOP)/lane/lpm_lane.spef
 TOP_LANE_GDS = $(LANE)/final/lpm_lane.gds
-TOP_FLAT_INPUTS = $(if $(TOP_ROUTED_LANE),$(TOP_LANE_SPEF) $(TOP_LANE_NETLIST) $(TOP_FLOW)/flat.tcl)
+TOP_FLAT_INPUTS = $(TOP_LANE_SPEF) $(TOP_LANE_NETLIST) $(TOP_FLOW)/flat.tcl
 
 TOP_STREAM_LEFS = $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,R L SL,$(TOP_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(TOP_LANE_VIEWS)/lpm_lane.lef
@@ -89,7 +88,6 @@ $(TOP)/route/lpm_top.odb: PNR_THREADS = 8
 
 # the floorplan holds the lane as its placed abstract, which the routed one must equal
 define top_lane_abstract
-@echo "lane views: $(TOP_LANE_VIEWS)$(if $(TOP_ROUTED_LANE),, (placed, as the routed ones are not there yet))"
 @diff <(grep -v generated-by $(TOP_LANE_LEF)) <(grep -v generated-by $(TOP_LANE_VIEWS)/lpm_lane.lef) > /dev/null || \
 	{ echo "$(TOP_LANE_VIEWS)/lpm_lane.lef differs from the abstract that the floorplan holds"; exit 1; }
 endef
@@ -115,7 +113,7 @@ endef
 
 cts-top: $(TOP)/cts/lpm_top.odb
 
-$(TOP)/cts/inputs.sha: $(TOP)/place/lpm_top.odb FORCE
+$(TOP)/cts/inputs.sha: $(TOP)/place/lpm_top.odb $(TOP_LANE_VIEW_FILES) FORCE
 	@$(STAMP) $@ --file $(TOP)/place/lpm_top.odb --file constraints/lpm_top \
 		$(addprefix --file ,$(TOP_LANE_VIEW_FILES) $(TOP_LATE_COMMON) $(TOP_CHECKS)) \
 		--file $(TOP_FLOW)/cts.tcl --file $(TOP_FLOW)/clocks.tcl --setting "$(PNR_VERSION)"
@@ -130,7 +128,7 @@ $(TOP)/cts/lpm_top.odb: $(TOP)/cts/inputs.sha
 route-top: $(TOP)/route/lpm_top.odb
 
 # the lane's routed wires for the flat timing
-$(TOP)/lane/inputs.sha: FORCE
+$(TOP)/lane/inputs.sha: $(TOP_LANE_DB) FORCE
 	@$(STAMP) $@ --file $(TOP_LANE_DB) $(addprefix --file ,$(TOP_COMMON)) --file $(TOP_FLOW)/lane_spef.tcl --setting "$(PNR_VERSION)"
 
 $(TOP_LANE_SPEF): $(TOP)/lane/inputs.sha
@@ -146,7 +144,7 @@ $(TOP)/route/lpm_top.odb: $(TOP)/route/inputs.sha
 	$(call top_step,route.tcl,$(@D),route.log,CTS_DB=$(TOP)/cts/lpm_top.odb $(TOP_LANE_ENV))
 	@cat $(@D)/balance.rpt $(@D)/slack.rpt
 	$(call top_clocks,$(@D),$(@D)/lpm_top.spef)
-	$(if $(TOP_ROUTED_LANE),$(call top_flat,$(@D)),@echo "no flat timing before the lane is routed: the lanes' clock offsets above are estimates from the views")
+	$(call top_flat,$(@D))
 	python3 scripts/check_floorplan_top.py $(@D)/lpm_top.def $(TOP_LANE_LEF)
 
 gds-top: $(TOP)/final/lpm_top.gds $(TOP)/final/lpm_top.png
