@@ -60,8 +60,8 @@ $(TOP)/place/lpm_top.odb: $(TOP)/place/inputs.sha
 $(TOP)/place/lpm_top.png: $(TOP)/place/lpm_top.odb $(TOP_FLOW)/picture.tcl
 	$(call top_picture,$(<D)/lpm_top.def,$@,0)
 
-# clock tree, routing and the GDS of the top
-.PHONY: cts-top route-top gds-top
+# clock tree, routing, the ECO and the GDS of the top
+.PHONY: cts-top route-top eco-top gds-top
 
 TOP_CORNERS = SS TT FF
 TOP_LATE_COMMON = $(TOP_COMMON) $(TOP_FLOW)/route_settings.tcl $(TOP_FLOW)/scenes.tcl
@@ -84,7 +84,7 @@ TOP_CELL_GDS = $(foreach vt,R L SL,$(TOP_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_2201
 TOP_VIA_LAYERS = 21/0 25/0 35/0 45/0 55/0 65/0 75/0 85/0
 
 $(TOP)/cts/lpm_top.odb $(TOP)/final/lpm_top.odb $(TOP_LANE_SPEF): PNR_THREADS = 4
-$(TOP)/route/lpm_top.odb: PNR_THREADS = 8
+$(TOP)/route/lpm_top.odb $(TOP)/eco/lpm_top.odb: PNR_THREADS = 8
 
 # the floorplan holds the lane as its placed abstract, which the routed one must equal
 define top_lane_abstract
@@ -147,15 +147,31 @@ $(TOP)/route/lpm_top.odb: $(TOP)/route/inputs.sha
 	$(call top_flat,$(@D))
 	python3 scripts/check_floorplan_top.py $(@D)/lpm_top.def $(TOP_LANE_LEF)
 
-gds-top: $(TOP)/final/lpm_top.gds $(TOP)/final/lpm_top.png
+# timing repair on the routed database for the last misses
+eco-top: $(TOP)/eco/lpm_top.odb
 
-$(TOP)/final/inputs.sha: $(TOP)/route/lpm_top.odb $(TOP_LANE_GDS) FORCE
-	@$(STAMP) $@ --file $(TOP)/route/lpm_top.odb --file $(TOP_LANE_GDS) \
+$(TOP)/eco/inputs.sha: $(TOP)/route/lpm_top.odb $(TOP_FLAT_INPUTS) FORCE
+	@$(STAMP) $@ --file $(TOP)/route/lpm_top.odb --file constraints/lpm_top \
+		$(addprefix --file ,$(TOP_LANE_VIEW_FILES) $(TOP_LATE_COMMON) $(TOP_CHECKS) $(TOP_FLAT_INPUTS)) \
+		--file $(TOP_FLOW)/eco.tcl --file $(TOP_FLOW)/clocks.tcl --setting "$(PNR_VERSION)"
+
+$(TOP)/eco/lpm_top.odb: $(TOP)/eco/inputs.sha
+	$(top_lane_abstract)
+	$(call top_step,eco.tcl,$(@D),eco.log,ROUTE_DB=$(TOP)/route/lpm_top.odb $(TOP_LANE_ENV))
+	@cat $(@D)/eco.rpt
+	$(call top_clocks,$(@D),$(@D)/lpm_top.spef)
+	$(call top_flat,$(@D))
+	python3 scripts/check_floorplan_top.py $(@D)/lpm_top.def $(TOP_LANE_LEF)
+
+gds-top: $(TOP)/final/lpm_top.gds $(TOP)/final/lpm_top.png $(TOP)/floorplan/power_sources.toml
+
+$(TOP)/final/inputs.sha: $(TOP)/eco/lpm_top.odb $(TOP_LANE_GDS) FORCE
+	@$(STAMP) $@ --file $(TOP)/eco/lpm_top.odb --file $(TOP_LANE_GDS) \
 		$(addprefix --file ,$(TOP_LATE_COMMON) $(TOP_CELL_GDS) $(TOP_STREAM_LEFS)) \
 		--file $(TOP_FLOW)/finish.tcl --file $(TOP_FLOW)/stream.py --setting "$(PNR_VERSION)" --setting "$$($(STREAM_RUN) -v)"
 
 $(TOP)/final/lpm_top.odb: $(TOP)/final/inputs.sha
-	$(call top_step,finish.tcl,$(@D),finish.log,ROUTE_DB=$(TOP)/route/lpm_top.odb $(TOP_LANE_ENV))
+	$(call top_step,finish.tcl,$(@D),finish.log,ROUTE_DB=$(TOP)/eco/lpm_top.odb $(TOP_LANE_ENV))
 
 # the lane keeps its own cells, and its kit cells are checked against the kit's
 $(TOP)/final/lpm_top.gds: $(TOP)/final/lpm_top.odb
