@@ -392,3 +392,29 @@ and one management chain, so chains never mix the two clocks. Clock gates are AS
 enabled in test by ``scan_en``. The lane's step engine, FIR, Manakov unit and
 correlator are gated when idle, and table registers are gated by their
 writes.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit c170c49, whose RTL every routed database and
+sign-off run since has been built from. The placed and routed runs of both
+levels call for no further RTL change: the remaining misses are in the layout
+and are closed there or by the ECO stage. From the freeze on, an RTL change
+needs a reason from a report, a review finding or a failing test, and the
+bench's coverage runs on every landing with its mutants.
+
+The outlines are frozen with the RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Size
+   * - lane partition
+     - 157.572 by 69.660 um
+   * - die
+     - 414.234 by 319.950 um, 1.295:1
+   * - keep-out
+     - 63.990 um square at the north-east corner
+   * - channels between lanes
+     - 10.044 um between columns, 10.020 um between rows
