@@ -6,6 +6,8 @@ source [file join [file dirname [info script]] scenes.tcl]
 # the lane is read as its netlist, so no view of it is loaded
 set lane_srams {fakeram_256x64 fakeram7_128x64}
 set corner $::env(CORNER)
+# a mode, where given, names the report beside the corner, so that both modes can share a folder
+set session [expr {[info exists ::env(MODE)] ? "$::env(MODE)_$corner" : $corner}]
 set_thread_count $threads
 read_technology $cell_vts $lane_srams
 foreach file [corner_library_files $corner $cell_vts] {
@@ -44,7 +46,7 @@ if {![dict exists $arrivals top] || [dict size $arrivals] != $lane_count + 1} {
   error "the clock reaches flops in [expr {[dict size $arrivals] - [dict exists $arrivals top]}] of $lane_count lanes"
 }
 
-set report [open [file join $::env(RESULTS_DIR) flat_$corner.rpt] w]
+set report [open [file join $::env(RESULTS_DIR) flat_$session.rpt] w]
 set top_mean [mean [dict get $arrivals top]]
 set faults {}
 dict for {group values} $arrivals {
@@ -57,11 +59,15 @@ dict for {group values} $arrivals {
   }
 }
 
-# worst slack of the whole, the lanes inside included, for the record
+# worst and total negative slack of the whole, the lanes inside included, for the record
 foreach side {max min} {
   set paths [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack]
-  puts $report [format "flat %s slack %.1f at %s" [dict get {max setup min hold} $side] [get_property [lindex $paths 0] slack] \
-    [get_full_name [get_property [lindex $paths 0] endpoint]]]
+  if {[llength $paths] == 0} {
+    error "no $side path in the flat design"
+  }
+  puts $report [format "flat %s slack %.1f at %s, total negative %.1f" [dict get {max setup min hold} $side] \
+    [get_property [lindex $paths 0] slack] [get_full_name [get_property [lindex $paths 0] endpoint]] \
+    [total_negative_slack -$side]]
 }
 close $report
 
