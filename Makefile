@@ -109,7 +109,7 @@ signoff: all gds-top
 	@failed=""; \
 	signoff run signoff/lpm_lane.toml -j $(SIGNOFF_CORES) || failed="$$failed lpm_lane"; \
 	signoff run signoff/lpm_top.toml -j $(SIGNOFF_CORES) || failed="$$failed lpm_top"; \
-	for check in check-lane-floorplan check-scan-lane check-scan-top check-reset; do \
+	for check in check-lane-floorplan check-scan-lane check-scan-top check-reset check-flat check-targets; do \
 		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi; \

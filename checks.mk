@@ -63,3 +63,75 @@ check-reset: $(CHECKS)/cells/models.f
 		fi; \
 	done; \
 	exit $$failed
+
+# final results of both levels, with the top's netlist and wires from the stage whose database the finish reads
+LANE_FINAL_DB = $(LANE)/final/lpm_lane.odb
+LANE_FINAL_DEF = $(LANE)/final/lpm_lane.def
+LANE_FINAL_NETLIST = $(LANE)/final/lpm_lane.v
+TOP_FINAL_DB = $(TOP)/final/lpm_top.odb
+TOP_FINAL_DEF = $(TOP)/final/lpm_top.def
+TOP_FINAL_STAGE = $(TOP)/eco
+TOP_FINAL_NETLIST = $(TOP_FINAL_STAGE)/lpm_top.v
+TOP_FINAL_SPEF = $(TOP_FINAL_STAGE)/lpm_top.spef
+
+# $(call check_session,SCRIPT,ENVIRONMENT): a layout session whose exit status goes to a file of its own, so that
+# every session runs and the judging script that follows sees them all
+define check_session
+@mkdir -p $(@D)
+@rm -f $@ $(@:.status=.rpt)
+@env RESULTS_DIR=$(@D) $(2) timeout -k 10 $(CHECK_TIMEOUT) $(PNR_RUN) $(1) > $(@:.status=.log) 2>&1; echo $$? > $@
+endef
+
+.PHONY: check-flat check-targets
+
+# flat timing of the final top with the final lanes' netlists and wires, each mode and corner in a session of its own
+FLAT = $(CHECKS)/flat
+FLAT_MODES = func shift
+FLAT_CORNERS = SS FF
+FLAT_SESSIONS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)_$(corner)))
+LANE_FINAL_SPEF = $(FLAT)/lane/lpm_lane.spef
+flat_mode = $(firstword $(subst _, ,$*))
+flat_corner = $(lastword $(subst _, ,$*))
+FLAT_ENV = MODE=$(flat_mode) CORNER=$(flat_corner) SDC=$(dir $(TOP_SDC))$(flat_mode).sdc \
+	TOP_NETLIST=$(TOP_FINAL_NETLIST) TOP_SPEF=$(TOP_FINAL_SPEF) LANE_NETLIST=$(LANE_FINAL_NETLIST) LANE_SPEF=$(LANE_FINAL_SPEF)
+
+check-flat: PNR_THREADS = 4
+$(FLAT)/flat_%.status: PNR_THREADS = 4
+
+check-flat:
+	@rm -f $(FLAT)/flat_* $(LANE_FINAL_SPEF)
+	@mkdir -p $(dir $(LANE_FINAL_SPEF))
+	@env RESULTS_DIR=$(dir $(LANE_FINAL_SPEF)) LANE_DB=$(LANE_FINAL_DB) $(PNR_RUN) $(TOP_FLOW)/lane_spef.tcl \
+		> $(dir $(LANE_FINAL_SPEF))extract.log 2>&1 || \
+		{ tail -5 $(dir $(LANE_FINAL_SPEF))extract.log; echo "check-flat: FAIL, no wires of the lane from $(LANE_FINAL_DB)"; exit 1; }
+	@$(MAKE) --no-print-directory -j 2 $(FLAT_SESSIONS:%=$(FLAT)/flat_%.status)
+	@python3 scripts/check_flat.py $(FLAT) --sessions $(FLAT_SESSIONS) --settings $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/route_settings.tcl \
+		--inputs $(TOP_FINAL_NETLIST) $(TOP_FINAL_SPEF) $(LANE_FINAL_NETLIST) $(LANE_FINAL_DB)
+
+$(FLAT)/flat_%.status: FORCE
+	$(call check_session,$(TOP_FLOW)/flat.tcl,$(FLAT_ENV))
+
+# targets of the specification that sign-off does not measure, on the final layouts of both levels, with each
+# level's clock script at every corner
+TARGETS = $(CHECKS)/targets
+TARGET_CORNERS = SS TT FF
+TARGET_SESSIONS = $(foreach level,lane top,$(foreach corner,$(TARGET_CORNERS),$(TARGETS)/$(level)/clocks_$(corner).status))
+FILL_CELLS = FILLER*
+LANE_FLOORPLAN_DEF = $(LANE)/floorplan/lpm_lane.def
+
+$(TARGETS)/lane/clocks_%.status: PNR_THREADS = 4
+$(TARGETS)/top/clocks_%.status: PNR_THREADS = 4
+
+check-targets:
+	@$(MAKE) --no-print-directory -j 2 $(TARGET_SESSIONS)
+	@python3 scripts/check_targets.py --lane-floorplan $(LANE_FLOORPLAN_DEF) --lane-def $(LANE_FINAL_DEF) \
+		--lane-netlist $(LANE_FINAL_NETLIST) --top-def $(TOP_FINAL_DEF) --top-netlist $(TOP_FINAL_NETLIST) \
+		--lane-lef $(TOP_LANE_VIEWS)/lpm_lane.lef --clocks $(TARGETS) --corners $(TARGET_CORNERS) \
+		--max-slvt $(SLVT_MAX_PERCENT) --physical $(foreach cell,$(PHYSICAL_CELLS),'$(cell)') \
+		--fill $(foreach cell,$(FILL_CELLS),'$(cell)') --constraints constraints --inputs $(LANE_FINAL_DB) $(TOP_FINAL_DB) $(TOP_FINAL_SPEF)
+
+$(TARGETS)/lane/clocks_%.status: FORCE
+	$(call check_session,$(LANE_FLOW)/clocks.tcl,CORNER=$* DB=$(LANE_FINAL_DB) PARASITICS=extracted SDC=$(LANE_SDC))
+
+$(TARGETS)/top/clocks_%.status: FORCE
+	$(call check_session,$(TOP_FLOW)/clocks.tcl,CORNER=$* DB=$(TOP_FINAL_DB) PARASITICS=$(TOP_FINAL_SPEF) SDC=$(TOP_SDC) $(TOP_LANE_ENV))
