@@ -67,9 +67,9 @@ report_scene_slacks [file join $results slack_before.rpt] $scenes
 report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} -digits 1 > [file join $results timing_before.rpt]
 
 # setup repair by sizing and threshold swaps, which keep the edit to a few cells
-# the margin keeps a few ps in hand, since this extraction and sign-off's differ by several ps a path
-# (7.7 ps at the worst end of the first routed top)
-set setup_margin 5
+# sign-off's extraction read paths of the routed top up to 7.7 ps better and 5.5 ps worse than this one, so the
+# repair keeps 10 ps in hand
+set setup_margin 10
 remove_fillers
 set places_before [cell_places $block]
 set pins_before [net_pins $block]
