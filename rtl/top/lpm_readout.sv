@@ -56,6 +56,8 @@ module lpm_readout
   logic        issue_end;
   logic [4:0]  cooldown;
 
+  logic [LANES-1:0]    lane_valid;
+  logic [LANES*64-1:0] lane_data;
   logic        word_valid;
   logic [63:0] merged_word;
   logic [63:0] word;
@@ -150,18 +152,31 @@ module lpm_readout
   end
 
   // returned words, in request order
+  // each lane's word is registered before the merge, since the farthest lane stands a die width away
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_valid <= '0;
+    end else begin
+      lane_valid <= prof_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lane_data <= prof_data;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       word_valid <= 1'b0;
     end else begin
-      word_valid <= |prof_valid;
+      word_valid <= |lane_valid;
     end
   end
 
   always_comb begin
     merged_word = '0;
     for (int lane = 0; lane < LANES; lane++) begin
-      merged_word = merged_word | (prof_data[lane*64 +: 64] & {64{prof_valid[lane]}});
+      merged_word = merged_word | (lane_data[lane*64 +: 64] & {64{lane_valid[lane]}});
     end
   end
 
