@@ -78,10 +78,12 @@ repair_timing -setup -setup_margin $setup_margin -sequence "unbuffer,sizeup,swap
 
 # hold repair
 # it also pads ends that meet its margin narrowly, which took 1,568 buffers on the first routed top with no end
-# under the margin, so it runs only where an end is under it
+# under the margin, and 1,863 cells on a later one for a single end at 9.9 ps, so it runs only where an end is
+# under 3 ps; sign-off read the routed top's hold within 1 ps of this extraction
+set hold_trigger 3
 set hold_short 0
 foreach scene $scenes {
-  if {[scene_slack $scene min] < $hold_margin} {
+  if {[scene_slack $scene min] < $hold_trigger} {
     set hold_short 1
   }
 }

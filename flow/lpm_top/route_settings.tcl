@@ -4,7 +4,8 @@ set timing_scenes {slow SS fast FF}
 # port buffers, clock tree and repair
 set port_buffer_cell BUFx4_ASAP7_75t_R
 set clock_max_skew 20
-set clock_max_slew 50
+# the routed slew at a clock gate of the decoder came out at 63 ps at TT against the tree builder's 50 at SS
+set clock_max_slew 40
 set lane_root_cell BUFx12f_ASAP7_75t_R
 set lane_tree_skew 5
 # the lane's clock pin carries 10 fF, and its insertion delay grows with the slew there

@@ -35,10 +35,10 @@ set m5_strap {width 0.12 spacing 0.072 pitch 4.32 offset 1.08}
 set m6_strap {width 0.288 spacing 0.096 pitch 4.32 offset 1.08}
 # drop analysis takes each lane's current in at the middle of its M6 pins, from where it runs along M6 to the
 # nearest connector and up through the mesh to the bumps, so the connectors stand at half their first pitch
-# and the mesh straps closer
+# and the mesh straps closer, at the 1.0 um spacing that the kit asks between straps over 1 um wide
 set m7_strap {width 0.544 spacing 0.32 pitch 5.4 offset 2.0}
-set m8_strap {width 1.6 spacing 0.8 pitch 4.8}
-set m9_strap {width 1.6 spacing 0.8 pitch 4.8}
+set m8_strap {width 1.6 spacing 1.0 pitch 5.2}
+set m9_strap {width 1.6 spacing 1.0 pitch 5.2}
 # a strap 1 um from the keep-out got no vias and was trimmed away, so the ring keeps 2 um
 set keepout_clearance 2.0
 # the default cuts between M6 and M7 stand closer than the V6 spacing rule allows
