@@ -209,7 +209,9 @@ cycles stale at the port.
 The readout runs span-major, so only the current and previous spans' end
 powers are held for the amplifier fit. The fit denominators depend only on the
 span table, so their reciprocals come from one sequential divider when the
-table becomes active, and the fits are multiply and add pipelines.
+table becomes active, and the fits are multiply and add pipelines. Each
+lane's returned word is registered at the top before the readout merges the
+eight, because the farthest lane stands a die width from the readout.
 
 Clocks and modes
 ----------------
@@ -396,12 +398,15 @@ writes.
 RTL freeze
 ----------
 
-The RTL is frozen at commit c170c49, whose RTL every routed database and
-sign-off run since has been built from. The placed and routed runs of both
-levels call for no further RTL change: the remaining misses are in the layout
-and are closed there or by the ECO stage. From the freeze on, an RTL change
+The RTL was frozen at commit c170c49. From the freeze on, an RTL change
 needs a reason from a report, a review finding or a failing test, and the
 bench's coverage runs on every landing with its mutants.
+
+One change followed, at commit 934dc9e. The path from a lane's profile word
+into the readout's word register crossed the die in one cycle and missed setup
+in each of three routed tops (by 11.7, 51.2 and 23.2 ps on the layout's
+extraction), so each lane's word and valid are now registered at the top
+before the merge. The readout takes one cycle more, and nothing else changes.
 
 The outlines are frozen with the RTL:
 
