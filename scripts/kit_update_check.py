@@ -194,9 +194,11 @@ def check_rules(args):
     print(f"{'layer':6} {'factor':>6} {'rows scaled':>12} {'rows unchanged':>15}")
     for layer in layers:
         print(f"{layer:6} {factors.get(layer, 1.0):6g} {rows[(layer, 'scaled')]:12} {rows[(layer, 'unchanged')]:15}")
+    shown = failures[:20] + ([f"and {len(failures) - 20} more lines"] if len(failures) > 20 else [])
+    for layer in layers:
         if factors.get(layer, 1.0) != 1.0 and not rows[(layer, "scaled")]:
-            failures.append(f"no capacitance of {layer} was scaled")
-    return failures[:20] + ([f"and {len(failures) - 20} more"] if len(failures) > 20 else [])
+            shown.append(f"no capacitance of {layer} was scaled by x{factors[layer]:g}")
+    return shown
 
 
 # layer values read back from the layout's reports
