@@ -99,16 +99,26 @@ $(LANE)/equiv/placed.pass: $(LANE)/equiv/placed.sha
 
 FORCE:
 
-# whole sign-off: every level from the committed files to GDS, the sign-off command at each level,
-# then the project's own checks; every step runs, and the target fails if any of them failed
-SIGNOFF_CORES = 8
+# whole sign-off: every level from the committed files to GDS, the sign-off command at both levels side by side,
+# then the project's own checks; every step runs, and the target fails unless each level says SIGNOFF PASS
+# and every own check passes, since a level that is open on listed misses exits 0
+SIGNOFF_CORES = 7
+SIGNOFF_LOGS = build/signoff/logs
 
 .PHONY: signoff
 
 signoff: all gds-top
+	@mkdir -p $(SIGNOFF_LOGS)
 	@failed=""; \
-	signoff run signoff/lpm_lane.toml -j $(SIGNOFF_CORES) || failed="$$failed lpm_lane"; \
-	signoff run signoff/lpm_top.toml -j $(SIGNOFF_CORES) || failed="$$failed lpm_top"; \
+	for level in lpm_lane lpm_top; do \
+		signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) > $(SIGNOFF_LOGS)/$$level.log 2>&1 & \
+	done; \
+	wait; \
+	for level in lpm_lane lpm_top; do \
+		grep -E '^(PASS|FAIL|OPEN|N/A) |^ +(fail|open)' $(SIGNOFF_LOGS)/$$level.log; \
+		tail -1 $(SIGNOFF_LOGS)/$$level.log; \
+		tail -1 $(SIGNOFF_LOGS)/$$level.log | grep -q "^SIGNOFF PASS" || failed="$$failed $$level"; \
+	done; \
 	for check in check-lane-floorplan check-scan-lane check-scan-top check-reset check-flat check-targets; do \
 		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
