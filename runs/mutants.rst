@@ -6,7 +6,10 @@ The sign-off command's mutant check passes at both levels. The last draws
 Each was answered with a better test where a test at the ports could reach
 it. Those that remain are listed with the reason no port-visible test kills
 them. The proofs named here were run by hand with Yosys's ``sat`` in a
-scratch copy, and are not part of the project's checks.
+scratch copy, and are not part of the project's checks. After the readout's
+lane registers (commit 934dc9e) the top was drawn again: 26 of 30 and 19 of
+20 were caught, and the survivors were the four of the table below that
+remain, with the ``receive_span`` line now at 192.
 
 .. list-table:: Top level, 26 of 30 over all modules, 19 of 20 in control logic
    :header-rows: 1
@@ -34,7 +37,7 @@ scratch copy, and are not part of the project's checks.
        management periods of 2.5, 5 and 10 ns never told them apart. A formal
        run did, but only for one-cycle side resets that the synchronizer
        cannot produce.
-   * - ``lpm_readout.sv:177``, the reset value of ``receive_span``
+   * - ``lpm_readout.sv:192``, the reset value of ``receive_span``
      - remains: the value matters only before the first readout starts, and
        no profile word can return before that. Reasoning only.
    * - ``lpm_seq.sv:383``, the normalize step of the reciprocal divider
