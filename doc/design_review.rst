@@ -96,8 +96,9 @@ First review
      - medium
      - Bumps fed as points along the M9 straps under each pad. The 3% is
        shared as 0.6% in a lane and 2.4% at the top.
-     - sign-off ``ir`` at both levels: the lane passes at 0.42%, the top
-       misses at 3.40% on VDD and 2.50% on VSS, listed as open
+     - sign-off ``ir`` at both levels: the lane passes at 0.42%, the top at
+       1.81% on VDD and 1.65% on VSS, with lane 7 beside the keep-out fed
+       from the ring (run top-route-4)
    * - R11
      - A 16 x 16 product in one stage needs about 950 ps at SS.
      - medium

@@ -376,7 +376,11 @@ Power
 Lanes have M1 and M2 rails and M5 and M6 straps, with the vertical M5 straps
 crossing each SRAM's horizontal M4 supply stripes, and export their supplies
 as M6 pins. The top adds M7 connector straps to the lanes' M6 pins and an M8
-and M9 mesh, with the same low-layer grid in its own regions. No strap on any
+and M9 mesh, with the same low-layer grid in its own regions. The connectors
+are 0.544 um wide in pairs at a 5.4 um pitch, and the mesh straps 1.6 um wide
+and 1.0 um apart, the least spacing that the kit allows for that width. A
+lane's current comes up through its M6 pins, so the connector pitch sets the
+longest M6 run to the mesh. No strap on any
 layer crosses the keep-out, and a ring of M8 and M9 around it feeds lane 7
 from three sides. Bumps are modelled as feed points on a 50 um grid for each
 rail, offset by half a pitch from the other rail, none over the keep-out, each
