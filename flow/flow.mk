@@ -145,7 +145,7 @@ all: place-lane check-lane-floorplan abstract-lane place-top gds-lane views-lane
 # small pictures of the placed levels for the documents, drawn from the placed DEFs
 .PHONY: pictures
 
-pictures: doc/images/lpm_lane_place.png doc/images/lpm_top_place.png
+pictures: doc/images/lpm_lane_place.png doc/images/lpm_top_place.png doc/images/lpm_lane_final.png doc/images/lpm_top_final.png
 
 doc/images/lpm_lane_place.png: $(LANE)/place/lpm_lane.odb $(LANE_FLOW)/picture.tcl
 	@mkdir -p $(@D)
@@ -156,3 +156,14 @@ doc/images/lpm_top_place.png: $(TOP)/place/lpm_top.odb $(TOP_FLOW)/picture.tcl
 	@mkdir -p $(@D)
 	@env QT_QPA_PLATFORM=offscreen LANE_LEF=$(TOP_LANE_LEF) DEF=$(TOP)/place/lpm_top.def IMAGE=$@ SUPPLIES=0 RESOLUTION=0.5 \
 		$(VIEWER_RUN) $(TOP_FLOW)/picture.tcl > $(TOP)/place/doc_picture.log 2>&1 || { tail -20 $(TOP)/place/doc_picture.log; exit 1; }
+
+# the routed levels, from their final DEFs
+doc/images/lpm_lane_final.png: $(LANE)/final/lpm_lane.odb $(LANE_FLOW)/routed_picture.tcl
+	@mkdir -p $(@D)
+	@env QT_QPA_PLATFORM=offscreen DEF=$(LANE)/final/lpm_lane.def IMAGE=$@ RESOLUTION=0.2 \
+		$(VIEWER_RUN) $(LANE_FLOW)/routed_picture.tcl > $(LANE)/final/doc_picture.log 2>&1 || { tail -20 $(LANE)/final/doc_picture.log; exit 1; }
+
+doc/images/lpm_top_final.png: $(TOP)/final/lpm_top.odb $(TOP_FLOW)/routed_picture.tcl
+	@mkdir -p $(@D)
+	@env QT_QPA_PLATFORM=offscreen $(TOP_LANE_ENV) DEF=$(TOP)/final/lpm_top.def IMAGE=$@ RESOLUTION=0.45 \
+		$(VIEWER_RUN) $(TOP_FLOW)/routed_picture.tcl > $(TOP)/final/doc_picture.log 2>&1 || { tail -20 $(TOP)/final/doc_picture.log; exit 1; }
