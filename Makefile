@@ -99,10 +99,11 @@ $(LANE)/equiv/placed.pass: $(LANE)/equiv/placed.sha
 
 FORCE:
 
-# whole sign-off: every level from the committed files to GDS, the sign-off command at both levels side by side,
-# then the project's own checks; every step runs, and the target fails unless each level says SIGNOFF PASS
-# and every own check passes, since a level that is open on listed misses exits 0
-SIGNOFF_CORES = 7
+# whole sign-off: every level from the committed files to GDS, the sign-off command at each level, then the
+# project's own checks; every step runs, and the target fails unless each level says SIGNOFF PASS and every own
+# check passes, since a level that is open on listed misses exits 0
+# the lane runs first, because the top's run reads the lane's verdict
+SIGNOFF_CORES = 12
 SIGNOFF_LOGS = build/signoff/logs
 
 .PHONY: signoff
@@ -111,10 +112,7 @@ signoff: all gds-top
 	@mkdir -p $(SIGNOFF_LOGS)
 	@failed=""; \
 	for level in lpm_lane lpm_top; do \
-		signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) > $(SIGNOFF_LOGS)/$$level.log 2>&1 & \
-	done; \
-	wait; \
-	for level in lpm_lane lpm_top; do \
+		signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) > $(SIGNOFF_LOGS)/$$level.log 2>&1; \
 		grep -E '^(PASS|FAIL|OPEN|N/A) |^ +(fail|open)' $(SIGNOFF_LOGS)/$$level.log; \
 		tail -1 $(SIGNOFF_LOGS)/$$level.log; \
 		tail -1 $(SIGNOFF_LOGS)/$$level.log | grep -q "^SIGNOFF PASS" || failed="$$failed $$level"; \

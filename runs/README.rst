@@ -3,8 +3,9 @@ Runs
 
 Each row is one run of the committed flow, or of a copy of it where the row
 says so. Timing is at SS with 5% derates and the specification's uncertainty,
-with ideal clocks up to placement, and from the sign-off command's extraction
-for a routed run. Overflow is the global router's estimate. Area is the
+with ideal clocks up to placement. For a routed run it comes from the sign-off
+command's extraction where the stage is a whole sign-off, and from the
+layout's own extraction otherwise. Overflow is the global router's estimate. Area is the
 placer's design area (cells and macros) and its share of the core, or the
 sign-off command's cell area for a routed run.
 
@@ -101,6 +102,51 @@ sign-off command's cell area for a routed run.
      - 0
      - 0 router markers
      - 93,265 um2, 71%
+   * - top-eco-1
+     - bd10594, on a copy of top-route-1
+     - ECO stage and GDS
+     - +10.3 (-4.0 to +4.8 at sign-off)
+     - 0
+     - +10.8
+     - 0
+     - 0 router markers
+     - 3 cells swapped
+   * - top-route-2
+     - 66f08b3
+     - detailed route, stopped
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 301 M8 spacing markers
+     - not recorded
+   * - top-route-3
+     - c7a2202 without the readout registers and at 50 ps of clock slew
+     - route, stopped by the clock checks
+     - -51.2
+     - not recorded
+     - +8.3
+     - 0
+     - 0 router markers
+     - not recorded
+   * - top-route-3b
+     - as top-route-3 with the connectors at 10.8 um, scratch copy
+     - ECO stage and GDS
+     - -23.2, +16.2 after the ECO
+     - not recorded
+     - +9.9
+     - 0
+     - 0 router markers
+     - not recorded
+   * - top-route-4
+     - c7a2202
+     - GDS, whole sign-off
+     - +86.9
+     - 0
+     - +6.7
+     - 0
+     - 0 router markers; sign-off DRC passes
+     - 5,536 um2 of cells
 
 The records below give the cause and the fix behind each change.
 ``signoff.csv`` holds the figures of the last whole sign-off run of each
@@ -113,4 +159,8 @@ level, written by the sign-off command's ``--record``.
    top-placement
    signoff-lane
    signoff-top
+   top-eco
+   top-grid
+   own-checks
+   kit-update
    mutants

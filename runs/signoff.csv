@@ -12,3 +12,17 @@ lpm_lane,setup_slack_ns,0.007087
 lpm_lane,synth_cells,18384
 lpm_lane,timed_endpoints,11915
 lpm_lane,wire_length_um,136200
+lpm_top,bench_snapshot_cycles,132393
+lpm_top,cell_area_um2,5535.85
+lpm_top,core_area_um2,130953
+lpm_top,die_area_um2,132534
+lpm_top,excepted_endpoints,396
+lpm_top,exceptions,16
+lpm_top,hold_slack_ns,0.006722
+lpm_top,max_delays_ns,13.441
+lpm_top,period_ns,0.941
+lpm_top,power_mw,269.289
+lpm_top,setup_slack_ns,0.086907
+lpm_top,synth_cells,22560
+lpm_top,timed_endpoints,34470
+lpm_top,wire_length_um,359437
