@@ -10,7 +10,9 @@ EQUIV_VERSION := $(shell $(EQUIV) --version 2>/dev/null)
 
 # layout and simulation command lines
 PNR_THREADS ?= 8
-PNR_RUN = $(PNR) -exit -no_init -no_splash -threads $(PNR_THREADS)
+# the layout scripts read the router's own options from the hook file
+PNR_HOOKS = tools/pnr_hooks.tcl
+PNR_RUN = env PNR_HOOKS=$(PNR_HOOKS) $(PNR) -exit -no_init -no_splash -threads $(PNR_THREADS)
 SIM_RUN = $(SIM) sim
 SIM_VERILATE = $(SIM) verilate
 
