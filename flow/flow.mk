@@ -6,7 +6,7 @@ LANE ?= build/lpm_lane
 LANE_FLOW = flow/lpm_lane
 LANE_SDC = constraints/lpm_lane/func.sdc
 LANE_NETLIST = $(LANE)/synth/lpm_lane.v
-LANE_COMMON = flow/lib/setup.tcl flow/lib/scan.tcl $(LANE_FLOW)/setup.tcl $(LANE_FLOW)/settings.tcl
+LANE_COMMON = flow/lib/setup.tcl flow/lib/scan.tcl $(LANE_FLOW)/setup.tcl $(LANE_FLOW)/settings.tcl $(PNR_HOOKS)
 LANE_CORNERS = SS TT FF
 
 # run a layout script: $(call lane_step,SCRIPT,FOLDER,LOG,ENVIRONMENT)

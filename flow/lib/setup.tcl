@@ -164,3 +164,11 @@ proc write_stage {dir name} {
   write_db [file join $dir $name.odb]
   write_def [file join $dir $name.def]
 }
+
+# options that only some routers take come from the tools' hook file, and are left out without it
+proc clock_tree_limits {skew slew} {
+  return {}
+}
+if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
+  source $::env(PNR_HOOKS)
+}

@@ -14,7 +14,7 @@ buffer_ports -inputs -outputs
 detailed_placement
 
 # the SRAM clock pins are sinks of the register tree here, and the clock check holds them to its mean
-clock_tree_synthesis -max_skew $clock_max_skew -max_slew $clock_max_slew
+clock_tree_synthesis {*}[clock_tree_limits $clock_max_skew $clock_max_slew]
 detailed_placement
 
 # port budgets now count from the tree's mean arrival

@@ -40,7 +40,7 @@ set clock_net [[$block findBTerm clk_core] getNet]
 foreach lane $lanes {
   [$lane findITerm clk_core] disconnect
 }
-clock_tree_synthesis -max_skew $clock_max_skew -max_slew $clock_max_slew
+clock_tree_synthesis {*}[clock_tree_limits $clock_max_skew $clock_max_slew]
 set register_root [lindex [get_full_name [get_pins -of_objects [get_nets clk_core] -filter "direction == input"]] 0]
 
 # lane tree, from a root buffer at the clock pin
@@ -55,7 +55,7 @@ foreach lane $lanes {
   [$lane findITerm clk_core] connect $lane_net
 }
 global_connect
-clock_tree_synthesis -clk_nets lane_clock -max_skew $lane_tree_skew -max_slew $lane_tree_slew
+clock_tree_synthesis -clk_nets lane_clock {*}[clock_tree_limits $lane_tree_skew $lane_tree_slew]
 detailed_placement
 estimate_parasitics -placement
 

@@ -6,7 +6,7 @@ TOP_SDC = constraints/lpm_top/func.sdc
 TOP_NETLIST = $(TOP)/synth/lpm_top.v
 TOP_LANE_LEF = $(LANE)/views/lpm_lane.lef
 TOP_LANE_LIB = $(LANE)/views/lpm_lane_SS.lib
-TOP_COMMON = flow/lib/setup.tcl flow/lib/scan.tcl flow/lib/top_floorplan.tcl flow/lib/top_scan.tcl $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/settings.tcl
+TOP_COMMON = flow/lib/setup.tcl flow/lib/scan.tcl flow/lib/top_floorplan.tcl flow/lib/top_scan.tcl $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/settings.tcl $(PNR_HOOKS)
 TOP_CHECKS = scripts/check_floorplan_top.py scripts/def_shapes.py
 
 # run a layout script: $(call top_step,SCRIPT,FOLDER,LOG,ENVIRONMENT)
