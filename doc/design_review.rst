@@ -103,7 +103,8 @@ First review
      - A 16 x 16 product in one stage needs about 950 ps at SS.
      - medium
      - Every product takes two stages.
-     - placed timing at SS at both levels
+     - placed timing at SS at both levels, and sign-off setup at SS with
+       the products in place (lane +7.1 ps, top +86.9 ps, run signoff-2)
 
 The first review also estimated that the late kit update's ban on full-adder
 and majority cells costs 26 to 37% of a lane's cell area if the adder map uses

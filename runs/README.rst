@@ -147,6 +147,15 @@ sign-off command's cell area for a routed run.
      - 0
      - 0 router markers; sign-off DRC passes
      - 5,536 um2 of cells
+   * - signoff-2
+     - 7a675d7, fresh clone
+     - ``make signoff``: both levels SIGNOFF PASS, own checks pass
+     - lane +7.1, top +86.9
+     - 0
+     - lane +7.8, top +6.7
+     - 0
+     - sign-off DRC passes at both levels
+     - lane 2,914 um2, top 5,536 um2 of cells
 
 The records below give the cause and the fix behind each change.
 ``signoff.csv`` holds the figures of the last whole sign-off run of each
