@@ -156,6 +156,16 @@ sign-off command's cell area for a routed run.
      - 0
      - sign-off DRC passes at both levels
      - lane 2,914 um2, top 5,536 um2 of cells
+   * - signoff-3
+     - 4d4802f, fresh clone, empty build folder
+     - ``make signoff`` from nothing: both levels SIGNOFF PASS, own checks
+       pass
+     - lane +7.1, top +86.9
+     - 0
+     - lane +7.8, top +6.7
+     - 0
+     - sign-off DRC passes at both levels
+     - lane 2,914 um2, top 5,536 um2 of cells
 
 The records below give the cause and the fix behind each change.
 ``signoff.csv`` holds the figures of the last whole sign-off run of each

@@ -145,3 +145,12 @@ Commit 8225b1e then moved the clock tree builder's own options into the tools'
 hook file. A rebuild of every stage at that commit gave the same lane GDS,
 DEFs, netlists and views byte for byte, and a top GDS that differs only in
 its date records, so the sign-off above holds for it.
+
+Run signoff-3 then repeated it without any earlier build: a fresh clone of
+commit 4d4802f, an empty build folder, and ``make signoff`` alone. It rebuilt
+both levels from synthesis to GDS and their views, ran the sign-off command
+at each level and the own checks, and gave the same verdicts and figures as
+signoff-2 (``SIGNOFF PASS lpm_lane``, ``SIGNOFF PASS lpm_top``, ``signoff:
+every level and every own check passed``) in 52 minutes on this machine. Its
+lane GDS and its final top DEF and netlist are byte for byte those of
+top-route-4.
