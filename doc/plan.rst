@@ -402,13 +402,14 @@ writes.
 RTL freeze
 ----------
 
-The RTL was frozen at commit c170c49. From the freeze on, an RTL change
+The RTL is frozen at commit 934dc9e. From the freeze on, an RTL change
 needs a reason from a report, a review finding or a failing test, and the
 bench's coverage runs on every landing with its mutants.
 
-One change followed, at commit 934dc9e. The path from a lane's profile word
-into the readout's word register crossed the die in one cycle and missed setup
-in each of three routed tops (by 11.7, 51.2 and 23.2 ps on the layout's
+A first freeze was declared at commit c170c49. The routed runs that followed
+called for one more change, made at 934dc9e: the path from a lane's profile
+word into the readout's word register crossed the die in one cycle and missed
+setup in each of three routed tops (by 11.7, 51.2 and 23.2 ps on the layout's
 extraction), so each lane's word and valid are now registered at the top
 before the merge. The readout takes one cycle more, and nothing else changes.
 
