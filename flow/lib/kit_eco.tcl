@@ -51,7 +51,7 @@ proc rebuild_full_adder {block inst vt} {
   }
   if {$sum ne "NULL"} {
     set half [odb::dbNet_create $block ${name}_half]
-    lappend made [place_rebuilt $block [kit_master XOR2xp5 $vt] ${name}_half $location $orient \
+    lappend made [place_rebuilt $block [kit_master XOR2xp5 $vt] ${name}_parity $location $orient \
       [list A $a B $b Y $half]]
     lappend made [place_rebuilt $block [kit_master XNOR2xp5 $vt] ${name}_sum $location $orient \
       [list A $half B $carry_in Y $sum]]

@@ -39,9 +39,11 @@ report_scene_slacks [file join $results slack_global.rpt] $scenes
 # repair on the global routes
 # the delay cells are banned, so hold repair takes plain buffers; slew and load are repaired after detailed
 # routing, as in the frozen flow
+# An open setup repair also resized 7,236 cells and added 6,794 buffers on paths that met, and its smaller
+# sizes then cost 4,220 hold buffers, so setup repair is held to the moves below.
 set masters [instance_masters $block]
 global_route -start_incremental
-repair_timing -setup
+repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
 repair_timing -hold -hold_margin $hold_margin
 legalize_changed $block [changed_since $block $masters]
 route_globally [file join $results congestion_repaired.rpt] -end_incremental
