@@ -37,10 +37,12 @@ report_scene_slacks [file join $results slack_global.rpt] $scenes
 
 # repair on the global routes
 # the delay cells are banned, so hold repair takes plain buffers
+# An open setup repair also moved 75 cells off the most sagging rails, eight clock buffers among them, so it
+# is held to sizing, swaps and buffering, which leave the clock tree where it stands.
 set masters [instance_masters $block]
 global_route -start_incremental
 repair_design
-repair_timing -setup
+repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
 repair_timing -hold -hold_margin $hold_margin
 legalize_changed $block [changed_since $block $masters]
 set cells_after [llength [$block getInsts]]
