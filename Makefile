@@ -39,6 +39,7 @@ all: synth-lane synth-top equiv-lane
 
 -include flow/flow.mk
 include checks.mk
+include checks_kit.mk
 
 .PHONY: all synth-lane synth-top equiv-lane equiv-lane-placed FORCE
 

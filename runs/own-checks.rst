@@ -175,3 +175,107 @@ on the missing database and left no report, which failed each corner.
 
 A report with a line that the flat check cannot read, and a session with no
 exit status, each failed that session in a copy of the real run's folder.
+
+Kit update ECO
+--------------
+
+The own checks of the kit update's ECO are ``make check-kit-eco``,
+``check-kit-scan-lane``, ``check-kit-scan-top``, ``check-kit-flat`` and
+``check-kit-targets``. They ran on the layouts of ``make kit-eco`` built at
+commit 3277a40, with reports under ``build/checks_kit``. The four-state reset
+check runs on the RTL, which the ECO leaves as it is, so ``check-reset``
+serves the ECO too.
+
+``check-kit-eco`` compares each level's ECO layout with its frozen one. It
+reads every component, pin and supply shape of both DEF files and the ECO's
+final netlist, and stops on any entry it cannot read. A banned cell is one
+that the kit update's dont-use list bans. The netlist's instances must match
+the layout's, fill, taps and decap cells aside. The supply nets are compared
+as sets of stripes, follow-pins, vias and the router's patches, and a via of
+the grid keeps its definition. No shape needed an exception, since the ECO
+leaves the supply routing of both levels unchanged to the byte.
+
+.. list-table:: The ECO against the frozen layouts
+   :header-rows: 1
+
+   * - Item
+     - Lane
+     - Top
+   * - banned instances, frozen
+     - 5,890
+     - 14,208
+   * - banned instances, ECO layout and netlist
+     - 0 of 149,816 components and 27,314 instances
+     - 0 of 1,032,044 components and 54,194 instances
+   * - die
+     - 157.572 by 69.660 um, unchanged
+     - 414.234 by 319.950 um, unchanged
+   * - pins
+     - 294 with 618 shapes and placements, unchanged
+     - 538 with 1,232 shapes and placements, unchanged
+   * - macros
+     - 5 SRAMs, unchanged
+     - 8 lanes, unchanged
+   * - supply shapes
+     - 14,371 VDD and 14,526 VSS, unchanged
+     - 83,625 VDD and 84,160 VSS, unchanged
+
+The scan check shifted through the ECO's final netlists with the chain files
+of placement, since the ECO keeps the flops' names. Both lane chains of 1,392
+flops, and at the top the 16 lane chains and the five top chains of 1,746,
+1,746, 1,746, 1,747 and 698 flops, shifted end to end with no miss.
+
+The flat check timed the ECO's netlists with the wires that the ECO extracted
+by the scaled rules, which it does not extract again. Figures are in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup WNS
+     - Hold WNS
+     - Lane offsets
+     - Result
+   * - func SS
+     - +16.6
+     - +21.5
+     - -12.2 to -6.7
+     - pass
+   * - func FF
+     - +313.0
+     - +5.8
+     - -2.6 to +5.7
+     - pass
+   * - shift SS
+     - +371.9
+     - +21.5
+     - -12.2 to -6.7
+     - pass
+   * - shift FF
+     - +633.1
+     - +5.8
+     - -2.6 to +5.7
+     - pass
+
+The targets check ran the lane's clock sessions with the scaled rules and the
+top's with the ECO's wires and the lane's new views. Every target passed. The
+SLVT share was 19.3% of 27,309 standard cells in the lane and 3.9% of 54,186
+at the top. The lane's floorplan utilization stays 53.94%, and its final
+utilization rose to 62.10%. The channels and the keep-out are as frozen. Port
+registers sat within 13.2, 11.2 and 10.5 ps of the mean in the lane at SS, TT
+and FF, and within 15.5, 11.4 and 10.5 ps for the top's ``clk_core``. The
+clock pin slew at TT was 39.2 ps in the lane and 37.1 ps at the top.
+
+The bad inputs lay under ``build/checks_kit/bad``. ``check_kit_eco.py`` failed
+on the frozen lane layout and netlist given as the ECO's, with all 5,890
+banned instances counted by kind and cell. It failed on a copy of the ECO
+lane layout with the pin ``ctl_busy`` moved 0.144 um north, the SRAM
+``u_ref_buf1`` moved one row up and one VDD via of the M4 straps taken out,
+naming each, while the banned, die and netlist items passed. It stopped on a
+layout cut off inside its supply nets, on a netlist with a statement it could
+not read, and on a dont-use list without the update's bans.
+``check-kit-targets`` with a missing rules file failed the lane's clock
+sessions at every corner and the inputs item. ``check-kit-flat`` with the
+lane's wires doctored to put 20,000 ohm on the clock input failed all four
+sessions, the lanes clocked 180 to 187 ps late. ``check-kit-scan-lane`` with
+a chain file one flop short failed that chain on its length and its bits.
