@@ -103,7 +103,8 @@ FORCE:
 # whole sign-off: every level from the committed files to GDS, the sign-off command at each level, then the
 # project's own checks; every step runs, and the target fails unless each level says SIGNOFF PASS and every own
 # check passes, since a level that is open on listed misses exits 0
-# the lane runs first, because the top's run reads the lane's verdict
+# the lane runs first, because the top's run reads the lane's verdict; the kit update's ECO follows, built from
+# the frozen levels and judged the same way, with its own checks
 SIGNOFF_CORES = 12
 SIGNOFF_LOGS = build/signoff/logs
 
@@ -121,5 +122,15 @@ signoff: all gds-top
 	for check in check-lane-floorplan check-scan-lane check-scan-top check-reset check-flat check-targets; do \
 		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
+	$(MAKE) --no-print-directory kit-eco || failed="$$failed kit-eco"; \
+	for level in lpm_lane_kit lpm_top_kit; do \
+		signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) > $(SIGNOFF_LOGS)/$$level.log 2>&1; \
+		grep -E '^(PASS|FAIL|ERROR|OPEN|N/A) |^ +(fail|error|open)' $(SIGNOFF_LOGS)/$$level.log; \
+		tail -1 $(SIGNOFF_LOGS)/$$level.log; \
+		tail -1 $(SIGNOFF_LOGS)/$$level.log | grep -q "^SIGNOFF PASS" || failed="$$failed $$level"; \
+	done; \
+	for check in $(KIT_OWN_CHECKS); do \
+		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
 	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi; \
-	echo "signoff: every level and every own check passed"
+	echo "signoff: every level and every own check passed, the kit update's ECO too"
