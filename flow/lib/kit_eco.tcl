@@ -254,3 +254,31 @@ proc changed_since {block masters} {
   }
   return $changed
 }
+
+# Hold repair shifts placed neighbours to make room for its buffers, clock buffers among them, so every cell
+# on a clock net is locked while repair runs and the frozen clock tree keeps its places.
+proc lock_clock_network {block} {
+  set locked {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+  }
+  if {[llength $locked] == 0} {
+    error "no placed cell on a clock net"
+  }
+  return $locked
+}
+
+proc release_cells {insts} {
+  foreach inst $insts {
+    $inst setPlacementStatus PLACED
+  }
+}

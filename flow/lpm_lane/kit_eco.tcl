@@ -40,10 +40,12 @@ report_scene_slacks [file join $results slack_global.rpt] $scenes
 # An open setup repair also moved 75 cells off the most sagging rails, eight clock buffers among them, so it
 # is held to sizing, swaps and buffering, which leave the clock tree where it stands.
 set masters [instance_masters $block]
+set clock_cells [lock_clock_network $block]
 global_route -start_incremental
 repair_design
 repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
 repair_timing -hold -hold_margin $hold_margin
+release_cells $clock_cells
 legalize_changed $block [changed_since $block $masters]
 set cells_after [llength [$block getInsts]]
 route_globally [file join $results congestion_repaired.rpt] -end_incremental

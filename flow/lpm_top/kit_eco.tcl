@@ -42,9 +42,11 @@ report_scene_slacks [file join $results slack_global.rpt] $scenes
 # An open setup repair also resized 7,236 cells and added 6,794 buffers on paths that met, and its smaller
 # sizes then cost 4,220 hold buffers, so setup repair is held to the moves below.
 set masters [instance_masters $block]
+set clock_cells [lock_clock_network $block]
 global_route -start_incremental
 repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
 repair_timing -hold -hold_margin $hold_margin
+release_cells $clock_cells
 legalize_changed $block [changed_since $block $masters]
 route_globally [file join $results congestion_repaired.rpt] -end_incremental
 estimate_parasitics -global_routing
@@ -59,10 +61,12 @@ extract_parasitics -ext_model_file $::env(KIT_RULES)
 write_spef [file join $results routed.spef]
 read_spef [file join $results routed.spef]
 set masters [instance_masters $block]
+set clock_cells [lock_clock_network $block]
 global_route -start_incremental
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
+release_cells $clock_cells
 legalize_changed $block [changed_since $block $masters]
 global_route -end_incremental
 detailed_route -output_drc [file join $results drc_repaired.rpt] -verbose 1
