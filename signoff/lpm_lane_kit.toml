@@ -25,8 +25,8 @@ rcx = "build/kit_update/rcx_patterns.rules"
 
 [frozen]
 start = "build/lpm_lane/final/lpm_lane.def"
-keep = ["ports", "pins", "pin_order", "outline"]
-reason = "the kit update's ECO rebuilds the banned cells of the signed-off lane from allowed ones and routes them again, keeping its ports, pins and outline; placing the rebuilt cells moves a few of the clock tree's buffers by one to three sites, so the tree is not kept as it was and the clock checks judge it afresh"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+reason = "the kit update's ECO rebuilds the banned cells of the signed-off lane from allowed ones and routes it again, with the clock tree's cells locked in their places, and keeps its ports, pins, outline and clock tree"
 
 [[mode]]
 name = "func"

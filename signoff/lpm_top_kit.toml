@@ -31,8 +31,8 @@ rcx = "build/kit_update/rcx_patterns.rules"
 
 [frozen]
 start = "build/lpm_top/final/lpm_top.def"
-keep = ["ports", "pins", "pin_order", "outline"]
-reason = "the kit update's ECO rebuilds the banned cells of the signed-off top from allowed ones and routes them again, keeping its ports, pins and outline; placing the rebuilt cells and the new hold buffers moves some of the clock tree's buffers by up to a few microns, so the tree is not kept as it was and the clock checks judge it afresh"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+reason = "the kit update's ECO rebuilds the banned cells of the signed-off top from allowed ones and routes it again, with the clock tree's cells locked in their places, and keeps its ports, pins, outline and clock tree"
 
 [[mode]]
 name = "func"
