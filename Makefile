@@ -100,36 +100,35 @@ $(LANE)/equiv/placed.pass: $(LANE)/equiv/placed.sha
 
 FORCE:
 
-# whole sign-off: every level from the committed files to GDS, the sign-off command at each level, then the
-# project's own checks; every step runs, and the target fails unless each level says SIGNOFF PASS and every own
-# check passes, since a level that is open on listed misses exits 0
-# the lane runs first, because the top's run reads the lane's verdict; the kit update's ECO follows, built from
-# the frozen levels and judged the same way, with its own checks
-SIGNOFF_CORES = 12
+# whole sign-off: every level from the committed files to GDS, the kit update's ECO on the frozen levels, the
+# sign-off command at each level, then the project's own checks; every step runs, and the target fails unless each
+# level says SIGNOFF PASS and every own check passes, since a level that is open on listed misses exits 0
+# the lanes run first, because each top's run reads its lane's verdict; the frozen and the ECO level of each
+# kind run side by side
+SIGNOFF_CORES = 7
 SIGNOFF_LOGS = build/signoff/logs
+SIGNOFF_ROUNDS = "lpm_lane lpm_lane_kit" "lpm_top lpm_top_kit"
+FROZEN_OWN_CHECKS = check-lane-floorplan check-scan-lane check-scan-top check-reset check-flat check-targets
 
 .PHONY: signoff
 
 signoff: all gds-top
 	@mkdir -p $(SIGNOFF_LOGS)
 	@failed=""; \
-	for level in lpm_lane lpm_top; do \
-		signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) > $(SIGNOFF_LOGS)/$$level.log 2>&1; \
-		grep -E '^(PASS|FAIL|OPEN|N/A) |^ +(fail|open)' $(SIGNOFF_LOGS)/$$level.log; \
-		tail -1 $(SIGNOFF_LOGS)/$$level.log; \
-		tail -1 $(SIGNOFF_LOGS)/$$level.log | grep -q "^SIGNOFF PASS" || failed="$$failed $$level"; \
-	done; \
-	for check in check-lane-floorplan check-scan-lane check-scan-top check-reset check-flat check-targets; do \
-		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
-	done; \
 	$(MAKE) --no-print-directory kit-eco || failed="$$failed kit-eco"; \
-	for level in lpm_lane_kit lpm_top_kit; do \
-		signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) > $(SIGNOFF_LOGS)/$$level.log 2>&1; \
-		grep -E '^(PASS|FAIL|ERROR|OPEN|N/A) |^ +(fail|error|open)' $(SIGNOFF_LOGS)/$$level.log; \
-		tail -1 $(SIGNOFF_LOGS)/$$level.log; \
-		tail -1 $(SIGNOFF_LOGS)/$$level.log | grep -q "^SIGNOFF PASS" || failed="$$failed $$level"; \
+	for round in $(SIGNOFF_ROUNDS); do \
+		for level in $$round; do \
+			signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) > $(SIGNOFF_LOGS)/$$level.log 2>&1 & \
+		done; \
+		wait; \
+		for level in $$round; do \
+			echo "== $$level"; \
+			grep -E '^(PASS|FAIL|ERROR|OPEN|N/A) |^ +(fail|error|open)' $(SIGNOFF_LOGS)/$$level.log; \
+			tail -1 $(SIGNOFF_LOGS)/$$level.log; \
+			tail -1 $(SIGNOFF_LOGS)/$$level.log | grep -q "^SIGNOFF PASS" || failed="$$failed $$level"; \
+		done; \
 	done; \
-	for check in $(KIT_OWN_CHECKS); do \
+	for check in $(FROZEN_OWN_CHECKS) $(KIT_OWN_CHECKS); do \
 		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi; \
