@@ -110,3 +110,16 @@ $(KIT_TOP_FINAL)/lpm_top.gds: $(KIT_TOP_FINAL)/lpm_top.odb
 $(KIT_TOP_FINAL)/lpm_top.png: $(KIT_TOP_FINAL)/lpm_top.odb $(TOP_FLOW)/routed_picture.tcl
 	@env QT_QPA_PLATFORM=offscreen $(KIT_TOP_LANE_ENV) DEF=$(@D)/lpm_top.def IMAGE=$@ RESOLUTION=0.12 \
 		$(VIEWER_RUN) $(TOP_FLOW)/routed_picture.tcl > $(@D)/picture.log 2>&1 || { tail -20 $(@D)/picture.log; exit 1; }
+
+# pictures of both levels after the ECO, for the documents
+pictures: doc/images/lpm_lane_kit.png doc/images/lpm_top_kit.png
+
+doc/images/lpm_lane_kit.png: $(KIT_LANE_FINAL)/lpm_lane.odb $(LANE_FLOW)/routed_picture.tcl
+	@mkdir -p $(@D)
+	@env QT_QPA_PLATFORM=offscreen DEF=$(KIT_LANE_FINAL)/lpm_lane.def IMAGE=$@ RESOLUTION=0.2 \
+		$(VIEWER_RUN) $(LANE_FLOW)/routed_picture.tcl > $(KIT_LANE_FINAL)/doc_picture.log 2>&1 || { tail -20 $(KIT_LANE_FINAL)/doc_picture.log; exit 1; }
+
+doc/images/lpm_top_kit.png: $(KIT_TOP_FINAL)/lpm_top.odb $(TOP_FLOW)/routed_picture.tcl
+	@mkdir -p $(@D)
+	@env QT_QPA_PLATFORM=offscreen $(KIT_TOP_LANE_ENV) DEF=$(KIT_TOP_FINAL)/lpm_top.def IMAGE=$@ RESOLUTION=0.45 \
+		$(VIEWER_RUN) $(TOP_FLOW)/routed_picture.tcl > $(KIT_TOP_FINAL)/doc_picture.log 2>&1 || { tail -20 $(KIT_TOP_FINAL)/doc_picture.log; exit 1; }
