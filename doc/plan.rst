@@ -428,3 +428,47 @@ The outlines are frozen with the RTL:
      - 63.990 um square at the north-east corner
    * - channels between lanes
      - 10.044 um between columns, 10.020 um between rows
+
+Kit update ECO
+--------------
+
+The ECO runs on the frozen lane and top databases, which the frozen flow
+rebuilds unchanged, and reads the update's dont-use list, extraction rules and
+layer values as ``make kit-update`` derives them. Each banned instance is
+replaced by allowed cells of its own Vt:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Banned cell
+     - Replacement
+   * - ``FAx1``
+     - ``AOI222xp33`` over the three input pairs for the inverted carry
+       (``CON``), and ``XOR2xp5`` of two inputs followed by ``XNOR2xp5`` with
+       the third for the inverted sum (``SN``). An output that nothing reads
+       gets no cell.
+   * - ``MAJIxp5``
+     - ``AOI222xp33``
+   * - ``MAJx2``, ``MAJx3``
+     - ``AO222x2``
+   * - ``INVxp33``, ``INVxp67``
+     - ``INVx1``, of the same footprint
+   * - ``HB1xp67``, ``HB2xp67``, ``HB3xp67``, ``HB4xp67``
+     - ``BUFx2``, ``BUFx2``, ``BUFx3``, ``BUFx4``
+
+A rebuilt full adder is 1.512 um wide against 0.756 um, which the lane's 54%
+start utilization leaves room for. New and changed cells start where the old
+cell stood and are legalized with every other cell locked. The swaps touch
+about half of the lane's nets, so every signal and clock wire is removed and
+the level is routed again. Estimates use the update's layer values, and repair
+runs on the global routes as in the frozen flow. Hold repair uses plain
+buffers, because the delay cells are banned. After detailed routing and fill
+the wires are extracted with the update's rules. The lane's views are then
+written again, a corner a session, and the top repeats the same steps with
+them. Outlines, pins, SRAM and lane placement and the power grid are never
+touched, and the project's own ECO check compares them with the frozen
+layouts.
+
+The ECO is signed off by its own configuration for each level, with the same
+limits, the update's extraction rules at every corner and a table of what it
+keeps from the frozen layout.

@@ -182,7 +182,7 @@ Kit update ECO
 The own checks of the kit update's ECO are ``make check-kit-eco``,
 ``check-kit-scan-lane``, ``check-kit-scan-top``, ``check-kit-flat`` and
 ``check-kit-targets``. They ran on the layouts of ``make kit-eco`` built at
-commit 3277a40, with reports under ``build/checks_kit``. The four-state reset
+commit 35f5380, with reports under ``build/checks_kit``. The four-state reset
 check runs on the RTL, which the ECO leaves as it is, so ``check-reset``
 serves the ECO too.
 
@@ -205,8 +205,8 @@ leaves the supply routing of both levels unchanged to the byte.
      - 5,890
      - 14,208
    * - banned instances, ECO layout and netlist
-     - 0 of 149,816 components and 27,314 instances
-     - 0 of 1,032,044 components and 54,194 instances
+     - 0 of 149,930 components and 27,364 instances
+     - 0 of 1,031,795 components and 54,163 instances
    * - die
      - 157.572 by 69.660 um, unchanged
      - 414.234 by 319.950 um, unchanged
@@ -237,34 +237,34 @@ by the scaled rules, which it does not extract again. Figures are in ps.
      - Lane offsets
      - Result
    * - func SS
-     - +16.6
+     - +16.3
      - +21.5
-     - -12.2 to -6.7
+     - -10.6 to -3.1
      - pass
    * - func FF
-     - +313.0
-     - +5.8
-     - -2.6 to +5.7
+     - +295.7
+     - +9.1
+     - -1.4 to +8.6
      - pass
    * - shift SS
-     - +371.9
+     - +365.0
      - +21.5
-     - -12.2 to -6.7
+     - -10.6 to -3.1
      - pass
    * - shift FF
-     - +633.1
-     - +5.8
-     - -2.6 to +5.7
+     - +621.3
+     - +9.1
+     - -1.4 to +8.6
      - pass
 
 The targets check ran the lane's clock sessions with the scaled rules and the
 top's with the ECO's wires and the lane's new views. Every target passed. The
-SLVT share was 19.3% of 27,309 standard cells in the lane and 3.9% of 54,186
+SLVT share was 21.1% of 27,359 standard cells in the lane and 4.2% of 54,155
 at the top. The lane's floorplan utilization stays 53.94%, and its final
-utilization rose to 62.10%. The channels and the keep-out are as frozen. Port
-registers sat within 13.2, 11.2 and 10.5 ps of the mean in the lane at SS, TT
-and FF, and within 15.5, 11.4 and 10.5 ps for the top's ``clk_core``. The
-clock pin slew at TT was 39.2 ps in the lane and 37.1 ps at the top.
+utilization rose to 62.08%. The channels and the keep-out are as frozen. Port
+registers sat within 13.6, 11.4 and 10.6 ps of the mean in the lane at SS, TT
+and FF, and within 14.7, 9.5 and 9.7 ps for the top's ``clk_core``. The
+clock pin slew at TT was 39.0 ps in the lane and 37.3 ps at the top.
 
 The bad inputs lay under ``build/checks_kit/bad``. ``check_kit_eco.py`` failed
 on the frozen lane layout and netlist given as the ECO's, with all 5,890

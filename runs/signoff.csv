@@ -12,6 +12,19 @@ lpm_lane,setup_slack_ns,0.007087
 lpm_lane,synth_cells,18384
 lpm_lane,timed_endpoints,11915
 lpm_lane,wire_length_um,136200
+lpm_lane_kit,bench_snapshot_cycles,132393
+lpm_lane_kit,cell_area_um2,3526.99
+lpm_lane_kit,core_area_um2,10861.5
+lpm_lane_kit,die_area_um2,10976.5
+lpm_lane_kit,excepted_endpoints,0
+lpm_lane_kit,exceptions,4
+lpm_lane_kit,hold_slack_ns,0.011389
+lpm_lane_kit,period_ns,0.941
+lpm_lane_kit,power_mw,33.5088
+lpm_lane_kit,setup_slack_ns,0.015424
+lpm_lane_kit,synth_cells,18384
+lpm_lane_kit,timed_endpoints,11915
+lpm_lane_kit,wire_length_um,149875
 lpm_top,bench_snapshot_cycles,132393
 lpm_top,cell_area_um2,5535.85
 lpm_top,core_area_um2,130953

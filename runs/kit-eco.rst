@@ -1,0 +1,171 @@
+Kit update ECO
+==============
+
+The ECO takes the frozen lane and top databases, replaces every instance of a
+banned cell with allowed cells of the same Vt, and routes both levels again
+under the update's capacitance. ``make kit-eco`` runs it after the frozen
+build, which it leaves as it is. The design plan's section on the kit update
+ECO gives the replacements.
+
+Runs kit-eco-1 and kit-eco-2
+----------------------------
+
+Run kit-eco-1 (commit 840ee59, by hand on the frozen databases, 8 threads) and
+its make target in kit-eco-2 (commit 733d4cd) gave the same layouts. The lane
+took about a minute and the whole ECO, with views, clock checks, flat timing
+and both GDS, 12 minutes. The sign-off command could not read their netlists,
+because the XOR cell of each rebuilt full adder had the name of its own output
+net (``structure`` and ``crossings`` stopped on it). The cell is named apart
+from commit 9a7a5dc on.
+
+.. list-table:: Banned instances replaced
+   :header-rows: 1
+
+   * - Level
+     - Full adders
+     - Majority cells
+     - Inverters below x1
+     - Buffers below x1
+     - Cells before, after (no fill)
+   * - lane
+     - 2,609
+     - 113
+     - 2,374
+     - 794
+     - 22,975, 28,864
+   * - top
+     - 360
+     - 64
+     - 1,169
+     - 12,615
+     - 50,734, 62,848
+
+Timing on the layout's own extraction, the frozen layouts with the kit's rules
+and the ECO's with the update's (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Setup SS
+     - Hold SS
+     - Setup FF
+     - Hold FF
+   * - lane, frozen
+     - +13.4
+     - +19.2
+     - +155.5
+     - +6.6
+   * - lane, ECO
+     - +23.8
+     - +22.3
+     - +162.2
+     - +10.1
+   * - top, frozen
+     - +75.9
+     - +27.6
+     - +327.7
+     - +6.9
+   * - top, kit-eco-2
+     - +12.6
+     - +27.6
+     - +298.3
+     - +6.5
+
+The lane gained setup because the rebuilt adders are faster than ``FAx1``,
+whose sum output passes through its inverted carry. Every lane port,
+pin, SRAM and strap stayed where it was, and the lane's abstract came out
+equal to the one the top's floorplan holds.
+
+At the top, setup repair on the global routes found 34 ends short (worst
+-154.4 ps in the amplifier fit, against -54.8 ps when the frozen top was first
+routed). Unrestricted, its last step resized 7,236 cells and added 6,794
+buffers across paths that met, and hold repair then added 4,220 plain
+buffers, because the buffers that replaced the banned delay cells are faster.
+
+Top repair trials
+-----------------
+
+Three copies of the top's script were run by hand with the lane's ECO views,
+each on 4 threads, to see where the cells came from:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setup repair
+     - Setup SS
+     - Hold FF
+     - Cells (no fill)
+     - Buffers added by setup repair
+     - Hold buffers
+   * - sizing, swaps, buffering
+     - +25.0
+     - +5.8
+     - 62,789
+     - 6,737
+     - 4,224
+   * - the same, without its last step
+     - +25.6
+     - +6.1
+     - 62,748
+     - 6,737
+     - 4,184
+   * - sizing and swaps, no buffering
+     - -5.0
+     - +5.3
+     - 56,724
+     - 463
+     - 4,295
+
+Without buffering, setup misses, so the 6,700 buffers come from the
+buffering move itself. Their cause was not traced further. The hold buffers stay near 4,200 in every trial, since
+they replace the delay that the banned delay cells gave. The script keeps
+sizing, swaps and buffering (the first row), which met setup with the cell
+count of the open repair and without its downsizing.
+
+Runs kit-eco-3 and kit-eco-4
+----------------------------
+
+The first whole sign-off run of the ECO lane (on kit-eco-3, commit 3277a40)
+passed every check but two. ``record`` had no row yet, and ``frozen`` found
+the clock tree changed:
+
+.. code-block:: text
+
+   fail clock_tree: 8 changes: clkbuf_leaf_11_clk_core (was BUFx2_ASAP7_75t_R
+   on clkbuf_4_0__f_clk_core.Y at 18.252 19.71 R0, is BUFx2_ASAP7_75t_R on
+   clkbuf_4_0__f_clk_core.Y at 18.36 19.71 R0), ...
+
+A copy of the lane's script that printed that buffer's place after each step
+showed it moved in hold repair, which shifts placed neighbours to make room for
+its buffers. Holding setup repair to sizing, swaps and buffering had already
+stopped the 75 cell moves that the open setup repair made off the most sagging
+rails. From commit 35f5380 on, every cell on a clock net is locked while the
+ECO repairs, and a trial left all 175 of the lane's clock buffers in place.
+kit-eco-4 is the ECO of that commit:
+
+.. list-table:: kit-eco-4, on the layout's extraction with the update's rules (ps)
+   :header-rows: 1
+
+   * - Level
+     - Setup SS
+     - Hold SS
+     - Setup FF
+     - Hold FF
+     - Cells before, after (no fill)
+   * - lane
+     - +16.3
+     - +21.5
+     - +160.3
+     - +10.9
+     - 22,975, 28,936
+   * - top
+     - +32.9
+     - +27.7
+     - +300.8
+     - +9.1
+     - 50,734, 62,569
+
+Flat timing of the top with the lanes' netlists and wires gave +16.3 ps of
+setup at SS (inside lane 3's correlator) and +9.1 ps of hold at FF, with the
+lanes' registers 7.5 ps early at SS and 1.8 ps late at FF on average.
