@@ -39,3 +39,17 @@ lpm_top,setup_slack_ns,0.086907
 lpm_top,synth_cells,22560
 lpm_top,timed_endpoints,34470
 lpm_top,wire_length_um,359437
+lpm_top_kit,bench_snapshot_cycles,132393
+lpm_top_kit,cell_area_um2,6738.85
+lpm_top_kit,core_area_um2,130953
+lpm_top_kit,die_area_um2,132534
+lpm_top_kit,excepted_endpoints,396
+lpm_top_kit,exceptions,16
+lpm_top_kit,hold_slack_ns,0.010244
+lpm_top_kit,max_delays_ns,13.441
+lpm_top_kit,period_ns,0.941
+lpm_top_kit,power_mw,276.541
+lpm_top_kit,setup_slack_ns,0.049191
+lpm_top_kit,synth_cells,22560
+lpm_top_kit,timed_endpoints,34470
+lpm_top_kit,wire_length_um,372730
