@@ -108,7 +108,10 @@ First review
 
 The first review also estimated that the late kit update's ban on full-adder
 and majority cells costs 26 to 37% of a lane's cell area if the adder map uses
-them freely. The first synthesis counts those cells at each level.
+them freely. The first synthesis counts those cells at each level. The kit
+update's ECO rebuilt them, and the lane's standard-cell area rose from 2,914
+to 3,527 um2 (21%), its final utilization from 56.44% to 62.08% (runs
+signoff-3 and signoff-kit-2).
 
 Second review
 -------------

@@ -166,6 +166,53 @@ sign-off command's cell area for a routed run.
      - 0
      - sign-off DRC passes at both levels
      - lane 2,914 um2, top 5,536 um2 of cells
+   * - kit-eco-2
+     - 733d4cd
+     - kit update ECO of both levels to GDS, layout's extraction with the
+       update's rules
+     - lane +23.8, top +12.6
+     - 0
+     - lane +10.1, top +6.5
+     - 0
+     - router clean
+     - 28,864 lane and 62,848 top cells, no fill
+   * - signoff-kit-1
+     - 3277a40 (kit-eco-3), configuration as committed in 0d80085
+     - lane ECO sign-off with the clock tree left out of the frozen table:
+       every check passed but ``record`` (no row yet)
+     - lane +13.0
+     - 0
+     - lane +10.4
+     - 0
+     - sign-off DRC passes
+     - lane 3,529 um2 of cells
+   * - kit-eco-4
+     - 35f5380
+     - kit update ECO with the clock tree locked in repair
+     - lane +16.3, top +32.9
+     - 0
+     - lane +10.9, top +9.1
+     - 0
+     - router clean
+     - 28,936 lane and 62,569 top cells, no fill
+   * - signoff-kit-2
+     - 9fb2a7b (kit-eco-4)
+     - lane ECO sign-off: SIGNOFF PASS, recorded
+     - lane +15.4
+     - 0
+     - lane +11.4
+     - 0
+     - sign-off DRC passes
+     - lane 3,527 um2 of cells
+   * - signoff-kit-3
+     - 75b063d (kit-eco-4)
+     - top ECO sign-off: SIGNOFF PASS, recorded
+     - top +49.2
+     - 0
+     - top +10.2
+     - 0
+     - sign-off DRC passes
+     - top 6,739 um2 of cells
 
 The records below give the cause and the fix behind each change.
 ``signoff.csv`` holds the figures of the last whole sign-off run of each
@@ -182,4 +229,5 @@ level, written by the sign-off command's ``--record``.
    top-grid
    own-checks
    kit-update
+   kit-eco
    mutants

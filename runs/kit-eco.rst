@@ -126,9 +126,8 @@ count of the open repair and without its downsizing.
 Runs kit-eco-3 and kit-eco-4
 ----------------------------
 
-The first whole sign-off run of the ECO lane (on kit-eco-3, commit 3277a40)
-passed every check but two. ``record`` had no row yet, and ``frozen`` found
-the clock tree changed:
+A sign-off run of the ECO lane on kit-eco-2 was stopped once its ``frozen``
+check had found the clock tree changed:
 
 .. code-block:: text
 
@@ -136,13 +135,17 @@ the clock tree changed:
    on clkbuf_4_0__f_clk_core.Y at 18.252 19.71 R0, is BUFx2_ASAP7_75t_R on
    clkbuf_4_0__f_clk_core.Y at 18.36 19.71 R0), ...
 
-A copy of the lane's script that printed that buffer's place after each step
-showed it moved in hold repair, which shifts placed neighbours to make room for
-its buffers. Holding setup repair to sizing, swaps and buffering had already
-stopped the 75 cell moves that the open setup repair made off the most sagging
-rails. From commit 35f5380 on, every cell on a clock net is locked while the
-ECO repairs, and a trial left all 175 of the lane's clock buffers in place.
-kit-eco-4 is the ECO of that commit:
+The open setup repair had moved 75 cells off the most sagging rails, so
+kit-eco-3 (commit 3277a40) held it to sizing, swaps and buffering. The same
+eight clock buffers still moved, and with the frozen table then keeping only
+ports, pins, pin order and outline, the whole lane run on kit-eco-3
+(signoff-kit-1) passed every check but ``record``, which had no row yet
+(setup +13.0 ps, hold +10.4 ps). A copy of the lane's script that printed the
+buffer's place after each step then showed it moved in hold repair, which
+shifts placed neighbours to make room for its buffers. From commit 35f5380 on,
+every cell on a clock net is locked while the ECO repairs, a trial left all
+175 of the lane's clock buffers in place, and the frozen tables keep the clock
+tree again (commit 9fb2a7b). kit-eco-4 is the ECO of that commit:
 
 .. list-table:: kit-eco-4, on the layout's extraction with the update's rules (ps)
    :header-rows: 1
@@ -169,3 +172,67 @@ kit-eco-4 is the ECO of that commit:
 Flat timing of the top with the lanes' netlists and wires gave +16.3 ps of
 setup at SS (inside lane 3's correlator) and +9.1 ps of hold at FF, with the
 lanes' registers 7.5 ps early at SS and 1.8 ps late at FF on average.
+
+Sign-off of the ECO
+-------------------
+
+``signoff run signoff/lpm_lane_kit.toml --record`` (signoff-kit-2) and then
+``signoff run signoff/lpm_top_kit.toml --record`` (signoff-kit-3) ran on
+kit-eco-4 with the update's extraction rules at SS, TT and FF, and both gave
+SIGNOFF PASS. The frozen tables found the ports, pins, pin order, outline and
+clock tree of both levels as frozen. Equivalence with the synthesized
+netlists passed, so the rebuilt cells keep the function.
+
+.. code-block:: text
+
+   SIGNOFF PASS lpm_lane_kit: 28 passed; not applicable: antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS lpm_top_kit: 30 passed; not applicable: antenna, rebuilt, faults, record
+   drop/VDD  1.8643 % (at most 2.4), 13.1 mV at u_lane4 (93.81, 203.526)
+   drop/VSS  1.694 % (at most 2.4), 11.9 mV at u_lane7 (261.426, 282.822)
+
+.. list-table:: Frozen (signoff-3) against ECO (signoff-kit-2, signoff-kit-3)
+   :header-rows: 1
+
+   * - Figure
+     - Lane frozen
+     - Lane ECO
+     - Top frozen
+     - Top ECO
+   * - setup at SS (ps)
+     - +7.1
+     - +15.4
+     - +86.9
+     - +49.2
+   * - hold at FF (ps)
+     - +7.8
+     - +11.4
+     - +6.7
+     - +10.2
+   * - placed cells
+     - 21,398
+     - 27,359
+     - 42,320
+     - 54,155
+   * - cell area (um2)
+     - 2,914
+     - 3,527
+     - 5,536
+     - 6,739
+   * - power at TT (mW)
+     - 32.6
+     - 33.5
+     - 269.3
+     - 276.5
+   * - static IR drop
+     - 0.42%
+     - 0.42%
+     - 1.81% VDD, 1.65% VSS
+     - 1.86% VDD, 1.69% VSS
+
+The ECO's frozen figures at the lane were 8,705 cells added, 2,744 removed,
+4,038 resized and 1,253 moved, with 21,192 nets rerouted, and at the top
+12,297 added, 462 removed, 17,242 resized and 13,916 moved, with 46,871 nets
+rerouted. The top's setup margin fell because its repair now runs with the
+update's capacitance and without the delay cells, and it stays above the
+lane's. The mutant draws left the same survivors as the frozen runs, which
+the record of mutant survivors answers.
