@@ -232,7 +232,12 @@ netlists passed, so the rebuilt cells keep the function.
 The ECO's frozen figures at the lane were 8,705 cells added, 2,744 removed,
 4,038 resized and 1,253 moved, with 21,192 nets rerouted, and at the top
 12,297 added, 462 removed, 17,242 resized and 13,916 moved, with 46,871 nets
-rerouted. The top's setup margin fell because its repair now runs with the
-update's capacitance and without the delay cells, and it stays above the
-lane's. The mutant draws left the same survivors as the frozen runs, which
-the record of mutant survivors answers.
+rerouted. The top's setup margin fell from +86.9 to +49.2 ps. Its worst end
+on the first global routes of the ECO, ``u_amp_fit.triple[22]`` at -154.4 ps,
+stood 100 ps below the frozen top's first global route, and repair closed it.
+The cause within that path was not analysed. The mutant draws left two
+survivors in the lane (the ``test_mode`` term of the profile SRAM's enable and
+the reset term of the scale table's clock gate) and four at the top (the
+readout's idle match, a carry-save bit in lane 2's nonlinear term, the tilt's
+finish and the result FIFO's flush-done), each of which the record of mutant
+survivors answers.

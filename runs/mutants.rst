@@ -9,7 +9,7 @@ them. The proofs named here were run by hand with Yosys's ``sat`` in a
 scratch copy, and are not part of the project's checks. After the readout's
 lane registers (commit 934dc9e) the top was drawn again: 26 of 30 and 19 of
 20 were caught, and the survivors were the four of the table below that
-remain, with the ``receive_span`` line now at 192.
+remain, with the idle match now at line 103 and the ``receive_span`` line at 192.
 
 .. list-table:: Top level, 26 of 30 over all modules, 19 of 20 in control logic
    :header-rows: 1
@@ -19,7 +19,7 @@ remain, with the ``receive_span`` line now at 192.
    * - ``lpm_res_egress.sv:37``, ``abort_pending & ~load_abort`` stuck at 0
      - killed: the ``abort`` run holds an offered word through two core
        resets and expects the word and then the abort trailer
-   * - ``lpm_readout.sv:101``, the IDLE match stuck at 0 in ``issue_lane``
+   * - ``lpm_readout.sv:103``, the IDLE match stuck at 0 in ``issue_lane``
      - remains: ``issue_lane`` is 0 whenever the readout is idle, proved by
        induction, so the lost assignment changes nothing
    * - ``lpm_csa_tree.sv:51``, bit 1 of a carry-save row in lane 2's
