@@ -89,3 +89,17 @@ Scan
 owns bits ``2l`` and ``2l+1``), bits 16 to 19 the top's core chains and bit
 20 its management chain. Chains never mix the two clocks. ``test_mode`` holds
 the internal resets inactive and blocks every SRAM during the test.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of the block into ``build/handoff/frozen``
+for the frozen database and ``build/handoff/kit_eco`` for the database after
+the kit update's ECO, which is the one to integrate on the updated kit. Each
+holds the merged GDS with the lanes, the abstract LEF, Liberty at SS, TT and
+FF, the netlists of ``lpm_top`` and ``lpm_lane``, the top's SPEF and the SDC
+of both modes, with a ``SHA256SUMS`` list. The ECO's views are extracted with
+the update's rules. Each Liberty view was written in a session with only its
+own corner loaded, so the fast view carries fast clock-to-output delays, and
+from the SDC without its driving cells. The top's views time the lanes
+through the lanes' own Liberty views.

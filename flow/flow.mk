@@ -139,6 +139,7 @@ $(LANE)/views_routed/lpm_lane.lef: $(LANE)/views_routed/lpm_lane_SS.lib
 include flow/lpm_top/top.mk
 include flow/kit_update.mk
 include flow/kit_eco.mk
+include flow/handoff.mk
 
 # the default build takes both levels through placement and the lane to its GDS
 all: place-lane check-lane-floorplan abstract-lane place-top gds-lane views-lane-routed
