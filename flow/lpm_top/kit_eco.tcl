@@ -39,8 +39,8 @@ report_scene_slacks [file join $results slack_global.rpt] $scenes
 # repair on the global routes
 # the delay cells are banned, so hold repair takes plain buffers; slew and load are repaired after detailed
 # routing, as in the frozen flow
-# An open setup repair also resized 7,236 cells and added 6,794 buffers on paths that met, and its smaller
-# sizes then cost 4,220 hold buffers, so setup repair is held to the moves below.
+# An open setup repair also resized 7,236 cells on paths that met, 1,644 of them to smaller sizes, so setup
+# repair is held to the moves below.
 set masters [instance_masters $block]
 set clock_cells [lock_clock_network $block]
 global_route -start_incremental
