@@ -241,3 +241,29 @@ the reset term of the scale table's clock gate) and four at the top (the
 readout's idle match, a carry-save bit in lane 2's nonlinear term, the tilt's
 finish and the result FIFO's flush-done), each of which the record of mutant
 survivors answers.
+
+Run signoff-4
+-------------
+
+``make signoff`` ran alone in a fresh clone of commit 0bd6b05 with an empty
+build folder, on 15 cores. The clone was brought forward to commit 75b063d
+while the lanes were being judged, before the top round began. That commit
+changed only documents and ``runs/signoff.csv``, which gained the top ECO's
+recorded figures that its ``record`` check reads, and no input of any build
+step. The run built both frozen levels and the ECO in 9 minutes, judged the
+two lanes side by side and then the two tops, and ran every own check of both
+databases. It took 79 minutes in all:
+
+.. code-block:: text
+
+   SIGNOFF PASS lpm_lane: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS lpm_lane_kit: 28 passed; not applicable: lock, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS lpm_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   SIGNOFF PASS lpm_top_kit: 30 passed; not applicable: lock, antenna, rebuilt, faults
+   signoff: every level and every own check passed, the kit update's ECO too
+
+The ``lock`` check had no specification lock to compare with outside the
+project's own checkout, so it read not applicable there. It passes in the
+checkout and in every landing's checks. The ECO's layouts were identical to
+the byte with those of kit-eco-4, and every figure of the four sign-off
+reports equalled those of signoff-3, signoff-kit-2 and signoff-kit-3.
