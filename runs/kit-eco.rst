@@ -265,5 +265,7 @@ databases. It took 79 minutes in all:
 The ``lock`` check had no specification lock to compare with outside the
 project's own checkout, so it read not applicable there. It passes in the
 checkout and in every landing's checks. The ECO's layouts were identical to
-the byte with those of kit-eco-4, and every figure of the four sign-off
-reports equalled those of signoff-3, signoff-kit-2 and signoff-kit-3.
+the byte with those of kit-eco-4 (their DEF files compared), and the slack,
+drop, power, cell, area, coverage, mutant, clock slew and port skew figures of
+the four reports equalled those of signoff-3, signoff-kit-2 and
+signoff-kit-3.
