@@ -64,3 +64,7 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_snapshot_cycles"
 max = 135000
+
+[[goal]]
+figure = "die_area_um2"
+max = 132535
