@@ -35,7 +35,7 @@ Levels
    * - top
      - ``lpm_top``
      - 1
-     - 15,000
+     - 15,000, corrected to 22,560 (see Sizing)
      - none
 
 The tap count of the step FIR, ``STEP_TAPS``, is the sizing parameter. It may
@@ -51,8 +51,18 @@ of the lane, ``make synth-lane``, on the RTL of the commit that set four taps,
 with the package edited for the other two). Four taps brings the lane nearest
 its planned 24,000 cells, so ``STEP_TAPS`` is 4. The lane is smaller than
 planned because its products are radix-4 carry-save trees shared across the
-four streams, and the top is larger because the staging and committed sets of
-the configuration hold about 2,200 registers.
+four streams.
+
+The top's planned size is corrected from 15,000 to its synthesized 22,560
+cells (at the frozen RTL). The estimate left out the configuration's staging
+and committed sets. Each holds the step taps of eight lanes, the scale, the
+bin and accumulation counts and the span table, 1,317 registers a set,
+and the decoder copies the whole staging set into the committed set in one
+cycle at COMMIT. The specification's ``cells`` limit of each level is a
+ceiling for synthesis at twice the level's estimate, because synthesis
+settings alone move a count by about half. It does not restate the estimates
+of about 24,000 and 15,000, against which the README's table compares the
+levels.
 
 .. list-table:: Synthesized cells by tap count
    :header-rows: 1
