@@ -272,7 +272,7 @@ def main():
                              nominal[record["endpoint"]]["crpr"] for record in group])])
     out.append(table(f"Clocks of the hold-repaired endpoints, {mode} at {args.corner} (ps, min / median / max)",
                      ["Class", "Endpoints", "Launch clock", "Capture clock", "Split point (endpoints)",
-                      "Split point arrival", "Skew after CRPR", "Skew without OCV"], rows))
+                      "Split point arrival without OCV", "Skew after CRPR", "Skew without OCV"], rows))
 
     rows = []
     for key, label in classes:
