@@ -179,10 +179,15 @@ def read_leakage(folder, wanted):
     return leakage
 
 
+def number(value):
+    text = f"{value:.1f}"
+    return "0.0" if text == "-0.0" else text
+
+
 def spread(values):
     if not values:
         return "none"
-    return f"{min(values):.1f} / {statistics.median(values):.1f} / {max(values):.1f}"
+    return f"{number(min(values))} / {number(statistics.median(values))} / {number(max(values))}"
 
 
 def table(title, header, rows):
