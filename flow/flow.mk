@@ -169,3 +169,4 @@ doc/images/lpm_top_final.png: $(TOP)/final/lpm_top.odb $(TOP_FLOW)/routed_pictur
 	@mkdir -p $(@D)
 	@env QT_QPA_PLATFORM=offscreen $(TOP_LANE_ENV) DEF=$(TOP)/final/lpm_top.def IMAGE=$@ RESOLUTION=0.45 \
 		$(VIEWER_RUN) $(TOP_FLOW)/routed_picture.tcl > $(TOP)/final/doc_picture.log 2>&1 || { tail -20 $(TOP)/final/doc_picture.log; exit 1; }
+include flow/records.mk

@@ -37,7 +37,9 @@ writes the last five tables, and it stops unless the replay of the ECO starts
 at the ECO's own slacks (-154.4 ps of setup at SS, -18.0 ps of hold at FF),
 which it does.
 
-Each session is ``$(PNR_RUN)`` on the script with two threads. The sessions
+``make record-hold-buffers`` runs every session, with two threads, and writes
+the tables into ``build/holdbuf``. Run at commit e94b464, it gave the tables
+below line for line. The sessions
 ran at commit d224a62 and took 72 s together. The tables were written by the
 scripts of commit 7bd3148, which differ from those of d224a62 only in the
 tables' form (a column heading and the sign of a rounded zero). The inputs
