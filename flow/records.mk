@@ -1,11 +1,11 @@
-# the run records' tables that come from the layouts, written again from the current databases
+# the run records' tables that come from the layouts, written again from the databases in build/ as they stand
 .PHONY: record-hold-buffers
 
 HOLDBUF = build/holdbuf
 
 record-hold-buffers: PNR_THREADS = 2
 
-record-hold-buffers: $(TOP_FINAL_DB) $(KIT_TOP_FINAL)/lpm_top.odb
+record-hold-buffers:
 	@rm -rf $(HOLDBUF)
 	@mkdir -p $(HOLDBUF)/frozen $(HOLDBUF)/eco
 	@for mode in func shift; do \
