@@ -1,5 +1,5 @@
 # the views that chip integration takes of the block, for the frozen database and for the kit update's ECO
-.PHONY: views-top kit-views-top handoff
+.PHONY: views-top kit-views-top handoff check-handoff own-check-logs
 
 TOP_VIEW_CORNERS = SS TT FF
 HANDOFF = build/handoff
@@ -34,18 +34,96 @@ $(KIT_TOP_VIEWS)/lpm_top_%.lib: $(KIT_TOP_VIEWS)/inputs.sha
 
 $(KIT_TOP_VIEWS)/lpm_top.lef: $(KIT_TOP_VIEWS)/lpm_top_SS.lib
 
-# one folder for each database: GDS, LEF, Liberty at each corner, netlists, SPEF and SDC
-# $(call handoff_files,FOLDER,TOP_FINAL,TOP_VIEWS,LANE_FINAL,LANE_VIEWS,LANE_SPEF)
-define handoff_files
-@rm -rf $(1)
-@mkdir -p $(1)
-cp $(2)/lpm_top.gds $(2)/lpm_top.v $(3)/lpm_top.lef $(3)/lpm_top.spef $(foreach corner,$(TOP_VIEW_CORNERS),$(3)/lpm_top_$(corner).lib) $(1)/
-cp $(4)/lpm_lane.v $(1)/
-cp -r constraints/lpm_top $(1)/sdc
-cd $(1) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
+# one folder for each database, with both levels' layouts, netlists, views and wires, SDC of both modes that stands
+# alone, the sign-off reports of the database and the own checks' logs
+# the reports come from HANDOFF_SIGNOFF and the logs from HANDOFF_CHECK_LOGS, where make signoff leaves them
+HANDOFF_SIGNOFF ?= build/signoff
+HANDOFF_CHECK_LOGS ?= $(HANDOFF_SIGNOFF)/logs
+HANDOFF_WORK = $(HANDOFF)/work
+HANDOFF_MODES = func shift
+HANDOFF_TIMER = openroad -exit -no_init -no_splash
+HANDOFF_SCRIPT = python3 scripts/handoff.py
+
+# SDC written by the timer from constraints/lpm_top on the final layout, with the port budgets' reference pin
+# found on the built tree: $(call handoff_sdc,DEF,SPEF,LANE_VIEWS)
+define handoff_sdc
+@echo "$*.sdc into $(@D)"
+@mkdir -p $(@D)
+@env LANE_LEF=$(3)/lpm_lane.lef LANE_VIEWS=$(3) DEF=$(1) SPEF=$(2) SDC=constraints/lpm_top/$*.sdc OUT=$@.part \
+	$(HANDOFF_TIMER) $(TOP_FLOW)/handoff_sdc.tcl > $(@:.sdc=.log) 2>&1 || { tail -20 $(@:.sdc=.log); exit 1; }
+@$(HANDOFF_SCRIPT) sdc $@.part
+@mv $@.part $@
 endef
 
-handoff: views-top kit-views-top gds-top kit-eco
-	$(call handoff_files,$(HANDOFF)/frozen,$(TOP)/final,$(TOP)/views,$(LANE)/final)
-	$(call handoff_files,$(HANDOFF)/kit_eco,$(KIT_TOP_FINAL),$(KIT_TOP_VIEWS),$(KIT_LANE_FINAL))
-	@ls $(HANDOFF)/frozen $(HANDOFF)/kit_eco
+HANDOFF_SDC_INPUTS = $(wildcard constraints/lpm_top/*.sdc) $(TOP_FLOW)/handoff_sdc.tcl $(TOP_FLOW)/setup.tcl \
+	$(TOP_FLOW)/settings.tcl $(TOP_FLOW)/scenes.tcl flow/lib/setup.tcl scripts/handoff.py
+
+$(HANDOFF_WORK)/frozen/%.sdc: $(TOP)/final/lpm_top.odb $(TOP)/views/lpm_top_SS.lib $(TOP_LANE_VIEW_FILES) $(HANDOFF_SDC_INPUTS)
+	$(call handoff_sdc,$(TOP)/final/lpm_top.def,$(TOP)/views/lpm_top.spef,$(TOP_LANE_VIEWS))
+
+$(HANDOFF_WORK)/kit_eco/%.sdc: $(KIT_TOP_FINAL)/lpm_top.odb $(KIT_TOP_VIEWS)/lpm_top_SS.lib $(KIT_TOP_LANE_VIEW_FILES) $(HANDOFF_SDC_INPUTS)
+	$(call handoff_sdc,$(KIT_TOP_FINAL)/lpm_top.def,$(KIT_TOP_VIEWS)/lpm_top.spef,$(KIT_LANE_VIEWS))
+
+# the frozen lane's wires, extracted from its final layout as for the flat timing; the ECO's lane carries the
+# wires that its ECO step extracted by the update's rules
+HANDOFF_LANE_SPEF = $(HANDOFF_WORK)/frozen/lane/lpm_lane.spef
+
+$(HANDOFF_LANE_SPEF): PNR_THREADS = 4
+
+$(HANDOFF_LANE_SPEF): $(LANE)/final/lpm_lane.odb $(TOP_FLOW)/lane_spef.tcl
+	$(call top_step,lane_spef.tcl,$(@D),extract.log,LANE_DB=$(LANE)/final/lpm_lane.odb)
+
+# $(call handoff_files,NAME,TOP_FINAL,TOP_VIEWS,LANE_FINAL,LANE_VIEWS,LANE_SPEF)
+handoff_files = $(addprefix $(2)/lpm_top.,gds v def odb) $(3)/lpm_top.lef $(3)/lpm_top.spef $(TOP_VIEW_CORNERS:%=$(3)/lpm_top_%.lib) \
+	$(addprefix $(4)/lpm_lane.,gds v def odb) $(5)/lpm_lane.lef $(6) $(TOP_VIEW_CORNERS:%=$(5)/lpm_lane_%.lib) \
+	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/$(1)/$(mode).sdc=sdc/$(mode).sdc)
+
+HANDOFF_FROZEN_FILES = $(call handoff_files,frozen,$(TOP)/final,$(TOP)/views,$(LANE)/final,$(TOP_LANE_VIEWS),$(HANDOFF_LANE_SPEF))
+HANDOFF_ECO_FILES = $(call handoff_files,kit_eco,$(KIT_TOP_FINAL),$(KIT_TOP_VIEWS),$(KIT_LANE_FINAL),$(KIT_LANE_VIEWS),$(KIT_LANE)/lpm_lane.spef)
+
+# $(call handoff_folder,NAME,FILES,CONFIGURATIONS,CHECKS)
+define handoff_folder
+@rm -rf $(HANDOFF)/$(1)
+@$(HANDOFF_SCRIPT) collect --folder $(HANDOFF)/$(1) --file $(2) --signoff $(HANDOFF_SIGNOFF) --configurations $(3) \
+	--check-logs $(HANDOFF_CHECK_LOGS) --checks $(4)
+endef
+
+handoff: views-top kit-views-top gds-top kit-eco $(HANDOFF_LANE_SPEF) $(foreach folder,frozen kit_eco,$(HANDOFF_MODES:%=$(HANDOFF_WORK)/$(folder)/%.sdc))
+	$(call handoff_folder,frozen,$(HANDOFF_FROZEN_FILES),lpm_lane lpm_top,$(FROZEN_OWN_CHECKS))
+	$(call handoff_folder,kit_eco,$(HANDOFF_ECO_FILES),lpm_lane_kit lpm_top_kit,check-reset $(KIT_OWN_CHECKS))
+
+# each own check's output with its exit status as the last line, for make signoff to call in place of its own
+# loop, so that the hand-off can carry every verdict
+own-check-logs:
+	@mkdir -p $(HANDOFF_CHECK_LOGS)
+	@failed=""; \
+	for check in $(FROZEN_OWN_CHECKS) $(KIT_OWN_CHECKS); do \
+		log=$(HANDOFF_CHECK_LOGS)/$$check.log; \
+		$(MAKE) --no-print-directory $$check > $$log 2>&1; \
+		status=$$?; \
+		echo "exit $$status" >> $$log; \
+		echo "== $$check: exit $$status"; \
+		[ $$status -eq 0 ] || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi
+
+# a plain timer reads each folder alone, with the kit's cell libraries, and must give the sign-off's worst setup
+# and hold within 2% of the core period, each mode and corner in a session of its own
+HANDOFF_FOLDERS = frozen kit_eco
+HANDOFF_CORNERS = SS TT FF
+HANDOFF_TIMING = $(HANDOFF)/timing
+HANDOFF_SESSIONS = $(foreach folder,$(HANDOFF_FOLDERS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	$(HANDOFF_TIMING)/$(folder)/$(mode)_$(corner).status)))
+handoff_session = $(subst _, ,$(notdir $*))
+
+check-handoff:
+	@rm -rf $(HANDOFF_TIMING)
+	@$(MAKE) --no-print-directory -j 4 $(HANDOFF_SESSIONS)
+	@$(HANDOFF_SCRIPT) compare --timing $(HANDOFF_TIMING) --frozen $(HANDOFF)/frozen --eco $(HANDOFF)/kit_eco \
+		--out $(HANDOFF_TIMING)/check-handoff.txt
+
+$(HANDOFF_TIMING)/%.status: FORCE
+	@mkdir -p $(@D)
+	@env HANDOFF=$(HANDOFF)/$(patsubst %/,%,$(dir $*)) MODE=$(word 1,$(handoff_session)) CORNER=$(word 2,$(handoff_session)) \
+		REPORT=$(@:.status=.rpt) timeout -k 10 $(CHECK_TIMEOUT) $(HANDOFF_TIMER) -threads 1 $(TOP_FLOW)/handoff_timing.tcl \
+		> $(@:.status=.log) 2>&1; echo $$? > $@
