@@ -1,0 +1,150 @@
+import argparse
+import json
+import os
+import re
+import shlex
+import signal
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+LANES = 8
+SRAMS_PER_LANE = 5
+
+RUN_LINE = re.compile(r"^RUN (\S+): .*?, (\d+) beats,", re.MULTILINE)
+CHECK_LINE = re.compile(
+    r"^SRAM CHECK (PASS|FAIL): (\d+) beats judged, (\d+) dropped by a core reset or scan window, "
+    r"(\d+) taken while not judged, (\d+) writes judged, largest write latency by lane((?: \d+){8}), "
+    r"(\d+) scan windows of (\d+) cycles, (\d+) SRAMs compared across them, (\d+) errors$", re.MULTILINE)
+
+
+class CheckError(Exception):
+    pass
+
+
+def run_name(plusargs):
+    return ",".join(word.lstrip("+") for word in plusargs.split())
+
+
+def judge(output, returncode, windowed):
+    faults = []
+    if returncode != 0:
+        faults.append(f"the simulator ended with status {returncode}")
+    if not re.search(r"^BENCH PASS$", output, re.MULTILINE):
+        faults.append("no BENCH PASS")
+    faults += [line for line in output.splitlines() if line.startswith("BENCH FAIL") or line.startswith("SRAM FAIL")]
+
+    runs = RUN_LINE.findall(output)
+    checks = CHECK_LINE.findall(output)
+    if len(runs) != 1:
+        faults.append(f"{len(runs)} RUN lines, one expected")
+    if len(checks) != 1:
+        faults.append(f"{len(checks)} SRAM CHECK lines, one expected")
+    if faults:
+        return None, faults
+
+    bench_beats = int(runs[0][1])
+    verdict, judged, dropped, exempt, writes, latencies, windows, window_cycles, compared, errors = checks[0]
+    judged, dropped, exempt, writes = int(judged), int(dropped), int(exempt), int(writes)
+    windows, window_cycles, compared, errors = int(windows), int(window_cycles), int(compared), int(errors)
+    latencies = [int(value) for value in latencies.split()]
+
+    if verdict != "PASS" or errors != 0:
+        faults.append(f"the SRAM check found {errors} errors")
+    if judged == 0:
+        faults.append("no beat was judged")
+    if judged + dropped + exempt != bench_beats:
+        faults.append(f"the SRAM check saw {judged + dropped + exempt} beats, the bench took {bench_beats}")
+    if writes < 2 * LANES * judged:
+        faults.append(f"{writes} writes judged for {judged} beats in {LANES} lanes")
+    if windowed and windows == 0:
+        faults.append("the run had no scan window")
+    if compared != windows * LANES * SRAMS_PER_LANE:
+        faults.append(f"{compared} SRAMs compared over {windows} scan windows")
+
+    summary = (f"{judged} beats judged ({dropped} dropped, {exempt} not judged), {writes} writes, "
+               f"largest latency by lane {' '.join(str(value) for value in latencies)}, "
+               f"{windows} scan windows of {window_cycles} cycles")
+    return summary, faults
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Run every bench run with the SRAM checker bound into the top: "
+                                                 "each tap beat written into every lane's buffers at the interface's "
+                                                 "latency, and every SRAM blocked while test_mode is 1.")
+    parser.add_argument("--design", type=Path, required=True, help="design description with the bench's runs")
+    parser.add_argument("--rtl-root", type=Path, default=Path("."), help="folder that the design's files are read from")
+    parser.add_argument("--models", type=Path, required=True, help="option file of the cell models")
+    parser.add_argument("--macros", type=Path, nargs="+", required=True, help="SRAM models")
+    parser.add_argument("--checker", type=Path, required=True)
+    parser.add_argument("--extra", nargs="*", default=[], help="more runs, each as its plusargs")
+    parser.add_argument("--only", nargs="*", default=None, help="run names to keep")
+    parser.add_argument("--simulator", required=True, help="simulator command line")
+    parser.add_argument("--work", type=Path, required=True)
+    parser.add_argument("--timeout", type=int, default=300, help="seconds a run")
+    args = parser.parse_args()
+
+    try:
+        if not args.simulator.strip():
+            raise CheckError("no simulator command given")
+        design = json.loads(args.design.read_text())
+        bench = design.get("bench") or {}
+        if not bench.get("plusargs") or not bench.get("files") or not design.get("clocks"):
+            raise CheckError(f"{args.design}: no bench runs, bench files or clocks")
+        period = design["clocks"][0]["period_ns"]
+        sources = [args.rtl_root / name for name in design["files"]] + args.macros
+        sources += [Path(name) for name in bench["files"]] + [args.checker]
+        for path in sources + [args.models]:
+            if not path.is_file():
+                raise CheckError(f"{path}: missing")
+        runs = list(bench["plusargs"]) + args.extra
+        if args.only is not None:
+            runs = [plusargs for plusargs in runs if run_name(plusargs) in args.only]
+            if len(runs) != len(args.only):
+                raise CheckError(f"runs {args.only} asked, {len(runs)} found")
+        args.work.mkdir(parents=True, exist_ok=True)
+        (args.work / "files.f").write_text("".join(f"{path}\n" for path in sources))
+    except (CheckError, OSError, ValueError, KeyError) as error:
+        print(f"sram check: FAIL: {error}")
+        return 1
+
+    rows = []
+    failed = 0
+    for plusargs in runs:
+        name = run_name(plusargs)
+        log = args.work / f"{name}.log"
+        command = shlex.split(args.simulator) + ["-f", str(args.models), "-f", str(args.work / "files.f"),
+                                                 "--top", bench["top"]] + plusargs.split() + [f"+period_ns={period}"]
+        (args.work / f"{name}.cmd").write_text(shlex.join(command) + "\n")
+        start = time.monotonic()
+        try:
+            process = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
+                                       start_new_session=True)
+            output, _ = process.communicate(timeout=args.timeout)
+            summary, faults = judge(output, process.returncode, "scan_window" in plusargs)
+        except OSError as error:
+            output, summary, faults = "", None, [f"the simulator did not start: {error}"]
+        except subprocess.TimeoutExpired:
+            os.killpg(process.pid, signal.SIGKILL)
+            output, _ = process.communicate()
+            summary, faults = None, [f"the run ran out of its {args.timeout} s"]
+        seconds = time.monotonic() - start
+        log.write_text(output)
+        if faults:
+            failed += 1
+            rows.append(f"sram {name}: FAIL in {seconds:.1f} s, log in {log}")
+            rows += [f"  {fault}" for fault in faults[:10]]
+        else:
+            rows.append(f"sram {name}: PASS in {seconds:.1f} s, {summary}")
+        print(rows[-1] if not faults else "\n".join(rows[-1 - len(faults[:10]):]), flush=True)
+
+    verdict = "FAIL" if failed else "PASS"
+    rows.append(f"sram check: {verdict}, {len(runs) - failed} of {len(runs)} runs pass")
+    (args.work / "report.txt").write_text("\n".join(rows) + "\n")
+    print(rows[-1])
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
