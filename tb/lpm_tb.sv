@@ -64,6 +64,7 @@ module lpm_tb;
 
   // run settings
   string test_name = "short";
+  bit scan_window = 1'b0;
   string case_dir = "";
   int seed = 1;
   int errors = 0;
@@ -797,6 +798,27 @@ module lpm_tb;
     watch_release();
   endtask
 
+  // A scan test in the middle of a snapshot: its last beats arrive and its stepping starts while
+  // test_mode is 1, and three shift bursts open the clock gates. The interface gives the logic no
+  // state after a scan test, so a core reset follows and the snapshot gives no result.
+  task automatic scan_test();
+    @(posedge clk_core);
+    #(core_skew);
+    test_mode = 1'b1;
+    wait_core(200);
+    repeat (3) begin
+      #(core_skew);
+      scan_en = 1'b1;
+      wait_core(64);
+      #(core_skew);
+      scan_en = 1'b0;
+      wait_core(1);
+    end
+    wait_core(1000);
+    #(core_skew);
+    test_mode = 1'b0;
+  endtask
+
   // one accumulation of its snapshots, with its packet expected
 
   task automatic accumulation(input int snapshots);
@@ -940,6 +962,7 @@ module lpm_tb;
       send_snapshots(1);
       begin
         wait_snapshot_beats(100, 10000);
+        if (scan_window) scan_test();
         @(posedge clk_core);
         #(core_skew);
         core_reset(64, 1'b1);
@@ -1336,6 +1359,7 @@ module lpm_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    scan_window = $test$plusargs("scan_window");
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 0.941;
     tap_random = seeded(1);
     cfg_random = seeded(2);
