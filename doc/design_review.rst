@@ -5,7 +5,7 @@ The plan was reviewed before design work by reviewers who had no part in it and
 read only the requirements and the plan. Each finding below came with a case
 that fails. The plan was corrected for each, and the specification (the
 Barrhead-LPM design plan and interface documents) carries the fix. A second
-reading of the plan against the requirements added findings S1 to S5.
+reading of the plan against the requirements added findings S1 to S6.
 
 The last column names the test or run that covers the finding. The bench runs
 are the ``+test=`` runs of the top-level testbench.
@@ -168,3 +168,16 @@ Second review
        32'hE0AB_0000 when aborted. The offered word sits in a management-side
        register outside the flush.
      - bench ``abort``
+   * - S6
+     - The requirements name the tap bus's reach to the farthest lane's
+       buffer write as a known risk, and the cycle budget has a row for it,
+       but no test looks at the write edge. One more register on the tap
+       path moves every buffer write from T+4 to T+5, lengthens a snapshot
+       from 132,393 to 132,396 cycles, and still passes every bench run.
+     - medium
+     - The interface fixes the buffer write at T+4 for a beat taken at edge
+       T. A checker bound into the top holds every beat's write into the
+       received and reference buffers of each lane's pair to that edge, at
+       its word address and with its mapped data.
+     - SRAM check over every bench run (largest latency 4 cycles in all
+       eight lanes), which fails on a copy with one more channel register

@@ -57,12 +57,27 @@ remain, with the idle match now at line 103 and the ``receive_span`` line at 192
        value only with exact saturated levels
    * - ``lpm_profile_port.sv:87``, ``!test_mode`` stuck at 1 in the profile
        SRAM's enable
-     - remains: it shows only with ``test_mode`` at 1, where the
-       specification gives no functional result to check
+     - remains in the command's draw, and is caught by the project's SRAM
+       check. The interface requires every SRAM to be blocked in test mode,
+       but a port shows no trace of an access, because the next
+       accumulation's first snapshot overwrites every profile word that a
+       scan window can change. The SRAM check's ``core_reset`` run with
+       ``+scan_window`` reaches a read-modify-write in each lane while
+       ``test_mode`` is 1. A copy of the RTL with this mutant passed the
+       bench and failed that check with ``lane 0 profile enabled while
+       test_mode is 1``.
    * - ``lpm_ingest.sv:31``, the reset term of the scale table's clock gate
        inverted
      - remains: it changes the table only between a reset and the first
        ``ctl_load``, and the top always loads the lanes before a beat
+
+The bench, coverage and mutants of both configurations ran again with
+``-j 3`` after the SRAM check was added, on an unchanged list of bench runs.
+The top caught 26 of 30 and 19 of 20 with the survivors above, and the lane 30
+of 30 and 18 of 20 with the two lane survivors above, in 19.4 and 6.6 minutes.
+The sign-off command draws its mutants against the bench alone, which may not
+reach inside the design, so the SRAM check, recorded in SRAM check of the tap
+latency and the test-mode block, cannot add to these figures.
 
 Two branches of the top stay uncovered: the amplifier gain's saturation,
 which needs a mean gain of 128 dB, about 190 full-scale snapshots in one
