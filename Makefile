@@ -108,7 +108,7 @@ FORCE:
 SIGNOFF_CORES = 7
 SIGNOFF_LOGS = build/signoff/logs
 SIGNOFF_ROUNDS = "lpm_lane lpm_lane_kit" "lpm_top lpm_top_kit"
-FROZEN_OWN_CHECKS = check-lane-floorplan check-scan-lane check-scan-top check-reset check-flat check-targets
+FROZEN_OWN_CHECKS = check-lane-floorplan check-scan-lane check-scan-top check-reset check-sram check-flat check-targets
 
 .PHONY: signoff
 
