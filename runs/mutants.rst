@@ -20,26 +20,46 @@ remain, with the idle match now at line 103 and the ``receive_span`` line at 192
      - killed: the ``abort`` run holds an offered word through two core
        resets and expects the word and then the abort trailer
    * - ``lpm_readout.sv:103``, the IDLE match stuck at 0 in ``issue_lane``
-     - remains: ``issue_lane`` is 0 whenever the readout is idle, proved by
-       induction, so the lost assignment changes nothing
+     - remains, proved equivalent: a miter of the readout against the mutant
+       shows every output equal from a power-on reset under any inputs and
+       resets (``proofs/readout_idle.sby``, ``make proofs``, abc pdr, 100 s in
+       run proofs-1). It rejects the edit that sets ``issue_lane`` to 1 in
+       IDLE.
    * - ``lpm_csa_tree.sv:51``, bit 1 of a carry-save row in lane 2's
        nonlinear term
-     - remains: the bit reaches only ``term[15:0]``, which the unit drops. A
-       miter over all inputs proves ``term[31:16]`` unchanged.
+     - remains, proved equivalent: over every rail and power scale the mutant
+       changes the 33-bit term, but never ``term[31:16]``, the only bits that
+       the unit registers (``proofs/term_carry_save.sby``, ``make proofs``,
+       abc pdr, 1 s in run proofs-1). The same edit at bit 20 is rejected.
    * - ``lpm_amp_fit.sv:151``, the tilt's finish after lane 3 instead of 7
-     - remains: lane 7's result overwrites the early one 8 cycles after its
-       end, 19 cycles before the formatter reads it, and the next early
-       finish is at least 108 cycles later. Reasoning only.
+     - remains: a miter of the amplifier fit shows gain and tilt equal from 8
+       cycles after a lane 7 end until 5 cycles after the next end, under any
+       inputs (``proofs/tilt_finish.sby``, ``make proofs``, k-induction on
+       smtbmc z3 at depth 16, 340 s in run proofs-1). The readout keeps
+       span-lane ends 27 cycles apart (``proofs/readout_spacing.sby``, 711 s
+       in run proofs-1, with the span table held still during a readout, which
+       is reasoning only). That the formatter's read 27 cycles after lane 7's
+       end falls in the window also needs every profile request to return in
+       fixed time, which is not proved.
    * - ``lpm_top.sv:136``, the result FIFO's flush-done stuck at 1 in the
        core reset bridge
-     - remains: both FIFOs' core-side handshakes are the same circuit on the
-       same clocks, so the two flush-done terms are equal. Random resets at
-       management periods of 2.5, 5 and 10 ns never told them apart. A formal
-       run did, but only for one-cycle side resets that the synchronizer
-       cannot produce.
+     - remains, not proved, and the earlier answer is wrong: the two terms are
+       not always equal. A model of both crossing FIFOs and reset bridges with
+       free traffic, free clocks and reset pins held for 4 cycles
+       (``proofs/flush_done.sby``, ``make proof-flush-done``, a listed
+       failure, recorded in Proofs of the mutant survivors) ends the mutant's
+       core reset some cycles before the original's, because the two FIFOs'
+       management sides power up with acknowledges and pointers that clear at
+       different times. The specification bounds the release time without
+       fixing it, so no run checked against it can fail on the earlier
+       release.
    * - ``lpm_readout.sv:192``, the reset value of ``receive_span``
-     - remains: the value matters only before the first readout starts, and
-       no profile word can return before that. Reasoning only.
+     - remains, proved equivalent: a miter of the readout against the mutant
+       shows every output equal, and the codes whenever they are valid, which
+       is when the span fit reads them (``proofs/readout_receive.sby``, ``make
+       proofs``, abc pdr, 233 s in run proofs-1). It assumes resets of 4
+       cycles or more (``proofs/reset_length.sby``) and lanes that return a
+       word only 3 cycles after its request (``proofs/profile_latency.sby``).
    * - ``lpm_seq.sv:383``, the normalize step of the reciprocal divider
      - set aside by the command in the last draw; the exponent it stores was
        proved equal under both readings
@@ -68,8 +88,13 @@ remain, with the idle match now at line 103 and the ``receive_span`` line at 192
        test_mode is 1``.
    * - ``lpm_ingest.sv:31``, the reset term of the scale table's clock gate
        inverted
-     - remains: it changes the table only between a reset and the first
-       ``ctl_load``, and the top always loads the lanes before a beat
+     - remains, proved equivalent in the block: a miter of the ingest unit
+       shows its buffer writes equal when no beat arrives between a reset and
+       the cycle after a ``ctl_load`` (``proofs/scale_gate.sby``, ``make
+       proofs``, abc pdr, 288 s in run proofs-1), and the top keeps that order
+       (``proofs/load_order.sby``, 26 s in run proofs-1). The specification
+       gives no result for a lane stepped without a ``ctl_load`` after its
+       reset.
 
 The bench, coverage and mutants of both configurations ran again with
 ``-j 3`` after the SRAM check was added, on an unchanged list of bench runs.
