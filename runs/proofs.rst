@@ -24,9 +24,9 @@ Every proof runs on abc pdr with z3 for its traces, except the amplifier fit,
 where pdr had not finished after 10 minutes and k-induction on smtbmc z3 at
 depth 16 closes with equality of the unit's registers before the finish as
 helper assertions. No proof covers a 64-bit sum. ``make proofs`` runs the nine
-proofs three at a time, each under its own time-out (10 minutes, 15 for the
-load order and 25 for the readout spacing) and a 30-minute limit around it,
-and fails on any result but a pass.
+proofs three at a time, each under its own time-out (15 minutes, 25 for the
+readout spacing) and a 30-minute limit around it, and fails on any result but
+a pass.
 
 Results
 -------
