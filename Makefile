@@ -40,6 +40,7 @@ all: synth-lane synth-top equiv-lane
 -include flow/flow.mk
 include checks.mk
 include checks_kit.mk
+include proofs/proofs.mk
 
 .PHONY: all synth-lane synth-top equiv-lane equiv-lane-placed FORCE
 

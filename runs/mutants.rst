@@ -5,8 +5,9 @@ The sign-off command's mutant check passes at both levels. The last draws
 (``signoff run ... --only mutants,coverage -j 6``) left the survivors below.
 Each was answered with a better test where a test at the ports could reach
 it. Those that remain are listed with the reason no port-visible test kills
-them. The proofs named here were run by hand with Yosys's ``sat`` in a
-scratch copy, and are not part of the project's checks. After the readout's
+them. The proofs named here are committed in ``proofs/`` and run by ``make
+proofs``, outside the landing checks, as recorded in Proofs of the mutant
+survivors. After the readout's
 lane registers (commit 934dc9e) the top was drawn again: 26 of 30 and 19 of
 20 were caught, and the survivors were the four of the table below that
 remain, with the idle match now at line 103 and the ``receive_span`` line at 192.
