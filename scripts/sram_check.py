@@ -102,8 +102,10 @@ def judge_fit(check, bench_packets, faults):
     if packets > 0 and busy == 0:
         faults.append(f"{packets} packets judged with no busy readout cycle")
 
-    return (f"{reads} amplifier words judged ({reads_in_reset} in a reset cycle), nearest {nearest} cycles after "
-            f"a lane 7 end, farthest {farthest} after a later end, next end at least {gap} after a lane 7 end, "
+    settle = f"nearest read {nearest} cycles after a lane 7 end" if nearest >= 0 else "no read after a lane 7 end"
+    hold = f"farthest read {farthest} cycles after a later end" if farthest >= 0 else "no read after a later end"
+    spacing = f"next end at least {gap} cycles after a lane 7 end" if gap >= 0 else "no end after a lane 7 end"
+    return (f"{reads} amplifier words judged ({reads_in_reset} in a reset cycle), {settle}, {hold}, {spacing}, "
             f"{packets} packets ({cut} unfinished), {busy} busy readout cycles, {changes} span table changes")
 
 
