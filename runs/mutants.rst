@@ -38,10 +38,13 @@ remain, with the idle match now at line 103 and the ``receive_span`` line at 192
        inputs (``proofs/tilt_finish.sby``, ``make proofs``, k-induction on
        smtbmc z3 at depth 16, 340 s in run proofs-1). The readout keeps
        span-lane ends 27 cycles apart (``proofs/readout_spacing.sby``, 711 s
-       in run proofs-1, with the span table held still during a readout, which
-       is reasoning only). That the formatter's read 27 cycles after lane 7's
-       end falls in the window also needs every profile request to return in
-       fixed time, which is not proved.
+       in run proofs-1, with the span table held still during a readout,
+       which the fit check asserts in every bench run). The fit check also
+       asserts in every bench run that the formatter takes each amplifier
+       word inside that window, at least 8 cycles after the last lane 7 end
+       and at most 4 after the next end (``tb/lpm_fit_check.sv``, run fit-1
+       in SRAM check of the tap latency and the test-mode block: 268 words,
+       each 27 cycles after its lane 7 end). Both links are asserted on the bench's cases, not proved.
    * - ``lpm_top.sv:136``, the result FIFO's flush-done stuck at 1 in the
        core reset bridge
      - remains, not proved, and the earlier answer is wrong: the two terms are

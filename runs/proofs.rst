@@ -111,7 +111,8 @@ passed all nine in 16.2 minutes, of which the readout spacing took 11.9.
      - ``term_carry_save``
    * - ``lpm_amp_fit.sv:151``
      - reasoning only
-     - ``tilt_finish`` and ``readout_spacing``, with one link unproved
+     - ``tilt_finish`` and ``readout_spacing``, with their two links
+       asserted in every run of the fit check
    * - ``lpm_top.sv:136``
      - reasoning and random resets
      - ``flush_done`` fails, see below
@@ -153,14 +154,12 @@ whole span. Scan is off (``scan_en`` and ``test_mode`` 0) in every proof.
      - ``load_order``
    * - the span table holds still while the readout is not idle
      - ``readout_spacing``
-     - reasoning only: the sequencer writes its table in its load state,
-       which comes after the result packet's trailer
-   * - the formatter reads the amplifier word 27 cycles after lane 7's end,
-       before the next end can reach the fit's outputs
+     - asserted in every run of the fit check (run fit-1), not proved
+   * - the formatter takes the amplifier word at least 8 cycles after the
+       last lane 7 end of a span other than 0, and at most 4 cycles after
+       the first end that follows it
      - ``tilt_finish``
-     - not proved: it needs every profile request to return in fixed time,
-       the span fit's slope 25 cycles after its end and no readout start in
-       between
+     - asserted in every run of the fit check (run fit-1), not proved
 
 Failures on bad input
 ---------------------
@@ -243,11 +242,12 @@ as two plain registers without metastable settling.
 Not checked
 -----------
 
-The amplifier fit's proof covers the fit alone, and the read time that makes
-its window enough rests on the unproved link above. A bench assertion in every
-run would close it: each amplifier word that ``u_res_fmt`` pushes comes at
-least 8 cycles after the last ``end_valid`` of ``u_span_fit`` with lane 7 and
-a span other than 0, and no more than 4 cycles after any later
-``end_valid``. The readout's spacing rests on its table holding still, which
-is reasoning only. Scan mode, metastable settling in the synchronizers and
-the netlists are outside every proof.
+The amplifier fit's proof covers the fit alone. The two links above are
+assertions of the fit check, recorded in SRAM check of the tap latency and
+the test-mode block, which holds them in every run of the bench and rejects a
+copy of the RTL that breaks either. They are not proved for every input. In every run the next
+span-lane end came at least 39 cycles after a lane 7 end, 12 cycles after the
+formatter's read, so the bound of 4 cycles after a later end is judged at
+every read but never reached by the bench's cases.
+Scan mode, metastable settling in the synchronizers and the netlists are
+outside every proof.

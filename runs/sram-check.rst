@@ -309,6 +309,176 @@ The script failed on its own inputs as well: with a file in place of the
 checker that holds none (``0 SRAM CHECK lines, one expected``) and with an
 empty simulator command (``no simulator command given``).
 
+Fit check
+---------
+
+Two links of the amplifier fit's survivor answer in Proofs of the mutant
+survivors rest on how the top drives the fit and the readout, which the proofs
+assume. A second checker, ``tb/lpm_fit_check.sv``, is bound into ``lpm_top``
+beside the SRAM checker and compiled with the unchanged bench by the same
+script, which takes both files after ``--checker`` and passes a run only with
+each checker's result line and no ``FIT FAIL`` line. It asserts two things in
+core clock cycles, with the core's internal reset high.
+
+The formatter takes an amplifier word in a cycle in which it pushes the word
+of ``amp_due`` (no header, info, slope or second word before it). That cycle
+must come at least 8 cycles after the last ``end_valid`` at the amplifier
+fit's inputs with lane 7 and a span other than 0 since the core reset, and at
+most 4 cycles after the first ``end_valid`` that follows that end. This is the
+window in which ``proofs/tilt_finish.sby`` shows the mutant's gain and tilt
+equal to the RTL's. A word taken in a reset cycle is counted and not judged,
+because the reset empties the formatter's queue. Every result packet that
+ends with its trailer must also have taken one amplifier word for each span
+after the first.
+
+The span table as the readout reads it (``span_count``, ``span_first`` and
+``span_bins`` of ``u_seq``) must equal its value of the cycle before in every
+cycle in which ``u_readout`` is not in ``STATE_IDLE``, an unknown state
+counting as busy. This is the assumption of ``proofs/readout_spacing.sby``,
+which needs only ``span_bins``.
+
+The script fails a run whose bench took whole result packets while the
+checker judged none, or judged packets with no busy readout cycle.
+
+Run fit-1 is ``scripts/sram_check.py`` with both checkers on the RTL of commit
+005faaa and the 13 runs of the SRAM check, with the simulator on three
+threads. All 13 passed in 45 s.
+Every one of the 268 amplifier words was taken 27 cycles after its lane 7 end.
+No later end came before a read: the shortest gap from a lane 7 end to the
+next end was 39 cycles (``config``, ``workload`` and ``reset_sweep``), so the
+bound of 4 cycles after a later end was judged at every read but never
+reached. The ``mgmt_reset`` and ``reset_both`` runs have packets of one span
+only and take no amplifier word.
+
+.. list-table:: Run fit-1
+   :header-rows: 1
+
+   * - Run
+     - Amplifier words
+     - Packets judged
+     - Packets unfinished
+     - Busy readout cycles
+     - Span table changes
+   * - ``short``
+     - 1
+     - 3
+     - 0
+     - 837
+     - 4
+   * - ``config``
+     - 92
+     - 8
+     - 0
+     - 23,730
+     - 4
+   * - ``workload``
+     - 30
+     - 3
+     - 0
+     - 15,726
+     - 2
+   * - ``stalls``
+     - 1
+     - 3
+     - 0
+     - 1,678
+     - 3
+   * - ``accumulate``
+     - 1
+     - 3
+     - 0
+     - 837
+     - 4
+   * - ``core_reset``
+     - 1
+     - 4
+     - 1
+     - 1,179
+     - 8
+   * - ``mgmt_reset``
+     - 0
+     - 5
+     - 0
+     - 1,030
+     - 2
+   * - ``reset_sweep``
+     - 126
+     - 42
+     - 14
+     - 41,173
+     - 54
+   * - ``reset_both +seed=1``
+     - 0
+     - 3
+     - 0
+     - 618
+     - 4
+   * - ``dark``
+     - 3
+     - 3
+     - 0
+     - 1,273
+     - 3
+   * - ``abort``
+     - 2
+     - 2
+     - 2
+     - 1,118
+     - 8
+   * - ``commit_race``
+     - 10
+     - 20
+     - 0
+     - 6,290
+     - 22
+   * - ``core_reset +scan_window``
+     - 1
+     - 4
+     - 1
+     - 1,180
+     - 9
+
+A packet is unfinished when a core reset or the end of the run comes between
+its start and its trailer.
+
+Each copy below was written under ``build/fit_check`` and given to the script
+by ``--rtl-root``. None is committed.
+
+.. list-table:: Fit check on bad inputs
+   :header-rows: 1
+
+   * - Change in the copy
+     - Run
+     - Bench
+     - First message of the checker
+   * - the amplifier fit takes ``fit_valid`` as its ``end_valid``, so it
+       sees each end 25 cycles late and the formatter reads 2 cycles after
+       it
+     - ``short``
+     - pass
+     - ``amplifier word taken 2 cycles after the lane 7 end of span 1, at
+       least 8 needed``
+   * - the formatter holds its amplifier word 39 cycles longer
+     - ``workload``
+     - fail, watchdog
+     - ``amplifier word taken 12 cycles after the next span-lane end, at most
+       4 allowed``
+   * - the sequencer leaves its readout state when the readout starts
+       instead of at the trailer, so its load state writes the table during
+       the readout
+     - ``commit_race``
+     - fail
+     - ``span table changed while the readout is in state 1: count 1 to 2,
+       bins changed``
+
+The same change of the sequencer gave no ``FIT FAIL`` in ``short`` and
+``config``, whose benches failed, because no commit comes between the two
+loads there and the table is written with its own values. The script failed on a copy of the checker whose
+packet starts were tied to 0 (``the bench took 3 whole packets and the fit
+check judged none``) and on a checker file of another name (``no result line
+is known for this checker``). Both links are asserted only on the bench's
+cases, and in the RTL.
+
 Not checked
 -----------
 
