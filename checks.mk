@@ -39,11 +39,11 @@ check-scan-top: $(CHECKS)/cells/models.f
 		--models $< --macros $(SCAN_MACROS) --bench tb/scan_shift_player.sv tb/scan_shift_top_tb.sv \
 		--top scan_shift_top_tb --simulator "$(SIM_CELL_RUN)" --work $(CHECKS)/scan_top --timeout $(CHECK_TIMEOUT)
 
-# every bench run with the SRAM checker bound into the top, and the core reset run with a scan window
+# every bench run with the SRAM and fit checkers bound into the top, and the core reset run with a scan window
 check-sram: $(CHECKS)/cells/models.f
 	$(if $(SIM_CELL_RUN),,$(error SIM_CELL_RUN is not defined: the tools give no command for runs with cell models))
 	python3 scripts/sram_check.py --design designs/lpm_top.json --models $< --macros $(SCAN_MACROS) \
-		--checker tb/lpm_sram_check.sv --extra "+test=core_reset +scan_window" \
+		--checker tb/lpm_sram_check.sv tb/lpm_fit_check.sv --extra "+test=core_reset +scan_window" \
 		--simulator "$(SIM_CELL_RUN)" --work $(CHECKS)/sram --timeout $(CHECK_TIMEOUT)
 
 # four-state reset of the top's RTL from an unknown start, once for each order of the two resets
