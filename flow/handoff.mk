@@ -88,9 +88,12 @@ define handoff_folder
 	--check-logs $(HANDOFF_CHECK_LOGS) --checks $(4)
 endef
 
+# the checks on the RTL, which the ECO leaves as it is, serve both databases
+HANDOFF_RTL_CHECKS = check-reset check-sram
+
 handoff: views-top kit-views-top gds-top kit-eco $(HANDOFF_LANE_SPEF) $(foreach folder,frozen kit_eco,$(HANDOFF_MODES:%=$(HANDOFF_WORK)/$(folder)/%.sdc))
 	$(call handoff_folder,frozen,$(HANDOFF_FROZEN_FILES),lpm_lane lpm_top,$(FROZEN_OWN_CHECKS))
-	$(call handoff_folder,kit_eco,$(HANDOFF_ECO_FILES),lpm_lane_kit lpm_top_kit,check-reset $(KIT_OWN_CHECKS))
+	$(call handoff_folder,kit_eco,$(HANDOFF_ECO_FILES),lpm_lane_kit lpm_top_kit,$(HANDOFF_RTL_CHECKS) $(KIT_OWN_CHECKS))
 
 # each own check's output with its exit status as the last line, for make signoff to call in place of its own
 # loop, so that the hand-off can carry every verdict

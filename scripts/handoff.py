@@ -299,10 +299,29 @@ def spef_ratios(folder, configurations):
     return ratios
 
 
+def check_sums(folder):
+    sums = Path(folder) / "SHA256SUMS"
+    if not sums.is_file():
+        raise Failure(f"{sums} is missing")
+    changed = []
+    for line in sums.read_text().splitlines():
+        sha, name = line.split("  ", 1)
+        path = Path(folder) / name
+        if not path.is_file() or digest(path) != sha:
+            changed.append(name)
+    if changed:
+        raise Failure(f"{folder}: {len(changed)} files differ from SHA256SUMS, {changed[0]} among them")
+
+
 def command_compare(args):
     rows = []
     faults = []
     tolerance = None
+    for folder in (args.frozen, args.eco):
+        try:
+            check_sums(folder)
+        except (Failure, ValueError) as error:
+            faults.append(str(error))
     for folder, configuration in ((args.frozen, args.frozen_top), (args.eco, args.eco_top)):
         try:
             _, tolerance = compare_folder(folder, configuration, args.timing, rows, faults)
@@ -380,7 +399,10 @@ def main():
         if args.command == "sdc":
             command_sdc(args)
         elif args.command == "collect":
-            command_collect(args)
+            try:
+                command_collect(args)
+            finally:
+                shutil.rmtree(args.folder + ".part", ignore_errors=True)
         else:
             return command_compare(args)
     except Failure as error:
