@@ -93,13 +93,182 @@ the internal resets inactive and blocks every SRAM during the test.
 Hand-off views
 --------------
 
-``make handoff`` writes the views of the block into ``build/handoff/frozen``
-for the frozen database and ``build/handoff/kit_eco`` for the database after
-the kit update's ECO, which is the one to integrate on the updated kit. Each
-holds the merged GDS with the lanes, the abstract LEF, Liberty at SS, TT and
-FF, the netlists of ``lpm_top`` and ``lpm_lane``, the top's SPEF and the SDC
-of both modes, with a ``SHA256SUMS`` list. The ECO's views are extracted with
-the update's rules. Each Liberty view was written in a session with only its
-own corner loaded, so the fast view carries fast clock-to-output delays, and
-from the SDC without its driving cells. The top's views time the lanes
+``make handoff`` writes one folder of views for each database:
+``build/handoff/frozen`` for the frozen database and ``build/handoff/kit_eco``
+for the database after the kit update's ECO, which is the one to integrate on
+the updated kit. Both folders hold the same files, each taken from its own
+database as the table shows. The folder is written anew on every run, and a
+run that fails leaves no folder behind.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+     - Frozen database, from
+     - ECO database, from
+   * - ``lpm_top.gds``
+     - merged GDS of the block, the lanes' GDS included
+     - ``make gds-top``
+     - ``make kit-gds-top``
+   * - ``lpm_top.odb``, ``lpm_top.def``
+     - final database of the top and its DEF
+     - ``make gds-top``
+     - ``make kit-gds-top``
+   * - ``lpm_top.v``
+     - netlist of the top, with the lanes as instances of ``lpm_lane``
+     - ``make gds-top``
+     - ``make kit-gds-top``
+   * - ``lpm_top.lef``
+     - abstract of the block
+     - ``make views-top``
+     - ``make kit-views-top``
+   * - ``lpm_top_SS.lib``, ``_TT``, ``_FF``
+     - Liberty timing views of the block at each corner
+     - ``make views-top``
+     - ``make kit-views-top``
+   * - ``lpm_top.spef``
+     - wires of the top, extracted from its final layout
+     - ``make views-top``, the kit's rules
+     - ``make kit-views-top``, the update's rules
+   * - ``lpm_lane.gds``
+     - GDS of the lane
+     - ``make gds-lane``
+     - ``make kit-gds-lane``
+   * - ``lpm_lane.odb``, ``lpm_lane.def``
+     - final database of the lane and its DEF
+     - ``make gds-lane``
+     - ``make kit-gds-lane``
+   * - ``lpm_lane.v``
+     - netlist of the lane
+     - ``make gds-lane``
+     - ``make kit-gds-lane``
+   * - ``lpm_lane.lef``, ``lpm_lane_SS.lib``, ``_TT``, ``_FF``
+     - abstract and Liberty views of the lane, which the top's timing reads
+     - ``make views-lane-routed``
+     - ``make kit-views-lane``
+   * - ``lpm_lane.spef``
+     - wires of the lane, for flat timing of the top with the lane's netlist
+     - ``make handoff``, the kit's rules on the final lane
+     - ``make kit-eco-lane``, the update's rules
+   * - ``sdc/func.sdc``, ``sdc/shift.sdc``
+     - constraints of both modes, written by the timer (see below)
+     - ``make handoff``
+     - ``make handoff``
+   * - ``signoff/CONFIGURATION/report.json``
+     - the sign-off command's report of the database, as written
+     - ``lpm_lane``, ``lpm_top``
+     - ``lpm_lane_kit``, ``lpm_top_kit``
+   * - ``signoff/CONFIGURATION/summary.txt``
+     - verdict, main figures, slack by mode and corner, the status of every
+       check, the worst paths and every item that did not pass
+     - ``make handoff``, from the report
+     - ``make handoff``, from the report
+   * - ``checks/CHECK.log``
+     - output of each of the project's own checks, ending in its exit status
+     - ``check-lane-floorplan``, ``check-scan-lane``, ``check-scan-top``,
+       ``check-reset``, ``check-sram``, ``check-flat``, ``check-targets``
+     - ``check-reset`` and ``check-sram`` (on the RTL, which the ECO keeps),
+       ``check-kit-eco``, ``check-kit-scan-lane``, ``check-kit-scan-top``,
+       ``check-kit-flat``, ``check-kit-targets``
+   * - ``verdicts.txt``
+     - one line for each sign-off configuration and each own check
+     - ``make handoff``
+     - ``make handoff``
+   * - ``commit.txt``
+     - the commit the folder was built from and the state of the tree
+     - ``make handoff``
+     - ``make handoff``
+   * - ``sources.txt``, ``SHA256SUMS``
+     - the build file behind each copied file, and a checksum of every file
+     - ``make handoff``
+     - ``make handoff``
+
+The ``.odb`` files are the router's own databases, for a later ECO with the
+same router. OpenROAD cannot read them (it stops on the newer schema
+revision), so open tools read the DEF of each level with the kit's
+technology, cell and SRAM LEF and, for the top, the lane's LEF. The netlists
+and DEF were written from the same database as the ``.odb``.
+
+Each Liberty view of the top was written in a session with only its own
+corner loaded, so the fast view carries fast clock-to-output delays, and from
+the constraints without their driving cells. The top's views time the lanes
 through the lanes' own Liberty views.
+
+``commit.txt`` gives the output of ``git rev-parse HEAD`` at build time and
+says whether the working tree was clean. Where it was not, the paths that
+differed from the commit are listed, so that a folder built from a tree with
+local changes can be told from one built from a commit alone.
+
+``make handoff`` fails when a file, a sign-off report or an own check's log is
+missing or empty, when a log does not end in the check's exit status, when a
+written SDC still sources a file or has a port delay without a reference pin,
+and when a report was run on another build of a file that the folder carries
+(the report records a checksum of each input). It records the verdicts and
+does not require them to pass, so a folder can be built from a database that
+is not signed off, and ``verdicts.txt`` then says so. The reports are read
+from ``HANDOFF_SIGNOFF`` (``build/signoff`` by default) and the logs from
+``HANDOFF_CHECK_LOGS`` (``build/signoff/logs``), which ``make own-check-logs``
+writes, running every own check of both databases.
+
+Constraints
+~~~~~~~~~~~
+
+The constraints in ``constraints/lpm_top`` count the port budgets from the
+mean clock arrival at the block's registers. They do this through a procedure
+that the sign-off command installs, which chip integration does not have. The
+delivered SDC is therefore written by the timer: an OpenROAD session reads the
+final DEF with the folder's SPEF and the Liberty of all three corners, sets
+``clock_tree_built``, reads the mode's constraints and writes them back with
+``write_sdc``. The file contains no ``source`` and no procedure, only the
+timer's own commands: both clocks, propagated, with their uncertainty, the
+derates, the case analysis, the maximum delays and false paths, the driving
+cells and loads, and every input and output delay with a ``-reference_pin``.
+The timer's own form was preferred to budgets typed as numbers for each
+corner. With a reference pin the budgets count from a register's real arrival,
+in whatever clock the chip brings to the block's pin, and one file serves each
+mode at every corner. Numbers would fix the block's own clock latency as it
+was measured at one corner and would need a file for each mode and corner.
+
+The reader must know the following.
+
+* The reference pin is the clock pin of a register of this netlist (for
+  example ``u_cfg_fifo.storage[12][29]$_DFFE_PP_/CLK``), the register whose
+  clock arrival is nearest the mean at every corner at once. The budgets
+  count from that pin's arrival at whichever corner is timed. It changes with
+  every new clock tree, so each folder's SDC holds only with that folder's
+  netlist.
+* The sign-off command picks the reference pin at each corner apart, so a
+  port path in this SDC can differ from the sign-off's by the distance of the
+  two pins from the mean, a few picoseconds.
+* The clocks are propagated. The block must be timed with its netlist and
+  SPEF, and the lanes by their Liberty views.
+* The periods are written in the timer's single precision, so 941 ps reads
+  ``940.999939``.
+* Every port is driven by ``BUFx4_ASAP7_75t_R`` and loaded with 5 fF, as
+  for the budgets above. At the chip level these give way to the real
+  drivers and loads.
+
+Checking a folder
+~~~~~~~~~~~~~~~~~
+
+``make check-handoff`` first checks every file of both folders against its
+``SHA256SUMS`` and then times each folder as chip integration would. A plain
+OpenROAD session reads only the folder's top netlist, lane LEF and Liberty,
+top SPEF and SDC, with the kit's standard-cell Liberty and LEF from the
+platform, one session for each mode and corner
+(``flow/lpm_top/handoff_timing.tcl``). It fails when a net of the netlist that
+reaches another pin gets no wires from the SPEF. Its worst setup and hold at
+registers and lane pins must be within 2% of the core period (18.8 ps) of the
+sign-off's figures for the same mode and corner, as the folder's own copy of
+the top's report gives them. A figure that is missing or can't be read fails
+the check. In run handoff-1 all 28 figures of the two folders were within
+11.1 ps of the sign-off's, the SPEF being the larger part of the difference.
+
+Because the update's rules move the wire capacitance by only 6% to 12%, the
+timing alone could not tell which rules a SPEF was extracted with. The check
+therefore also divides the total capacitance of each SPEF of a folder by the
+sign-off command's own extraction of the same database
+(``wire_capacitance_SS_pf``). The router's extraction gives a near constant
+factor more than the sign-off's, so the ECO folder's factor must be within 2%
+of the frozen folder's at each level.
