@@ -31,15 +31,13 @@ top's sign-off report::
 The in-tree sign-off run of ``lpm_top`` had been cut short. The next attempt
 stopped on a missing log of ``check-sram``, an own check that had joined
 ``make signoff`` in the meantime. The folders were then built with
-``HANDOFF_SIGNOFF`` pointing at a folder of this run that held the release-bar
-reports of ``lpm_lane``, ``lpm_lane_kit`` and ``lpm_top`` (SIGNOFF PASS each)
-and the in-tree report of ``lpm_top_kit`` (SIGNOFF PASS). Each report's
-recorded checksums of the DEF, GDS and views match the files that the folders
-carry. The own checks' logs came from ``make own-check-logs`` with ``CHECKS``
+``HANDOFF_SIGNOFF`` pointing at the reports of the release-bar runs of all four
+configurations, each SIGNOFF PASS, whose recorded checksums of the DEF, GDS
+and views match the files that the folders carry. The own checks' logs came from ``make own-check-logs`` with ``CHECKS``
 and ``KIT_CHECKS`` pointed at a folder of this run, where all twelve checks
-passed in 2 minutes 27 seconds. The folders were built from commit 4af26f8
-with the hand-off's code of commit 9b9ee25 and other work not yet committed,
-which ``commit.txt`` lists.
+passed in 2 minutes 27 seconds. The last build of the folders was
+from commit ca6c30f, with three paths of other work not yet committed, which
+``commit.txt`` lists.
 
 ``make check-handoff`` then timed each folder in a plain OpenROAD session,
 one for each mode and corner, and compared the worst setup and hold with the
@@ -171,5 +169,4 @@ check times the top with the lanes' Liberty views, as sign-off does. Flat
 timing with the lanes' netlists and SPEF from the folder was not run here
 (the own check ``check-flat`` times the same netlists and wires from the
 build folder). The top's Liberty views and LEF in the folders were not
-compared with anything. The ECO top's report is the in-tree one of the last
-whole sign-off, since its release-bar run had not ended.
+compared with anything.
