@@ -12,7 +12,7 @@ read_db $::env(DB)
 set ::clock_tree_built 1
 read_checked_sdc $::env(SDC) 0
 set_wire_values
-extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
+extract_parasitics -for_timing -ext_model_file [file join $platform_dir rcx_patterns.rules]
 
 set results $::env(RESULTS_DIR)
 write_timing_model -library_name ${design}_$corner -cell_name $design [file join $results ${design}_$corner.lib]
