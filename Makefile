@@ -102,11 +102,13 @@ $(LANE)/equiv/placed.pass: $(LANE)/equiv/placed.sha
 FORCE:
 
 # whole sign-off: every level from the committed files to GDS, the kit update's ECO on the frozen levels, the
-# sign-off command at each level, then the project's own checks; every step runs, and the target fails unless each
-# level says SIGNOFF PASS and every own check passes, since a level that is open on listed misses exits 0
+# sign-off command's release bars at each level, the project's own checks, and last the hand-off folders, each
+# timed alone; every step runs, and the target fails unless each level says SIGNOFF PASS, every own check passes
+# and the hand-off is complete, since a level that is open on listed misses exits 0
 # the lanes run first, because each top's run reads its lane's verdict; the frozen and the ECO level of each
 # kind run side by side
 SIGNOFF_CORES = 7
+SIGNOFF_FLAGS = --release
 SIGNOFF_LOGS = build/signoff/logs
 SIGNOFF_ROUNDS = "lpm_lane lpm_lane_kit" "lpm_top lpm_top_kit"
 FROZEN_OWN_CHECKS = check-lane-floorplan check-scan-lane check-scan-top check-reset check-sram check-flat check-targets
@@ -119,7 +121,7 @@ signoff: all gds-top
 	$(MAKE) --no-print-directory kit-eco || failed="$$failed kit-eco"; \
 	for round in $(SIGNOFF_ROUNDS); do \
 		for level in $$round; do \
-			signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) > $(SIGNOFF_LOGS)/$$level.log 2>&1 & \
+			signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) > $(SIGNOFF_LOGS)/$$level.log 2>&1 & \
 		done; \
 		wait; \
 		for level in $$round; do \
@@ -129,8 +131,8 @@ signoff: all gds-top
 			tail -1 $(SIGNOFF_LOGS)/$$level.log | grep -q "^SIGNOFF PASS" || failed="$$failed $$level"; \
 		done; \
 	done; \
-	for check in $(FROZEN_OWN_CHECKS) $(KIT_OWN_CHECKS); do \
-		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
-	done; \
+	$(MAKE) --no-print-directory own-check-logs HANDOFF_CHECK_LOGS=$(SIGNOFF_LOGS) || failed="$$failed own-checks"; \
+	$(MAKE) --no-print-directory handoff check-handoff HANDOFF_SIGNOFF=build/signoff HANDOFF_CHECK_LOGS=$(SIGNOFF_LOGS) \
+		|| failed="$$failed handoff"; \
 	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi; \
-	echo "signoff: every level and every own check passed, the kit update's ECO too"
+	echo "signoff: every level and every own check passed, the kit update's ECO too, and the hand-off is complete"
