@@ -198,7 +198,9 @@ through the lanes' own Liberty views.
 ``commit.txt`` gives the output of ``git rev-parse HEAD`` at build time and
 says whether the working tree was clean. Where it was not, the paths that
 differed from the commit are listed, so that a folder built from a tree with
-local changes can be told from one built from a commit alone.
+local changes can be told from one built from a commit alone. The folders of
+release 1.0 are those that the release run built in a fresh clone of the
+release commit, as the run records give under Release 1.0.
 
 ``make handoff`` fails when a file, a sign-off report or an own check's log is
 missing or empty, when a log does not end in the check's exit status, when a

@@ -223,6 +223,37 @@ sign-off command's cell area for a routed run.
      - 0
      - sign-off DRC passes at every level
      - lane 2,914 and 3,527 um2, top 5,536 and 6,739 um2 of cells
+   * - release-bars-1
+     - 97e0a7a (lane) and 90d9208 (the others), checkout
+     - ``signoff run --release`` at all four configurations: SIGNOFF PASS
+       each, outline goals met
+     - lane +7.1, top +86.9; ECO lane +15.4, top +49.2
+     - 0
+     - lane +7.8, top +6.7; ECO lane +11.4, top +10.2
+     - 0
+     - sign-off DRC passes at every level
+     - lane 2,914 and 3,527 um2, top 5,536 and 6,739 um2 of cells
+   * - handoff-1
+     - 2282df6 (scripts of 9b9ee25)
+     - hand-off folders from the reports of release-bars-1, each timed alone
+       in a plain OpenROAD session: all 28 figures within 11.1 ps of the
+       sign-off's
+     - frozen +75.8, ECO +40.5 (sign-off +86.9, +49.2)
+     - 0
+     - frozen +6.9, ECO +9.0 (sign-off +6.7, +10.2)
+     - not applicable
+     - not applicable
+     - not applicable
+   * - handoff-2
+     - 2bbdf52 (views of the top extracted for timing)
+     - own checks, hand-off folders and their timing on the reports of
+       release-bars-1: every own check passes, check-handoff passes
+     - frozen +75.8, ECO +40.5 (sign-off +86.9, +49.2)
+     - 0
+     - frozen +6.9, ECO +9.0 (sign-off +6.7, +10.2)
+     - not applicable
+     - not applicable
+     - not applicable
 
 The records below give the cause and the fix behind each change.
 ``signoff.csv`` holds the figures of the last whole sign-off run of each
@@ -241,3 +272,8 @@ level, written by the sign-off command's ``--record``.
    kit-update
    kit-eco
    mutants
+   hold-buffers
+   sram-check
+   proofs
+   handoff
+   release

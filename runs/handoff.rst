@@ -160,13 +160,43 @@ given to the collection step of ``make handoff``.
    * - an own check's log cut before its exit status
      - ``make handoff`` stops: the log does not end in the check's exit status
 
+Run handoff-2
+-------------
+
+The views log of the top said that the timer sees the extracted wires only
+after a SPEF is written and read back, and the top's view script wrote its
+Liberty right after the extraction. The Liberty of the top in both folders
+had therefore been timed without the top's wires. The script now extracts
+for timing (commit 2bbdf52), and ``make views-top kit-views-top`` wrote the
+views again. The frozen SS view shows the change at the tap ready output:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``tap_ready`` in ``lpm_top_SS.lib``
+     - Before
+     - After
+   * - pin capacitance
+     - 0.92 fF
+     - 6.76 fF
+   * - clock to output, rise, first table entry
+     - 384.3 ps
+     - 631.0 ps
+
+``make own-check-logs``, ``make handoff`` and ``make check-handoff`` then ran
+on the reports of release-bars-1 (``HANDOFF_SIGNOFF=build/rel``) with the
+views of 2bbdf52. Every own check passed, both folders were complete, and
+the timing of each folder alone repeated handoff-1's figures (frozen worst
+setup +75.8 ps against +86.9 ps, worst hold +6.9 ps against +6.7 ps; ECO
++40.5 ps against +49.2 ps and +9.0 ps against +10.2 ps), with ``check-handoff:
+PASS``. ``make signoff`` now calls the three targets after the sign-off
+rounds.
+
 Left open
 ---------
 
-``make signoff`` does not yet write the own checks' logs, so ``make handoff``
-with its defaults fails until it calls ``make own-check-logs``. The hand-off
-check times the top with the lanes' Liberty views, as sign-off does. Flat
-timing with the lanes' netlists and SPEF from the folder was not run here
-(the own check ``check-flat`` times the same netlists and wires from the
-build folder). The top's Liberty views and LEF in the folders were not
-compared with anything.
+The hand-off check times the top with the lanes' Liberty views, as sign-off
+does. Flat timing with the lanes' netlists and SPEF from the folder was not
+run here (the own check ``check-flat`` times the same netlists and wires from
+the build folder). The top's Liberty views and LEF in the folders were not
+compared with any other timing of the block.

@@ -1,0 +1,107 @@
+Release 1.0
+===========
+
+Release 1.0 holds both databases, frozen and after the kit update's ECO, at
+the limits of the specification with the outline goals that joined them at
+RTL freeze: ``die_area_um2`` at most 10,977 um2 for ``lpm_lane`` and at most
+132,535 um2 for ``lpm_top``. The pending list holds one project row, the
+flush-done mutant survivor whose proof fails (Mutant survivors). Two runs
+decide the release: the release bars in the checkout, and ``make signoff`` in
+a fresh clone of the release commit, which runs them again with every own
+check and builds the hand-off.
+
+Run release-bars-1
+------------------
+
+The sign-off command's release bars (``signoff run signoff/NAME.toml
+--release``) ran on the four configurations in the checkout, on the layouts
+that ``make``, ``make gds-top`` and ``make kit-eco`` had left in the build
+folder. The tops ran in a clean work tree of commit 90d9208. The lanes ran in
+the main checkout, ``lpm_lane`` at commit 97e0a7a, whose pending list still
+held the two project rows on the cell ceilings that 90d9208 removed, and
+``lpm_lane_kit`` at 90d9208 while the bench's scan window flag (commit
+129131b, off unless a run asks for it) was being written, so it may have read
+a bench that differs in that flag alone. Each level ran with ``-j 4`` to
+``-j 6``, two levels side by side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - Not applicable
+     - Time
+   * - ``lpm_lane``
+     - ``SIGNOFF PASS lpm_lane: 29 passed``
+     - frozen, antenna, rebuilt, levels, faults
+     - 24 min
+   * - ``lpm_lane_kit``
+     - ``SIGNOFF PASS lpm_lane_kit: 30 passed``
+     - antenna, rebuilt, levels, faults
+     - 33 min
+   * - ``lpm_top``
+     - ``SIGNOFF PASS lpm_top: 29 passed``
+     - lock, frozen, antenna, rebuilt, faults
+     - 53 min
+   * - ``lpm_top_kit``
+     - ``SIGNOFF PASS lpm_top_kit: 30 passed``
+     - lock, antenna, rebuilt, faults
+     - 50 min
+
+The work tree of the tops stood outside the project's parent folder, where
+the locked limits are not found, so their ``lock`` reads not applicable there.
+``signoff lock`` in the checkout passes. The kit has no antenna rules, so
+``antenna`` is not applicable at every level. The release bars found nothing
+to fix.
+
+.. list-table:: Main figures of release-bars-1
+   :header-rows: 1
+
+   * - Figure
+     - ``lpm_lane``
+     - ``lpm_lane_kit``
+     - ``lpm_top``
+     - ``lpm_top_kit``
+   * - ``die_area_um2`` (goal)
+     - 10,976.5 (10,977)
+     - 10,976.5 (10,977)
+     - 132,534.2 (132,535)
+     - 132,534.2 (132,535)
+   * - setup slack at SS (ps)
+     - +7.1
+     - +15.4
+     - +86.9
+     - +49.2
+   * - hold slack at FF (ps)
+     - +7.8
+     - +11.4
+     - +6.7
+     - +10.2
+   * - static IR drop
+     - 0.42%
+     - 0.42%
+     - 1.81% VDD, 1.65% VSS
+     - 1.86% VDD, 1.69% VSS
+   * - power at TT (mW)
+     - 32.6
+     - 33.5
+     - 269.3
+     - 276.5
+   * - placed cells
+     - 21,398
+     - 27,359
+     - 42,320
+     - 54,155
+   * - mutants, all and in control logic
+     - 100%, 90%
+     - 100%, 90%
+     - 86.7%, 95%
+     - 86.7%, 95%
+   * - lines and branches covered
+     - 100%, 100%
+     - 100%, 100%
+     - 99.3%, 99.2%
+     - 99.3%, 99.2%
+
+Every figure equals that of the earlier whole runs (signoff-3, signoff-4,
+signoff-kit-2 and signoff-kit-3) to the digits shown.
