@@ -254,6 +254,17 @@ sign-off command's cell area for a routed run.
      - not applicable
      - not applicable
      - not applicable
+   * - release-1
+     - 9659132, fresh clone, empty build folder
+     - ``make signoff`` from nothing with the release bars: SIGNOFF PASS at
+       all four configurations, every own check passes, hand-off complete
+       and timed alone
+     - lane +7.1, top +86.9; ECO lane +15.4, top +49.2
+     - 0
+     - lane +7.8, top +6.7; ECO lane +11.4, top +10.2
+     - 0
+     - sign-off DRC passes at every level
+     - lane 2,914 and 3,527 um2, top 5,536 and 6,739 um2 of cells
 
 The records below give the cause and the fix behind each change.
 ``signoff.csv`` holds the figures of the last whole sign-off run of each

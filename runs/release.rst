@@ -105,3 +105,54 @@ to fix.
 
 Every figure equals that of the earlier whole runs (signoff-3, signoff-4,
 signoff-kit-2 and signoff-kit-3) to the digits shown.
+
+Release run
+-----------
+
+Run release-1 is ``make signoff`` alone in a fresh clone of the release
+commit 9659132 beside the project's checkout, with ``build/`` a link to an
+empty folder. It took 77 minutes 53 seconds: 8 minutes to build both levels
+to GDS, the lane's views and the kit update's ECO, 21 minutes for the lanes'
+round, 42 minutes for the tops' round, 2 minutes for the own checks and 5
+for the hand-off and its timing. Every step ran at ``SIGNOFF_CORES = 7``, the
+frozen and the ECO level side by side.
+
+.. code-block:: text
+
+   == lpm_lane
+   SIGNOFF PASS lpm_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   == lpm_lane_kit
+   SIGNOFF PASS lpm_lane_kit: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   == lpm_top
+   SIGNOFF PASS lpm_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   == lpm_top_kit
+   SIGNOFF PASS lpm_top_kit: 31 passed; not applicable: antenna, rebuilt, faults
+   check-handoff: PASS
+   signoff: every level and every own check passed, the kit update's ECO too, and the hand-off is complete
+
+The clone stood beside the project's checkout, so the tops' ``lock`` ran and
+passed this time. All twelve own checks passed (``check-lane-floorplan``,
+``check-scan-lane``, ``check-scan-top``, ``check-reset``, ``check-sram``,
+``check-flat``, ``check-targets`` and the five ``check-kit-*``), and the
+hand-off folders were built with ``commit 965913212c78``, ``tree clean``.
+Every figure of the four reports equals that of release-bars-1 (only the
+simulator's run time differs), and the own checks printed the same result
+lines as their run on the checkout's layouts in handoff-2. The hand-off's
+timing of each folder alone gave the figures of handoff-2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Folder
+     - Worst setup, folder against sign-off
+     - Worst hold, folder against sign-off
+   * - frozen
+     - +75.8 ps against +86.9 ps
+     - +6.9 ps against +6.7 ps
+   * - ECO
+     - +40.5 ps against +49.2 ps
+     - +9.0 ps against +10.2 ps
+
+Not run here: the landing checks, which ran in a fresh clone of commit
+cdb13f8 while release-1 ran (15 steps passed in 28.5 minutes, slowed by the
+release run beside it), and ``make proofs``, which stays outside both.
