@@ -47,3 +47,23 @@ $(PROOF_DIR)/%/observable.pass: proofs/%.sby proofs/%.sv proofs/mutate.py FORCE
 
 .PHONY: FORCE
 FORCE:
+
+# the flush-done survivor's port proofs: the model of the early release, its bounds and its sanity checks,
+# run one after another; this target fails while any task ends otherwise than its file expects
+FLUSH_PORT_TASKS = flush_done_ports:window flush_done_ports:window_observable flush_done_ports:tap flush_done_ports:overlap_original flush_done_quiet:proof flush_done_quiet:observable
+
+.PHONY: proof-flush-done-ports
+
+proof-flush-done-ports:
+	@mkdir -p $(PROOF_DIR)/flush_done_ports
+	@failed=0; \
+	for entry in $(FLUSH_PORT_TASKS); do \
+	  proof=$${entry%%:*}; task=$${entry#*:}; \
+	  start=$$(date +%s); \
+	  ( cd proofs && timeout -k 10 $(PROOF_TIMEOUT) sby -f -d ../$(PROOF_DIR)/flush_done_ports/$${proof}_$$task $$proof.sby $$task ) > $(PROOF_DIR)/flush_done_ports/$${proof}_$$task.log 2>&1; \
+	  status=$$?; \
+	  result=$$(grep -o 'DONE ([A-Z]*' $(PROOF_DIR)/flush_done_ports/$${proof}_$$task.log | tail -1 | cut -c7-); \
+	  echo "$$proof $$task: $${result:-no result} in $$(( $$(date +%s) - start )) s, exit $$status"; \
+	  if [ $$status -ne 0 ]; then failed=1; fi; \
+	done; \
+	exit $$failed
