@@ -56,7 +56,17 @@ remain, with the idle match now at line 103 and the ``receive_span`` line at 192
        management sides power up with acknowledges and pointers that clear at
        different times. The specification bounds the release time without
        fixing it, so no run checked against it can fail on the earlier
-       release.
+       release. The port models of run flush-ports-1 (``make
+       proof-flush-done-ports``, a listed failure) show that the original
+       also ends the core reset while a management reset overlapping it is
+       still held, so the specification's rule that overlapping resets wait
+       for both flushes is kept by neither term, and the mutant only widens
+       the timings in which it is missed. After a core reset alone the mutant
+       still ends the core reset before the result FIFO's write side has
+       finished its flush. Whether the early release
+       changes a result or a port handshake was not settled: the result path
+       is proved idle for 32 cycles after a core reset, but the proof that the
+       window ends within 24 core edges ended without an answer.
    * - ``lpm_readout.sv:192``, the reset value of ``receive_span``
      - remains, proved equivalent: a miter of the readout against the mutant
        shows every output equal, and the codes whenever they are valid, which

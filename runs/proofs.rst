@@ -239,6 +239,98 @@ changes anything else at the ports was not settled. The clocks in the traces
 run at ratios other than 941 ps to 2.5 ns, and the synchronizers are modelled
 as two plain registers without metastable settling.
 
+Flush-done term at the ports
+----------------------------
+
+Two further models ask whether the mutant's early release changes anything
+at the ports. ``proofs/flush_done_ports.sby`` runs the whole top with the
+mutant's term written into the core reset bridge by a Yosys ``connect`` command
+(the bridge's ``flush_done`` input is reconnected to the configuration FIFO's
+term alone), with the reset pins held for at least 4 cycles of their clocks
+as before, and with the clocks no longer free. The management clock must rise
+at least once in every 3 core edges and the core clock at least once between
+two management edges, the nearest bound to 941 ps against 2.5 ns that the
+model can state. ``proofs/flush_done_quiet.sby`` runs the top on one clock with
+the internal core reset and every signal that the two FIFOs give the core cut
+free, and asks that the formatter and the result drop unit stay idle for 32
+cycles after any internal core reset of 4 cycles or more. Both run under
+``make proof-flush-done-ports``, a separate listed target. Run flush-ports-1
+ran each task alone with ``sby``, up to four at a time on a shared machine,
+each under the file's 15-minute time-out.
+
+.. list-table:: Run flush-ports-1
+   :header-rows: 1
+
+   * - Task
+     - Property
+     - Result
+   * - ``flush_done_ports`` ``overlap_original``
+     - the original design never ends the core's internal reset while the
+       management reset pin is low
+     - FAIL at step 19 in 25 s, as its file expects
+   * - ``flush_done_ports`` ``window_observable``
+     - under the mutant, after a core reset alone the result FIFO's write
+       side has finished its flush when the core's internal reset ends
+     - FAIL at step 57 in 50 s, as its file expects, so the mutant's release
+       comes before that flush ends even without a management reset
+   * - ``flush_done_ports`` ``window``
+     - the same flush ends within 24 core edges of the release
+     - no answer: abc pdr had reached frame 55 at the 15-minute time-out
+   * - ``flush_done_ports`` ``tap``
+     - under the mutant, ``tap_ready`` stays low until the result FIFO's
+       write side has finished its flush after the core's release
+     - no answer: abc pdr had reached frame 27 at the 15-minute time-out
+   * - ``flush_done_quiet`` ``proof``
+     - the formatter offers no word and the result drop unit holds no packet
+       for 32 cycles after an internal core reset
+     - PASS in 827 s, close to the 15-minute time-out
+   * - ``flush_done_quiet`` ``observable``
+     - the same with the readout's start cut free
+     - abc pdr returned FAIL at frame 11 in 31 s, but the trace converter
+       stopped with an internal assertion, so the task ended as an error and
+       its rejection of the edit has no trace
+
+The traces show how the early release arises. After a core reset the
+configuration FIFO's core side can finish its flush several core edges
+before the result FIFO's write side, whose own request still waits for the
+management side's acknowledge and pointer. The mutant ends the core's
+internal reset at that point. In traces of earlier runs of the port model
+with free clocks, a management reset that begins near the end of the core
+reset sends its request to the core only after the configuration FIFO's side
+has finished, and the mutant then keeps the core running for as
+long as the management pin is held low, while the original holds the core in
+reset until the management flush ends.
+
+The original design does the same in a narrower range of timings. In the
+``overlap_original`` trace both pins fall together at power-on, the core pin
+rises after 4 core cycles, and the original ends the core's internal reset
+while the management pin is still low, because the management side's
+request has not yet crossed. The specification says that when the two resets
+overlap each domain's internal reset waits for both flushes, and the
+original does not keep that rule when one reset begins or ends within a few
+cycles of the other, in the same way as the configuration words taken in the
+first cycles of a core reset. A port check of that rule would fail on the
+original, so the early release under the mutant is not shown to break a
+stated port rule. It widens the range of timings in which a management reset
+is handled as a management reset alone.
+
+Whether the mutant's core, running during the window, can change a result
+word, a configuration packet or a port handshake was not settled. A bound on
+the window after a core reset alone, with a quiet result path for longer than
+that bound, would show that the result path is idle until the result FIFO's
+write side has finished, since the rest of the core reads nothing from that
+FIFO. The quiet proof passed for 32 cycles, but the window's bound of 24
+edges ended without an answer, so the link between them is missing. An
+earlier run of the quiet model at 64 cycles timed out, and the traces of
+earlier port-model runs with free clocks were used only to choose the clock
+bounds above. The ``tap`` task asks
+whether ``tap_ready`` can rise inside the window. A bounded search on the
+same model found such a trace at frame 43, but its trace converter failed as
+well, so that result is not counted. The cases in which a management reset
+keeps the window open are not bounded at all, and there the mutant's core
+runs an accumulation during the management reset, as the specification
+allows for a management reset alone.
+
 Not checked
 -----------
 
