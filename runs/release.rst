@@ -4,8 +4,11 @@ Release 1.0
 Release 1.0 holds both databases, frozen and after the kit update's ECO, at
 the limits of the specification with the outline goals that joined them at
 RTL freeze: ``die_area_um2`` at most 10,977 um2 for ``lpm_lane`` and at most
-132,535 um2 for ``lpm_top``. The pending list holds one project row, the
-flush-done mutant survivor whose proof fails (Mutant survivors). Two runs
+132,535 um2 for ``lpm_top``. At the release commit the pending list held one
+project row, the flush-done mutant survivor whose proof fails (Mutant
+survivors). A second project row, on the margin of the interface's rule for
+overlapping resets, joined it after the release run from a formal model of
+the reset bridges (Proofs of the mutant survivors). Two runs
 decide the release: the release bars in the checkout, and ``make signoff`` in
 a fresh clone of the release commit, which runs them again with every own
 check and builds the hand-off.
