@@ -450,11 +450,101 @@ The side that is reset blocks its port, holds its FIFO pointer and raises a
 flush request. The far side blocks its own port, clears its pointer and
 acknowledges. The requesting side then clears its pointer, drops the request
 once its reset has ended, and unblocks when the acknowledge has dropped. A
-pointer and the request are therefore never seen in the wrong order. The
-internal reset is held until the handshake has finished, which takes at most
-8 cycles of the core clock plus 8 of the management clock (27.5 ns at the
-specification's clocks) after the later reset pin rises. When the two resets
-overlap, each domain's internal reset waits for both flushes.
+pointer and the request are therefore never seen in the wrong order.
+
+Each domain's internal reset ends in the cycle after both of its FIFO sides
+have finished their flushes, with no request or acknowledge of either side
+still raised, and with the other domain's reset pin seen high for two cycles
+of its own clock. For the core
+these are the configuration FIFO's read side and the result FIFO's write side,
+for the management side the configuration FIFO's write side and the result
+FIFO's read side. No port of a domain therefore moves a word while any FIFO
+side of that domain is flushing.
+
+A synchronizer passes a level in 2 or 3 edges of its clock after the change
+(3 when its first register resolves late), and the reset synchronizer releases
+in 4 or 5. The longest release follows a management pin that rises last after
+a reset of the minimum length. The acknowledge of the management side's request
+is back at most 4 management and 4 core cycles after that pin rises, which is
+later than the synchronizer's release, and the request drops a management
+cycle later. The core side sees the drop and drops its acknowledge within 4
+core cycles, and the management side sees that and ends its reset within 4
+management cycles. Both internal resets therefore end at most 9 management
+cycles plus 8 core cycles (30.0 ns at the specification's clocks) after the
+later reset pin rises.
+
+The other pin is seen through a reset synchronizer of the domain's own clock,
+low 2 or 3 edges after it falls and high 5 or 6 edges after it rises. A
+reset of the minimum length on the far side raises its flush request at most 4
+of its cycles after its pin falls, and the request crosses in at most 3 edges
+of the near clock. With the pin seen high only on the fifth edge after its
+rise, the request always arrives first, with at least one near cycle to spare.
+
+Overlapping resets
+~~~~~~~~~~~~~~~~~~
+
+The pins are asynchronous to each other, so a pair of resets is classed by
+when the second pin falls, measured from the rise of the first.
+
+.. list-table:: Reset pairs
+   :header-rows: 1
+
+   * - Pair
+     - Second pin falls
+     - Outcome
+   * - overlapping
+     - before the first pin rises
+     - one reset of both domains
+   * - window
+     - 0 to 30.0 ns after the first pin rises
+     - either of the other two outcomes, whole
+   * - separate
+     - more than 30.0 ns after the first pin rises
+     - a reset of the first domain alone, then one of the second alone
+
+The window is the release bound above. A domain whose reset has ended stays
+out of reset when the other pin falls later, so a pair whose second pin falls
+after the first domain has left its reset is always two resets alone. A domain
+that sees the other pin low before it leaves its reset stays in reset until
+that pin has risen and both flushes have ended, so the pair is one reset of
+both. Both domains always take the same outcome.
+
+In one reset of both domains, each side behaves as for a reset of the other
+domain alone until its own pin falls and its port closes, at most 3 cycles of
+its own clock later. From then on:
+
+.. list-table:: Ports in one reset of both domains
+   :header-rows: 1
+
+   * - Port
+     - Until both internal resets end
+     - After
+   * - ``tap_ready``
+     - low
+     - rises once the sequencer admits a snapshot, as after a core reset
+   * - ``cfg_ready``
+     - low
+     - high in the first cycle after the management side's reset ends
+   * - ``res_valid``
+     - low
+     - low until the first result packet of the new accumulation
+   * - result stream
+     - no word of a packet that the reset cut, and no abort trailer, leaves
+       after the management port closes
+     - the first packet is whole, with ``acc_number`` 0 and status 0x00
+
+Both internal resets end after the later pin rises and within 30.0 ns of it.
+The configuration sets are then at their defaults and the staging set is not
+broken, so a COMMIT as the first packet passes. A configuration packet that
+the reset cut is lost, and the first word taken after ``cfg_ready`` rises is
+read as a header.
+
+Release 1.0 does not keep this rule. Its core side can end its reset while a
+management reset that fell in the same cycle is still held, and it then sees
+that reset as a management reset alone.
+
+Port closing
+~~~~~~~~~~~~
 
 A configuration word is taken at the port for about 3 cycles of each clock
 after the core reset pin falls, before the block reaches the port. Such words
