@@ -41,6 +41,9 @@ all: synth-lane synth-top equiv-lane
 include checks.mk
 include checks_kit.mk
 include proofs/proofs.mk
+include flow/eco1.mk
+-include checks_overlap.mk
+-include checks_eco1.mk
 
 .PHONY: all synth-lane synth-top equiv-lane equiv-lane-placed FORCE
 
