@@ -70,7 +70,10 @@ proc new_net {block name} {
 }
 
 # a new cell beside an anchor cell, with its pins joined as given by pin-net pairs
+# the database keeps a bus bit of a register's name escaped, as the netlist gave it, and the timer matches the
+# wires' file to the instances only in that form
 proc add_cell {block master name anchor connections} {
+  set name [string map {[ \\[ ] \\]} $name]
   set inst [odb::dbInst_create $block [kit_master {*}$master] $name]
   if {$inst eq "NULL"} {
     error "could not create $name"
@@ -209,7 +212,8 @@ write_spef [file join $results before.spef]
 read_spef [file join $results before.spef]
 report_scene_slacks [file join $results slack_before.rpt] $scenes
 
-# the edit
+# the edit, with the router tracking every net that it changes
+global_route -start_incremental
 set places_before [cell_places $block]
 set pins_before [net_pins $block]
 set new_cells [concat [add_far_sync $block u_rst_core u_rst_mgmt] [add_far_sync $block u_rst_mgmt u_rst_core]]
@@ -267,7 +271,6 @@ puts "changes: $counts, [dict size $touched] nets to route again"
 # incremental route of the touched nets
 # the router can stop on a pin that it finds no way into on a net that the edit left alone (DRT-1231), so the
 # nets that its message names lose their wires too and the route runs once more
-global_route -start_incremental
 global_route -end_incremental -congestion_report_file [file join $results congestion.rpt]
 if {[catch {detailed_route -output_drc [file join $results drc.rpt] -verbose 1} message]} {
   if {![string match *DRT-1231* $message]} {
@@ -295,6 +298,20 @@ if {[catch {detailed_route -output_drc [file join $results drc.rpt] -verbose 1} 
   detailed_route -output_drc [file join $results drc.rpt] -verbose 1
 }
 check_router_drc [file join $results drc.rpt]
+
+# every net with two or more pins carries wires
+set open_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+    lappend open_nets [$net getName]
+  }
+}
+if {[llength $open_nets] > 0} {
+  error "[llength $open_nets] nets have no wires, [lindex $open_nets 0] first"
+}
 
 # fill and final checks
 filler_placement $fill_cells
@@ -328,7 +345,7 @@ foreach inst $new_cells {
   if {![string match *DFF* [[$inst getMaster] getName]] && ![string match SDF* [[$inst getMaster] getName]]} {
     continue
   }
-  set name [string map {[ \\[ ] \\]} [$inst getName]]
+  set name [$inst getName]
   foreach side {max min} {
     report_checks -path_delay $side -from [get_cells $name] -format end -digits 1 >> $paths
     report_checks -path_delay $side -to [get_cells $name] -format end -digits 1 >> $paths
