@@ -447,15 +447,17 @@ Flush handshake
 ~~~~~~~~~~~~~~~
 
 The side that is reset blocks its port, holds its FIFO pointer and raises a
-flush request. The far side blocks its own port, clears its pointer and
-acknowledges. The requesting side then clears its pointer, drops the request
-once its reset has ended, and unblocks when the acknowledge has dropped. A
-pointer and the request are therefore never seen in the wrong order.
+flush request in the first cycle after its synchronizer asserts, whatever state
+an earlier handshake is in. The far side blocks its own port, clears its
+pointer and acknowledges, also while it is in reset itself. The requesting side
+then clears its pointer, drops the request once its synchronizer has released,
+and unblocks when the acknowledge has dropped. A pointer and the request are
+therefore never seen in the wrong order.
 
 Each domain's internal reset ends in the cycle after both of its FIFO sides
 have finished their flushes, with no request or acknowledge of either side
 still raised, and with the other domain's reset pin seen high for two cycles
-of its own clock. For the core
+of the domain's own clock. For the core
 these are the configuration FIFO's read side and the result FIFO's write side,
 for the management side the configuration FIFO's write side and the result
 FIFO's read side. No port of a domain therefore moves a word while any FIFO
@@ -470,8 +472,10 @@ later than the synchronizer's release, and the request drops a management
 cycle later. The core side sees the drop and drops its acknowledge within 4
 core cycles, and the management side sees that and ends its reset within 4
 management cycles. Both internal resets therefore end at most 9 management
-cycles plus 8 core cycles (30.0 ns at the specification's clocks) after the
-later reset pin rises.
+cycles plus 8 core cycles (30.03 ns at the specification's clocks, taken as
+30.1 ns below) after the later reset pin rises. When the management pin rises
+last, the core's reset ends first, up to 10 core cycles before the management
+side's.
 
 The other pin is seen through a reset synchronizer of the domain's own clock,
 low 2 or 3 edges after it falls and high 5 or 6 edges after it rises. A
@@ -496,10 +500,10 @@ when the second pin falls, measured from the rise of the first.
      - before the first pin rises
      - one reset of both domains
    * - window
-     - 0 to 30.0 ns after the first pin rises
+     - 0 to 30.1 ns after the first pin rises
      - either of the other two outcomes, whole
    * - separate
-     - more than 30.0 ns after the first pin rises
+     - more than 30.1 ns after the first pin rises
      - a reset of the first domain alone, then one of the second alone
 
 The window is the release bound above. A domain whose reset has ended stays
@@ -511,13 +515,14 @@ both. Both domains always take the same outcome.
 
 In one reset of both domains, each side behaves as for a reset of the other
 domain alone until its own pin falls and its port closes, at most 3 cycles of
-its own clock later. From then on:
+its own clock later. From then on each port stays closed until the internal
+reset of its own domain ends:
 
 .. list-table:: Ports in one reset of both domains
    :header-rows: 1
 
    * - Port
-     - Until both internal resets end
+     - Until its domain's internal reset ends
      - After
    * - ``tap_ready``
      - low
@@ -533,11 +538,14 @@ its own clock later. From then on:
        after the management port closes
      - the first packet is whole, with ``acc_number`` 0 and status 0x00
 
-Both internal resets end after the later pin rises and within 30.0 ns of it.
+Both internal resets end after the later pin rises and within 30.1 ns of it.
 The configuration sets are then at their defaults and the staging set is not
 broken, so a COMMIT as the first packet passes. A configuration packet that
 the reset cut is lost, and the first word taken after ``cfg_ready`` rises is
 read as a header.
+
+With ``test_mode`` high every reset synchronizer reads inactive, so neither
+pin resets either domain during shift.
 
 Release 1.0 does not keep this rule. Its core side can end its reset while a
 management reset that fell in the same cycle is still held, and it then sees
