@@ -16,6 +16,10 @@ PNR_RUN = env PNR_HOOKS=$(PNR_HOOKS) $(PNR) -exit -no_init -no_splash -threads $
 SIM_RUN = $(SIM) sim
 SIM_VERILATE = $(SIM) verilate
 
+# a run whose module MODULE starts from a random state of every register and memory, drawn from SEED, and is
+# checked against a four-state run: $(call sim_random_start,SEED,MODULE)
+sim_random_start = --two-state=random:$(1) --two-state-module $(2)
+
 # netlist runs with the kit's cell models, their timing paths and checks left out
 SIM_THREADS ?= 4
 SIM_CELL_RUN = $(SIM_RUN) --threads $(SIM_THREADS) -nospecify
