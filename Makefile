@@ -105,15 +105,18 @@ $(LANE)/equiv/placed.pass: $(LANE)/equiv/placed.sha
 FORCE:
 
 # whole sign-off: every level from the committed files to GDS, the kit update's ECO on the frozen levels, the
-# sign-off command's release bars at each level, the project's own checks, and last the hand-off folders, each
-# timed alone; every step runs, and the target fails unless each level says SIGNOFF PASS, every own check passes
-# and the hand-off is complete, since a level that is open on listed misses exits 0
-# the lanes run first, because each top's run reads its lane's verdict; the frozen and the ECO level of each
-# kind run side by side
-SIGNOFF_CORES = 7
+# reset bridges' functional ECO on the kit update's top, the sign-off command's release bars at each level, the
+# project's own checks, and last the hand-off folders, each timed alone; every step runs, and the target fails
+# unless each level says SIGNOFF PASS, every own check passes and the hand-off is complete, since a level that is
+# open on listed misses exits 0
+# the lanes run first, because each top's run reads its lane's verdict; the frozen and the kit update's level of
+# each kind run side by side, then the functional ECO's top with the own checks beside it; a round shares the
+# cores among its levels
+SIGNOFF_CORE_TOTAL = 14
+SIGNOFF_CORE_MAX = 7
 SIGNOFF_FLAGS = --release
 SIGNOFF_LOGS = build/signoff/logs
-SIGNOFF_ROUNDS = "lpm_lane lpm_lane_kit" "lpm_top lpm_top_kit"
+SIGNOFF_ROUNDS = "lpm_lane lpm_lane_kit" "lpm_top lpm_top_kit" "lpm_top_eco1"
 FROZEN_OWN_CHECKS = check-lane-floorplan check-scan-lane check-scan-top check-reset check-sram check-flat check-targets
 
 .PHONY: signoff
@@ -122,10 +125,17 @@ signoff: all gds-top
 	@mkdir -p $(SIGNOFF_LOGS)
 	@failed=""; \
 	$(MAKE) --no-print-directory kit-eco || failed="$$failed kit-eco"; \
+	$(MAKE) --no-print-directory eco1-synth eco1-gds || failed="$$failed eco1"; \
+	last=$(lastword $(SIGNOFF_ROUNDS)); \
 	for round in $(SIGNOFF_ROUNDS); do \
+		cores=$$(( $(SIGNOFF_CORE_TOTAL) / $$(echo $$round | wc -w) )); \
+		[ $$cores -le $(SIGNOFF_CORE_MAX) ] || cores=$(SIGNOFF_CORE_MAX); \
 		for level in $$round; do \
-			signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) > $(SIGNOFF_LOGS)/$$level.log 2>&1 & \
+			signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) -j $$cores > $(SIGNOFF_LOGS)/$$level.log 2>&1 & \
 		done; \
+		if [ "$$round" = "$$last" ]; then \
+			$(MAKE) --no-print-directory own-check-logs HANDOFF_CHECK_LOGS=$(SIGNOFF_LOGS) || failed="$$failed own-checks"; \
+		fi; \
 		wait; \
 		for level in $$round; do \
 			echo "== $$level"; \
@@ -134,8 +144,7 @@ signoff: all gds-top
 			tail -1 $(SIGNOFF_LOGS)/$$level.log | grep -q "^SIGNOFF PASS" || failed="$$failed $$level"; \
 		done; \
 	done; \
-	$(MAKE) --no-print-directory own-check-logs HANDOFF_CHECK_LOGS=$(SIGNOFF_LOGS) || failed="$$failed own-checks"; \
 	$(MAKE) --no-print-directory handoff check-handoff HANDOFF_SIGNOFF=build/signoff HANDOFF_CHECK_LOGS=$(SIGNOFF_LOGS) \
 		|| failed="$$failed handoff"; \
 	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi; \
-	echo "signoff: every level and every own check passed, the kit update's ECO too, and the hand-off is complete"
+	echo "signoff: every level and every own check passed, both ECOs too, and the hand-off is complete"
