@@ -20,6 +20,13 @@ SIM_VERILATE = $(SIM) verilate
 # checked against a four-state run: $(call sim_random_start,SEED,MODULE)
 sim_random_start = --two-state=random:$(1) --two-state-module $(2)
 
+# a bench built once for many runs, each from a random state of every register and memory drawn from its seed:
+# $(call sim_random_build,FOLDER,TOP) FILES writes FOLDER/TOP, run as FOLDER/TOP $(call sim_random_seed,SEED)
+# the bench's own variables without an initial value start random too
+sim_random_build = $(SIM_VERILATE) --binary --timing --x-initial unique --x-assign unique -j $(SIM_THREADS) \
+	--top-module $(2) -Mdir $(1) -o $(2)
+sim_random_seed = +verilator+rand+reset+2 +verilator+seed+$(1)
+
 # netlist runs with the kit's cell models, their timing paths and checks left out
 SIM_THREADS ?= 4
 SIM_CELL_RUN = $(SIM_RUN) --threads $(SIM_THREADS) -nospecify
