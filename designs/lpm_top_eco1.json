@@ -61,7 +61,7 @@
   "bench": {
     "top": "lpm_tb",
     "files": [
-      "tb/lpm_tb.sv"
+      "build/eco1/tb/lpm_tb.sv"
     ],
     "inc": [],
     "data": [

@@ -3,6 +3,9 @@
 ECO1 = build/eco1
 ECO1_RTL = $(ECO1)/rtl
 ECO1_PATCHES = eco/reset_overlap.patch
+ECO1_BENCH = $(ECO1)/tb
+ECO1_BENCH_FILES = tb/lpm_tb.sv
+ECO1_BENCH_PATCHES =
 ECO1_DESIGN = designs/lpm_top_eco1.json
 ECO1_SYNTH = $(ECO1)/synth
 ECO1_TOP = $(TOP)/eco1
@@ -10,12 +13,12 @@ ECO1_FINAL = $(TOP)/eco1_final
 
 .PHONY: eco1-rtl eco1-synth eco1 eco1-gds
 
-# the patched copy of the RTL
+# the patched copy of the RTL, and of the bench that the sign-off command runs on it
 eco1-rtl: $(ECO1_RTL)/patched.sha
 
 $(ECO1_RTL)/inputs.sha: FORCE
 	@mkdir -p $(@D)
-	@$(STAMP) $@ --file rtl $(addprefix --file ,$(ECO1_PATCHES))
+	@$(STAMP) $@ --file rtl $(addprefix --file ,$(ECO1_PATCHES) $(ECO1_BENCH_FILES) $(ECO1_BENCH_PATCHES))
 
 $(ECO1_RTL)/patched.sha: $(ECO1_RTL)/inputs.sha
 	@rm -rf $(ECO1_RTL)/rtl.tmp && mkdir -p $(ECO1_RTL)/rtl.tmp
@@ -25,6 +28,11 @@ $(ECO1_RTL)/patched.sha: $(ECO1_RTL)/inputs.sha
 	done
 	@for folder in $$(ls $(ECO1_RTL)/rtl.tmp); do rm -rf $(ECO1_RTL)/$$folder; mv $(ECO1_RTL)/rtl.tmp/$$folder $(ECO1_RTL)/; done
 	@rmdir $(ECO1_RTL)/rtl.tmp
+	@rm -rf $(ECO1_BENCH) && mkdir -p $(ECO1_BENCH)
+	@cp $(ECO1_BENCH_FILES) $(ECO1_BENCH)/
+	@for patch in $(ECO1_BENCH_PATCHES); do \
+		(cd $(ECO1_BENCH) && patch -s -p2 --no-backup-if-mismatch) < $$patch || { echo "$$patch does not apply"; exit 1; }; \
+	done
 	@$(STAMP) $@ --design $(ECO1_DESIGN)
 	@echo "patched RTL in $(ECO1_RTL)"
 
