@@ -39,6 +39,20 @@ lpm_top,setup_slack_ns,0.086907
 lpm_top,synth_cells,22560
 lpm_top,timed_endpoints,34470
 lpm_top,wire_length_um,359437
+lpm_top_eco1,bench_snapshot_cycles,132393
+lpm_top_eco1,cell_area_um2,6743.77
+lpm_top_eco1,core_area_um2,130953
+lpm_top_eco1,die_area_um2,132534
+lpm_top_eco1,excepted_endpoints,404
+lpm_top_eco1,exceptions,16
+lpm_top_eco1,hold_slack_ns,0.009887
+lpm_top_eco1,max_delays_ns,13.441
+lpm_top_eco1,period_ns,0.941
+lpm_top_eco1,power_mw,276.553
+lpm_top_eco1,setup_slack_ns,0.04668
+lpm_top_eco1,synth_cells,22580
+lpm_top_eco1,timed_endpoints,34500
+lpm_top_eco1,wire_length_um,372972
 lpm_top_kit,bench_snapshot_cycles,132393
 lpm_top_kit,cell_area_um2,6738.85
 lpm_top_kit,core_area_um2,130953
