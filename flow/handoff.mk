@@ -1,5 +1,6 @@
-# the views that chip integration takes of the block, for the frozen database and for the kit update's ECO
-.PHONY: views-top kit-views-top handoff check-handoff own-check-logs
+# the views that chip integration takes of the block, for the frozen database, the kit update's ECO and the reset
+# bridges' ECO
+.PHONY: views-top kit-views-top eco1-views-top handoff check-handoff own-check-logs
 
 TOP_VIEW_CORNERS = SS TT FF
 HANDOFF = build/handoff
@@ -34,6 +35,25 @@ $(KIT_TOP_VIEWS)/lpm_top_%.lib: $(KIT_TOP_VIEWS)/inputs.sha
 
 $(KIT_TOP_VIEWS)/lpm_top.lef: $(KIT_TOP_VIEWS)/lpm_top_SS.lib
 
+# the reset bridges' ECO, on the kit update's top and with its lanes, so its wires are extracted by the update's rules
+# the stage's final folder is named here too, since its own make file is read after this one
+ECO1_TOP_VIEWS = $(TOP)/views_eco1
+ECO1_VIEWS_FINAL = $(TOP)/eco1_final
+
+eco1-views-top: $(foreach corner,$(TOP_VIEW_CORNERS),$(ECO1_TOP_VIEWS)/lpm_top_$(corner).lib) $(ECO1_TOP_VIEWS)/lpm_top.lef
+
+$(ECO1_TOP_VIEWS)/lpm_top_%.lib: PNR_THREADS = 4
+
+$(ECO1_TOP_VIEWS)/inputs.sha: $(ECO1_VIEWS_FINAL)/lpm_top.odb $(KIT_TOP_LANE_VIEW_FILES) FORCE
+	@$(STAMP) $@ --file $(ECO1_VIEWS_FINAL)/lpm_top.odb --file constraints/lpm_top \
+		$(addprefix --file ,$(KIT_TOP_LANE_VIEW_FILES) $(TOP_LATE_COMMON) $(KIT_COMMON)) \
+		--file $(TOP_FLOW)/views.tcl --file $(TOP_FLOW)/kit_views.tcl --setting "$(PNR_VERSION)"
+
+$(ECO1_TOP_VIEWS)/lpm_top_%.lib: $(ECO1_TOP_VIEWS)/inputs.sha
+	$(call top_step,kit_views.tcl,$(@D),views_$*.log,CORNER=$* DB=$(ECO1_VIEWS_FINAL)/lpm_top.odb $(KIT_TOP_LANE_ENV) $(KIT_ENV))
+
+$(ECO1_TOP_VIEWS)/lpm_top.lef: $(ECO1_TOP_VIEWS)/lpm_top_SS.lib
+
 # one folder for each database, with both levels' layouts, netlists, views and wires, SDC of both modes that stands
 # alone, the sign-off reports of the database and the own checks' logs
 # the reports come from HANDOFF_SIGNOFF and the logs from HANDOFF_CHECK_LOGS, where make signoff leaves them
@@ -64,8 +84,11 @@ $(HANDOFF_WORK)/frozen/%.sdc: $(TOP)/final/lpm_top.odb $(TOP)/views/lpm_top_SS.l
 $(HANDOFF_WORK)/kit_eco/%.sdc: $(KIT_TOP_FINAL)/lpm_top.odb $(KIT_TOP_VIEWS)/lpm_top_SS.lib $(KIT_TOP_LANE_VIEW_FILES) $(HANDOFF_SDC_INPUTS)
 	$(call handoff_sdc,$(KIT_TOP_FINAL)/lpm_top.def,$(KIT_TOP_VIEWS)/lpm_top.spef,$(KIT_LANE_VIEWS))
 
-# the frozen lane's wires, extracted from its final layout as for the flat timing; the ECO's lane carries the
-# wires that its ECO step extracted by the update's rules
+$(HANDOFF_WORK)/eco1/%.sdc: $(ECO1_VIEWS_FINAL)/lpm_top.odb $(ECO1_TOP_VIEWS)/lpm_top_SS.lib $(KIT_TOP_LANE_VIEW_FILES) $(HANDOFF_SDC_INPUTS)
+	$(call handoff_sdc,$(ECO1_VIEWS_FINAL)/lpm_top.def,$(ECO1_TOP_VIEWS)/lpm_top.spef,$(KIT_LANE_VIEWS))
+
+# the frozen lane's wires, extracted from its final layout as for the flat timing; the kit update's lane, which the
+# reset bridges' ECO keeps, carries the wires that its ECO step extracted by the update's rules
 HANDOFF_LANE_SPEF = $(HANDOFF_WORK)/frozen/lane/lpm_lane.spef
 
 $(HANDOFF_LANE_SPEF): PNR_THREADS = 4
@@ -80,6 +103,7 @@ handoff_files = $(addprefix $(2)/lpm_top.,gds v def odb) $(3)/lpm_top.lef $(3)/l
 
 HANDOFF_FROZEN_FILES = $(call handoff_files,frozen,$(TOP)/final,$(TOP)/views,$(LANE)/final,$(TOP_LANE_VIEWS),$(HANDOFF_LANE_SPEF))
 HANDOFF_ECO_FILES = $(call handoff_files,kit_eco,$(KIT_TOP_FINAL),$(KIT_TOP_VIEWS),$(KIT_LANE_FINAL),$(KIT_LANE_VIEWS),$(KIT_LANE)/lpm_lane.spef)
+HANDOFF_ECO1_FILES = $(call handoff_files,eco1,$(ECO1_VIEWS_FINAL),$(ECO1_TOP_VIEWS),$(KIT_LANE_FINAL),$(KIT_LANE_VIEWS),$(KIT_LANE)/lpm_lane.spef)
 
 # $(call handoff_folder,NAME,FILES,CONFIGURATIONS,CHECKS)
 define handoff_folder
@@ -88,19 +112,26 @@ define handoff_folder
 	--check-logs $(HANDOFF_CHECK_LOGS) --checks $(4)
 endef
 
-# the checks on the RTL, which the ECO leaves as it is, serve both databases
+# the checks on the frozen RTL, which the kit update's ECO leaves as it is, serve that database too; the reset
+# bridges' ECO carries its own checks of the patched RTL and the check of overlapping resets
 HANDOFF_RTL_CHECKS = check-reset check-sram
+HANDOFF_OVERLAP_CHECKS = check-reset-overlap
+HANDOFF_ECO1_CHECKS = $(ECO1_OWN_CHECKS) $(HANDOFF_OVERLAP_CHECKS)
 
-handoff: views-top kit-views-top gds-top kit-eco $(HANDOFF_LANE_SPEF) $(foreach folder,frozen kit_eco,$(HANDOFF_MODES:%=$(HANDOFF_WORK)/$(folder)/%.sdc))
+handoff: views-top kit-views-top eco1-views-top gds-top kit-eco eco1-gds $(HANDOFF_LANE_SPEF) \
+		$(foreach folder,frozen kit_eco eco1,$(HANDOFF_MODES:%=$(HANDOFF_WORK)/$(folder)/%.sdc))
 	$(call handoff_folder,frozen,$(HANDOFF_FROZEN_FILES),lpm_lane lpm_top,$(FROZEN_OWN_CHECKS))
 	$(call handoff_folder,kit_eco,$(HANDOFF_ECO_FILES),lpm_lane_kit lpm_top_kit,$(HANDOFF_RTL_CHECKS) $(KIT_OWN_CHECKS))
+	$(call handoff_folder,eco1,$(HANDOFF_ECO1_FILES),lpm_lane_kit lpm_top_eco1,$(HANDOFF_ECO1_CHECKS))
 
 # each own check's output with its exit status as the last line, for make signoff to call in place of its own
 # loop, so that the hand-off can carry every verdict
+HANDOFF_OWN_CHECKS = $(FROZEN_OWN_CHECKS) $(KIT_OWN_CHECKS) $(ECO1_OWN_CHECKS) $(HANDOFF_OVERLAP_CHECKS)
+
 own-check-logs:
 	@mkdir -p $(HANDOFF_CHECK_LOGS)
 	@failed=""; \
-	for check in $(FROZEN_OWN_CHECKS) $(KIT_OWN_CHECKS); do \
+	for check in $(HANDOFF_OWN_CHECKS); do \
 		log=$(HANDOFF_CHECK_LOGS)/$$check.log; \
 		$(MAKE) --no-print-directory $$check > $$log 2>&1; \
 		status=$$?; \
@@ -112,7 +143,7 @@ own-check-logs:
 
 # a plain timer reads each folder alone, with the kit's cell libraries, and must give the sign-off's worst setup
 # and hold within 2% of the core period, each mode and corner in a session of its own
-HANDOFF_FOLDERS = frozen kit_eco
+HANDOFF_FOLDERS = frozen kit_eco eco1
 HANDOFF_CORNERS = SS TT FF
 HANDOFF_TIMING = $(HANDOFF)/timing
 HANDOFF_SESSIONS = $(foreach folder,$(HANDOFF_FOLDERS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
@@ -123,7 +154,7 @@ check-handoff:
 	@rm -rf $(HANDOFF_TIMING)
 	@$(MAKE) --no-print-directory -j 4 $(HANDOFF_SESSIONS)
 	@$(HANDOFF_SCRIPT) compare --timing $(HANDOFF_TIMING) --frozen $(HANDOFF)/frozen --eco $(HANDOFF)/kit_eco \
-		--out $(HANDOFF_TIMING)/check-handoff.txt
+		--eco1 $(HANDOFF)/eco1 --out $(HANDOFF_TIMING)/check-handoff.txt
 
 $(HANDOFF_TIMING)/%.status: FORCE
 	@mkdir -p $(@D)

@@ -286,7 +286,7 @@ def compare_folder(folder, configuration, timing, rows, faults):
 
 # the update's rules raise wire capacitance by 6 to 12%, while the router's extraction and the sign-off
 # command's differ by a near constant factor between databases, so each folder's SPEF is held to the
-# sign-off's figure of its own database, and the ECO's ratio to the frozen one's
+# sign-off's figure of its own database, and each ECO folder's ratio to the frozen one's
 def spef_ratios(folder, configurations):
     ratios = {}
     for level, configuration in configurations.items():
@@ -317,12 +317,15 @@ def command_compare(args):
     rows = []
     faults = []
     tolerance = None
-    for folder in (args.frozen, args.eco):
+    ecos = [(args.eco, args.eco_top, args.eco_lane)]
+    if args.eco1:
+        ecos.append((args.eco1, args.eco1_top, args.eco1_lane))
+    for folder in [args.frozen] + [eco[0] for eco in ecos]:
         try:
             check_sums(folder)
         except (Failure, ValueError) as error:
             faults.append(str(error))
-    for folder, configuration in ((args.frozen, args.frozen_top), (args.eco, args.eco_top)):
+    for folder, configuration in [(args.frozen, args.frozen_top)] + [eco[:2] for eco in ecos]:
         try:
             _, tolerance = compare_folder(folder, configuration, args.timing, rows, faults)
         except Failure as error:
@@ -331,16 +334,22 @@ def command_compare(args):
     spef_rows = []
     try:
         frozen = spef_ratios(args.frozen, {"lpm_top": args.frozen_top, "lpm_lane": args.frozen_lane})
-        eco = spef_ratios(args.eco, {"lpm_top": args.eco_top, "lpm_lane": args.eco_lane})
+    except (Failure, OSError) as error:
+        faults.append(str(error))
+        frozen = None
+    for folder, top, lane in ecos if frozen else []:
+        try:
+            eco = spef_ratios(folder, {"lpm_top": top, "lpm_lane": lane})
+        except (Failure, OSError) as error:
+            faults.append(str(error))
+            continue
         for level in ("lpm_top", "lpm_lane"):
             drift = eco[level][2] / frozen[level][2] - 1.0
             verdict = "PASS" if abs(drift) <= args.spef_drift else "FAIL"
             if verdict == "FAIL":
-                faults.append(f"{level}.spef: the ECO folder's ratio to sign-off's extraction is {drift:+.1%} off "
-                              f"the frozen folder's, so one SPEF was not extracted by its database's rules")
-            spef_rows.append((level, frozen[level], eco[level], drift, verdict))
-    except (Failure, OSError) as error:
-        faults.append(str(error))
+                faults.append(f"{level}.spef: the {Path(folder).name} folder's ratio to sign-off's extraction is "
+                              f"{drift:+.1%} off the frozen folder's, so one SPEF was not extracted by its database's rules")
+            spef_rows.append((Path(folder).name, level, frozen[level], eco[level], drift, verdict))
 
     lines = []
     if tolerance is not None:
@@ -353,9 +362,9 @@ def command_compare(args):
     if spef_rows:
         lines.append("")
         lines.append("SPEF capacitance over sign-off's extraction of the same database, pF")
-        lines.append(f"{'level':<9} {'frozen':>25} {'ECO':>25} {'drift':>7}  result")
-        for level, frozen_row, eco_row, drift, verdict in spef_rows:
-            lines.append(f"{level:<9} {frozen_row[0]:7.3f}/{frozen_row[1]:7.3f}={frozen_row[2]:6.4f} "
+        lines.append(f"{'folder':<8} {'level':<9} {'frozen':>25} {'ECO':>25} {'drift':>7}  result")
+        for name, level, frozen_row, eco_row, drift, verdict in spef_rows:
+            lines.append(f"{name:<8} {level:<9} {frozen_row[0]:7.3f}/{frozen_row[1]:7.3f}={frozen_row[2]:6.4f} "
                          f"{eco_row[0]:7.3f}/{eco_row[1]:7.3f}={eco_row[2]:6.4f} {drift:+7.2%}  {verdict}")
     faults = list(dict.fromkeys(faults))
     for fault in faults:
@@ -391,6 +400,9 @@ def main():
     compare.add_argument("--frozen-lane", default="lpm_lane")
     compare.add_argument("--eco-top", default="lpm_top_kit")
     compare.add_argument("--eco-lane", default="lpm_lane_kit")
+    compare.add_argument("--eco1", help="the reset bridges' ECO folder, timed and held to the frozen one as the other is")
+    compare.add_argument("--eco1-top", default="lpm_top_eco1")
+    compare.add_argument("--eco1-lane", default="lpm_lane_kit")
     compare.add_argument("--spef-drift", type=float, default=0.02)
     compare.add_argument("--out")
 
