@@ -94,11 +94,14 @@ Hand-off views
 --------------
 
 ``make handoff`` writes one folder of views for each database:
-``build/handoff/frozen`` for the frozen database and ``build/handoff/kit_eco``
+``build/handoff/frozen`` for the frozen database, ``build/handoff/kit_eco``
 for the database after the kit update's ECO, which is the one to integrate on
-the updated kit. Both folders hold the same files, each taken from its own
-database as the table shows. The folder is written anew on every run, and a
-run that fails leaves no folder behind.
+the updated kit, and ``build/handoff/eco1`` for the database after the reset
+bridges' functional ECO. That ECO changes the top of the kit update's database
+and keeps its lanes, so the lane's files of ``eco1`` are those of ``kit_eco``.
+All three folders hold the same files, each taken from its own database as the
+table shows. The folder is written anew on every run, and a run that fails
+leaves no folder behind.
 
 .. list-table::
    :header-rows: 1
@@ -106,62 +109,77 @@ run that fails leaves no folder behind.
    * - File
      - Contents
      - Frozen database, from
-     - ECO database, from
+     - Kit update's ECO, from
+     - Reset bridges' ECO, from
    * - ``lpm_top.gds``
      - merged GDS of the block, the lanes' GDS included
      - ``make gds-top``
      - ``make kit-gds-top``
+     - ``make eco1-gds``
    * - ``lpm_top.odb``, ``lpm_top.def``
      - final database of the top and its DEF
      - ``make gds-top``
      - ``make kit-gds-top``
+     - ``make eco1-gds``
    * - ``lpm_top.v``
      - netlist of the top, with the lanes as instances of ``lpm_lane``
      - ``make gds-top``
      - ``make kit-gds-top``
+     - ``make eco1-gds``
    * - ``lpm_top.lef``
      - abstract of the block
      - ``make views-top``
      - ``make kit-views-top``
+     - ``make eco1-views-top``
    * - ``lpm_top_SS.lib``, ``_TT``, ``_FF``
      - Liberty timing views of the block at each corner
      - ``make views-top``
      - ``make kit-views-top``
+     - ``make eco1-views-top``
    * - ``lpm_top.spef``
      - wires of the top, extracted from its final layout
      - ``make views-top``, the kit's rules
      - ``make kit-views-top``, the update's rules
+     - ``make eco1-views-top``, the update's rules
    * - ``lpm_lane.gds``
      - GDS of the lane
      - ``make gds-lane``
+     - ``make kit-gds-lane``
      - ``make kit-gds-lane``
    * - ``lpm_lane.odb``, ``lpm_lane.def``
      - final database of the lane and its DEF
      - ``make gds-lane``
      - ``make kit-gds-lane``
+     - ``make kit-gds-lane``
    * - ``lpm_lane.v``
      - netlist of the lane
      - ``make gds-lane``
+     - ``make kit-gds-lane``
      - ``make kit-gds-lane``
    * - ``lpm_lane.lef``, ``lpm_lane_SS.lib``, ``_TT``, ``_FF``
      - abstract and Liberty views of the lane, which the top's timing reads
      - ``make views-lane-routed``
      - ``make kit-views-lane``
+     - ``make kit-views-lane``
    * - ``lpm_lane.spef``
      - wires of the lane, for flat timing of the top with the lane's netlist
      - ``make handoff``, the kit's rules on the final lane
      - ``make kit-eco-lane``, the update's rules
+     - ``make kit-eco-lane``, the update's rules
    * - ``sdc/func.sdc``, ``sdc/shift.sdc``
      - constraints of both modes, written by the timer (see below)
+     - ``make handoff``
      - ``make handoff``
      - ``make handoff``
    * - ``signoff/CONFIGURATION/report.json``
      - the sign-off command's report of the database, as written
      - ``lpm_lane``, ``lpm_top``
      - ``lpm_lane_kit``, ``lpm_top_kit``
+     - ``lpm_lane_kit``, ``lpm_top_eco1``
    * - ``signoff/CONFIGURATION/summary.txt``
      - verdict, main figures, slack by mode and corner, the status of every
        check, the worst paths and every item that did not pass
+     - ``make handoff``, from the report
      - ``make handoff``, from the report
      - ``make handoff``, from the report
    * - ``checks/CHECK.log``
@@ -171,16 +189,22 @@ run that fails leaves no folder behind.
      - ``check-reset`` and ``check-sram`` (on the RTL, which the ECO keeps),
        ``check-kit-eco``, ``check-kit-scan-lane``, ``check-kit-scan-top``,
        ``check-kit-flat``, ``check-kit-targets``
+     - ``check-eco1-cells``, ``check-eco1-scan-top``, ``check-eco1-flat``,
+       ``check-eco1-targets``, ``check-eco1-reset`` and ``check-eco1-sram``
+       (on the patched RTL), ``check-reset-overlap``
    * - ``verdicts.txt``
      - one line for each sign-off configuration and each own check
+     - ``make handoff``
      - ``make handoff``
      - ``make handoff``
    * - ``commit.txt``
      - the commit the folder was built from and the state of the tree
      - ``make handoff``
      - ``make handoff``
+     - ``make handoff``
    * - ``sources.txt``, ``SHA256SUMS``
      - the build file behind each copied file, and a checksum of every file
+     - ``make handoff``
      - ``make handoff``
      - ``make handoff``
 
@@ -211,7 +235,8 @@ does not require them to pass, so a folder can be built from a database that
 is not signed off, and ``verdicts.txt`` then says so. The reports are read
 from ``HANDOFF_SIGNOFF`` (``build/signoff`` by default) and the logs from
 ``HANDOFF_CHECK_LOGS`` (``build/signoff/logs``), which ``make own-check-logs``
-writes, running every own check of both databases.
+writes, running every own check of the three databases and
+``check-reset-overlap``.
 
 Constraints
 ~~~~~~~~~~~
@@ -254,7 +279,7 @@ The reader must know the following.
 Checking a folder
 ~~~~~~~~~~~~~~~~~
 
-``make check-handoff`` first checks every file of both folders against its
+``make check-handoff`` first checks every file of each folder against its
 ``SHA256SUMS`` and then times each folder as chip integration would. A plain
 OpenROAD session reads only the folder's top netlist, lane LEF and Liberty,
 top SPEF and SDC, with the kit's standard-cell Liberty and LEF from the
@@ -272,5 +297,5 @@ timing alone could not tell which rules a SPEF was extracted with. The check
 therefore also divides the total capacitance of each SPEF of a folder by the
 sign-off command's own extraction of the same database
 (``wire_capacitance_SS_pf``). The router's extraction gives a near constant
-factor more than the sign-off's, so the ECO folder's factor must be within 2%
-of the frozen folder's at each level.
+factor more than the sign-off's, so each ECO folder's factor must be within
+2% of the frozen folder's at each level.
