@@ -88,3 +88,11 @@ $(ECO1_FINAL)/lpm_top.gds: $(ECO1_FINAL)/lpm_top.odb
 $(ECO1_FINAL)/lpm_top.png: $(ECO1_FINAL)/lpm_top.odb $(TOP_FLOW)/routed_picture.tcl
 	@env QT_QPA_PLATFORM=offscreen $(KIT_TOP_LANE_ENV) DEF=$(@D)/lpm_top.def IMAGE=$@ RESOLUTION=0.12 \
 		$(VIEWER_RUN) $(TOP_FLOW)/routed_picture.tcl > $(@D)/picture.log 2>&1 || { tail -20 $(@D)/picture.log; exit 1; }
+
+# picture of the ECO's top, for the documents
+pictures: doc/images/lpm_top_eco1.png
+
+doc/images/lpm_top_eco1.png: $(ECO1_FINAL)/lpm_top.odb $(TOP_FLOW)/routed_picture.tcl
+	@mkdir -p $(@D)
+	@env QT_QPA_PLATFORM=offscreen $(KIT_TOP_LANE_ENV) DEF=$(ECO1_FINAL)/lpm_top.def IMAGE=$@ RESOLUTION=0.45 \
+		$(VIEWER_RUN) $(TOP_FLOW)/routed_picture.tcl > $(ECO1_FINAL)/doc_picture.log 2>&1 || { tail -20 $(ECO1_FINAL)/doc_picture.log; exit 1; }
