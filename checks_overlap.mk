@@ -1,8 +1,10 @@
 # overlapping resets of both domains, from the interface's section on resets, in two parts over the same span of
 # core-cycle offsets between the pins' falls: a sweep after a first clean reset and random traffic, and power-on
 # trials, each a run of its own from a random state of every register and memory with one pin low from power-on
-# and the other falling at the offset; the check passes only if the patched RTL passes every trial and the
-# release 1.0 RTL fails one on a port rule, and a crash, a time-out or a missing log fails it
+# and the other falling at the offset; a second set of power-on trials takes many seeds at each overlapping
+# offset, each with a COMMIT of a 4-bin set before its first beat in place of the default set's accumulation;
+# the check passes only if the patched RTL passes every trial and the release 1.0 RTL fails one on a port rule,
+# and a crash, a time-out or a missing log fails it
 OVERLAP = build/overlap
 OVERLAP_TIMEOUT = 600
 OVERLAP_POWER_TIMEOUT = 120
@@ -13,18 +15,28 @@ OVERLAP_FIRST = -51
 OVERLAP_LAST = 44
 # the power-on trial at offset d takes seed OVERLAP_SEED + d - OVERLAP_FIRST
 OVERLAP_SEED = 1
+# the short set's offsets, those of an overlapping pair at the minimum lengths, and seeds: trial k at offset d
+# takes seed OVERLAP_SHORT_SEED + 1000 (d - OVERLAP_SHORT_FIRST) + k, so that more seeds keep the first ones
+OVERLAP_SHORT_FIRST = -10
+OVERLAP_SHORT_LAST = 3
+OVERLAP_SHORT_SEEDS = 200
+OVERLAP_SHORT_SEED = 100000
+OVERLAP_SHORT_TIMEOUT = 30
 OVERLAP_JOBS = 4
 
 .PHONY: check-reset-overlap
 
-# the sweeps side by side with two threads each, then the power-on trials one thread each
+# the sweeps side by side with two threads each, then the power-on trials of both sets one thread each
 check-reset-overlap: SIM_THREADS = 2
 
 check-reset-overlap: $(ECO1_RTL)/patched.sha $(CHECKS)/cells/models.f
 	$(if $(SIM_CELL_RUN),,$(error SIM_CELL_RUN is not defined: the tools give no command for runs with cell models))
 	$(if $(sim_random_build),,$(error sim_random_build is not defined: the tools give no build for runs from a random state))
+	@if [ $(OVERLAP_SHORT_SEEDS) -lt 1 ] || [ $(OVERLAP_SHORT_SEEDS) -gt 1000 ]; then \
+		echo "OVERLAP_SHORT_SEEDS is $(OVERLAP_SHORT_SEEDS), outside 1 to 1000"; exit 1; fi
 	@mkdir -p $(OVERLAP)
 	@rm -rf $(foreach run,$(OVERLAP_RUNS),$(OVERLAP)/$(firstword $(subst :, ,$(run))).*) $(OVERLAP)/summary.txt
+	@date +%s > $(OVERLAP)/start.txt
 	@for run in $(OVERLAP_RUNS); do \
 		name=$${run%%:*}; design=$$(echo $$run | cut -d: -f2); \
 		python3 scripts/design_files.py $$design > $(OVERLAP)/$$name.f || exit 1; \
@@ -35,24 +47,36 @@ check-reset-overlap: $(ECO1_RTL)/patched.sha $(CHECKS)/cells/models.f
 	done; \
 	wait
 	@for run in $(OVERLAP_RUNS); do \
-		name=$${run%%:*}; mkdir -p $(OVERLAP)/$$name.power; \
+		name=$${run%%:*}; mkdir -p $(OVERLAP)/$$name.power $(OVERLAP)/$$name.short; \
 		( start=$$(date +%s); \
 		  $(call sim_random_build,$(OVERLAP)/$$name.power/build,lpm_overlap_tb) -f $(OVERLAP)/$$name.f $(SCAN_MACROS) \
 			-f $(CHECKS)/cells/models.f $(OVERLAP_BENCH) > $(OVERLAP)/$$name.power/build.log 2>&1; \
 		  echo "$$? $$(( $$(date +%s) - start ))" > $(OVERLAP)/$$name.power/build.status ) & \
 	done; \
 	wait
-	@start=$$(date +%s); \
-	for run in $(OVERLAP_RUNS); do \
+	@for run in $(OVERLAP_RUNS); do \
 		name=$${run%%:*}; \
 		for offset in $$(seq -- $(OVERLAP_FIRST) $(OVERLAP_LAST)); do \
-			echo $$name $$offset $$(( $(OVERLAP_SEED) + offset - ($(OVERLAP_FIRST)) )); \
-		done; \
-	done | xargs -P $(OVERLAP_JOBS) -n 3 sh -c 'start=$$(date +%s); \
-		timeout -k 5 $(OVERLAP_POWER_TIMEOUT) $(OVERLAP)/$$0.power/build/lpm_overlap_tb +power_on=$$1 +seed=$$2 \
-			$(call sim_random_seed,$$2) > $(OVERLAP)/$$0.power/$$1.log 2>&1; \
-		echo "$$? $$(( $$(date +%s) - start ))" > $(OVERLAP)/$$0.power/$$1.status'; \
-	echo "power-on trials of every run: $$(( $$(date +%s) - start )) s with $(OVERLAP_JOBS) runs side by side" \
+			echo $$offset $$offset $$(( $(OVERLAP_SEED) + offset - ($(OVERLAP_FIRST)) )); \
+		done > $(OVERLAP)/$$name.power/trials.txt; \
+		for offset in $$(seq -- $(OVERLAP_SHORT_FIRST) $(OVERLAP_SHORT_LAST)); do \
+			for trial in $$(seq 0 $$(( $(OVERLAP_SHORT_SEEDS) - 1 ))); do \
+				seed=$$(( $(OVERLAP_SHORT_SEED) + 1000 * (offset - ($(OVERLAP_SHORT_FIRST))) + trial )); \
+				echo $$offset.$$seed $$offset $$seed; \
+			done; \
+		done > $(OVERLAP)/$$name.short/trials.txt; \
+	done
+	@start=$$(date +%s); \
+	{ for run in $(OVERLAP_RUNS); do \
+		sed "s/^/$${run%%:*} power 0 $(OVERLAP_POWER_TIMEOUT) /" $(OVERLAP)/$${run%%:*}.power/trials.txt; \
+	  done; \
+	  for run in $(OVERLAP_RUNS); do \
+		sed "s/^/$${run%%:*} short 1 $(OVERLAP_SHORT_TIMEOUT) /" $(OVERLAP)/$${run%%:*}.short/trials.txt; \
+	  done; } | xargs -P $(OVERLAP_JOBS) -n 7 sh -c 'start=$$(date +%s%N); \
+		timeout -k 5 $$3 $(OVERLAP)/$$0.power/build/lpm_overlap_tb +power_on=$$5 +seed=$$6 +short_set=$$2 \
+			$(call sim_random_seed,$$6) > $(OVERLAP)/$$0.$$1/$$4.log 2>&1; \
+		echo "$$? $$(( ($$(date +%s%N) - start) / 1000000 ))" > $(OVERLAP)/$$0.$$1/$$4.status'; \
+	echo "power-on trials of both sets and every run: $$(( $$(date +%s) - start )) s with $(OVERLAP_JOBS) runs side by side" \
 		> $(OVERLAP)/power_time.txt
 	@failed=0; \
 	for run in $(OVERLAP_RUNS); do \
@@ -72,38 +96,58 @@ check-reset-overlap: $(ECO1_RTL)/patched.sha $(CHECKS)/cells/models.f
 		else sweep_state=broken; sweep_note="$${verdict:-no verdict} (exit $$status)"; fi; \
 		echo "$$name sweep: $$sweep_state, $$sweep_note; $$sweep; $$seconds s" | tee -a $(OVERLAP)/summary.txt; \
 		{ read build_status build_seconds < $$power/build.status; } 2>/dev/null || { build_status=missing; build_seconds=0; }; \
-		passed=0; failing=0; broken=0; trial_seconds=0; : > $$power/failed.txt; : > $$power/broken.txt; \
-		for offset in $$(seq -- $(OVERLAP_FIRST) $(OVERLAP_LAST)); do \
-			trial=$$power/$$offset.log; \
-			{ read trial_status trial_time < $$power/$$offset.status; } 2>/dev/null || { trial_status=missing; trial_time=0; }; \
-			trial_seconds=$$(( trial_seconds + trial_time )); \
-			trial_verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$trial 2>/dev/null | tail -1); \
-			judged=$$(grep -cE '^POWER-ON seed [0-9]+ TRIAL offset' $$trial 2>/dev/null); \
-			if [ "$$judged" = 1 ] && [ "$$trial_status" = 0 ] && [ "$$trial_verdict" = "BENCH PASS" ]; then \
-				passed=$$(( passed + 1 )); \
-			elif [ "$$judged" = 1 ] && [ "$$trial_status" = 1 ] && echo "$$trial_verdict" | grep -qE '^BENCH FAIL 1 of 1 trials, first at '; then \
-				failing=$$(( failing + 1 )); echo "  failed: $${trial_verdict#BENCH FAIL 1 of 1 trials, first at }" >> $$power/failed.txt; \
+		failing_sets=0; broken_sets=0; \
+		for set in power short; do \
+			folder=$(OVERLAP)/$$name.$$set; \
+			if [ $$set = power ]; then \
+				class='[a-z]+'; planned=$$(seq -- $(OVERLAP_FIRST) $(OVERLAP_LAST) | wc -l); \
+				title="$$name power-on"; \
+				span="build exit $$build_status, $$build_seconds s"; \
 			else \
-				broken=$$(( broken + 1 )); \
-				echo "  no verdict: offset $$offset, $${trial_verdict:-no BENCH line} (exit $$trial_status, $$judged trial lines)" >> $$power/broken.txt; \
+				class=overlapping; planned=$$(( $$(seq -- $(OVERLAP_SHORT_FIRST) $(OVERLAP_SHORT_LAST) | wc -l) * $(OVERLAP_SHORT_SEEDS) )); \
+				title="$$name power-on, short set"; \
+				span="$(OVERLAP_SHORT_SEEDS) seeds at each offset from $(OVERLAP_SHORT_FIRST) to $(OVERLAP_SHORT_LAST)"; \
 			fi; \
+			: > $$folder/failed.txt; : > $$folder/broken.txt; \
+			tally=$$(awk -v folder=$$folder -v class="$$class" -v planned=$$planned ' \
+				{ count++; trial = folder "/" $$1 ".log"; status = "missing"; time = 0; verdict = ""; lines = 0; judged = 0; \
+				  if ((getline line < (folder "/" $$1 ".status")) > 0) { split(line, word, " "); status = word[1]; time = word[2] } \
+				  close(folder "/" $$1 ".status"); total += time; \
+				  while ((getline line < trial) > 0) { \
+				    if (line ~ /^BENCH (PASS|FAIL)/) verdict = line; \
+				    if (line ~ /^POWER-ON seed [0-9]+ TRIAL offset/) { \
+				      lines++; if (line ~ ("^POWER-ON seed " $$3 " TRIAL offset " $$2 " " class ": ")) judged++ } } \
+				  close(trial); \
+				  if (lines == 1 && judged == 1 && status == "0" && verdict == "BENCH PASS") passed++; \
+				  else if (lines == 1 && judged == 1 && status == "1" && index(verdict, "BENCH FAIL 1 of 1 trials, first at ") == 1) { \
+				    failing++; print "  failed: " substr(verdict, 36) > (folder "/failed.txt") } \
+				  else { broken++; print "  no verdict: offset " $$2 ", seed " $$3 ", " (verdict == "" ? "no BENCH line" : verdict) \
+				    " (exit " status ", " lines " trial lines, " judged " of them of this trial and class)" > (folder "/broken.txt") } } \
+				END { if (count != planned) { broken++; print "  " count + 0 " trials listed, " planned " planned" > (folder "/broken.txt") } \
+				  print passed + 0, failing + 0, broken + 0, count + 0, int(total / 1000) }' $$folder/trials.txt); \
+			set -- $$tally; \
+			if [ $$# != 5 ]; then set -- 0 0 1 0 0; echo "  the trials could not be counted" >> $$folder/broken.txt; fi; \
+			passed=$$1; failing=$$2; broken=$$3; count=$$4; trial_seconds=$$5; \
+			classes=$$(grep -hE '^POWER-ON seed [0-9]+ TRIAL offset' $$folder/*.log 2>/dev/null \
+				| sed -E 's/^POWER-ON seed [0-9]+ TRIAL offset -?[0-9]+ ([a-z]+): ([a-z ]+),.*, (pass|FAIL).*/\1 \2 \3/' \
+				| sort | uniq -c | sed -E 's/^ *([0-9]+) /\1 /' | paste -sd, - | sed 's/,/, /g'); \
+			echo "$$title: $$passed passed, $$failing failed, $$broken without a verdict of $$count trials ($$span; trials $$trial_seconds s in all); $${classes:-no trial line}" \
+				| tee -a $(OVERLAP)/summary.txt; \
+			cat $$folder/failed.txt $$folder/broken.txt | head -20 | tee -a $(OVERLAP)/summary.txt; \
+			more=$$(( $$(cat $$folder/failed.txt $$folder/broken.txt | wc -l) - 20 )); \
+			[ $$more -le 0 ] || echo "  and $$more more in $$folder/failed.txt and $$folder/broken.txt" | tee -a $(OVERLAP)/summary.txt; \
+			[ $$failing = 0 ] || failing_sets=$$(( failing_sets + 1 )); \
+			[ $$broken = 0 ] || broken_sets=$$(( broken_sets + 1 )); \
 		done; \
-		classes=$$(grep -hE '^POWER-ON seed [0-9]+ TRIAL offset' $$power/*.log 2>/dev/null \
-			| sed -E 's/^POWER-ON seed [0-9]+ TRIAL offset -?[0-9]+ ([a-z]+): ([a-z ]+),.*, (pass|FAIL).*/\1 \2 \3/' \
-			| sort | uniq -c | sed -E 's/^ *([0-9]+) /\1 /' | paste -sd, - | sed 's/,/, /g'); \
-		echo "$$name power-on: $$passed passed, $$failing failed, $$broken without a verdict of $$(seq -- $(OVERLAP_FIRST) $(OVERLAP_LAST) | wc -l) trials (build exit $$build_status, $$build_seconds s; trials $$trial_seconds s in all); $${classes:-no trial line}" \
-			| tee -a $(OVERLAP)/summary.txt; \
-		cat $$power/failed.txt $$power/broken.txt | head -20 | tee -a $(OVERLAP)/summary.txt; \
-		more=$$(( $$(cat $$power/failed.txt $$power/broken.txt | wc -l) - 20 )); \
-		[ $$more -le 0 ] || echo "  and $$more more in $$power/failed.txt and $$power/broken.txt" | tee -a $(OVERLAP)/summary.txt; \
-		if [ $$sweep_state = broken ] || [ $$broken != 0 ]; then result="FAIL, a run ended without a verdict"; \
-		elif [ $$want = pass ] && [ $$sweep_state = pass ] && [ $$failing = 0 ]; then result="PASS, every trial passed as required"; \
-		elif [ $$want = fail ] && { [ $$sweep_state = fail ] || [ $$failing != 0 ]; }; then result="PASS, it failed on a port rule as required"; \
+		if [ $$sweep_state = broken ] || [ $$broken_sets != 0 ]; then result="FAIL, a run ended without a verdict"; \
+		elif [ $$want = pass ] && [ $$sweep_state = pass ] && [ $$failing_sets = 0 ]; then result="PASS, every trial passed as required"; \
+		elif [ $$want = fail ] && { [ $$sweep_state = fail ] || [ $$failing_sets != 0 ]; }; then result="PASS, it failed on a port rule as required"; \
 		elif [ $$want = pass ]; then result="FAIL, a trial failed where every trial must pass"; \
 		else result="FAIL, every trial passed where a failure on a port rule is required"; fi; \
 		echo "$$name: $$result" | tee -a $(OVERLAP)/summary.txt; \
 		case "$$result" in PASS*) ;; *) failed=1;; esac; \
 	done; \
 	cat $(OVERLAP)/power_time.txt | tee -a $(OVERLAP)/summary.txt; \
+	echo "the whole check: $$(( $$(date +%s) - $$(cat $(OVERLAP)/start.txt) )) s" | tee -a $(OVERLAP)/summary.txt; \
 	if [ $$failed = 0 ]; then echo "check-reset-overlap: PASS" | tee -a $(OVERLAP)/summary.txt; \
 	else echo "check-reset-overlap: FAIL, logs in $(OVERLAP)" | tee -a $(OVERLAP)/summary.txt; exit 1; fi

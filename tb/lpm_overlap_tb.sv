@@ -83,6 +83,8 @@ module lpm_overlap_tb;
   // a power-on trial: one run from a random state, the pins applied from time 0
   bit power_on = 1'b0;
   int power_offset = 0;
+  // a power-on trial with a short set commits a 4-bin set before its first beat, as the sweep's other trials do
+  int short_set = 0;
   logic [31:0] random_state = 32'h1;
 
   // results
@@ -1043,6 +1045,7 @@ module lpm_overlap_tb;
     int bins_of [2];
     string outcome;
     string class_name;
+    string set_name;
     bit passed;
     offset = trial_offset;
     clear_trial();
@@ -1054,8 +1057,9 @@ module lpm_overlap_tb;
                                               && trial_offset < core_cycles));
 
     if (from_power_on) begin
-      // the result packet is the only place where the COMMIT's effect shows, so a whole accumulation follows
-      default_set = 1'b1;
+      // the result packet is the only place where the COMMIT's effect shows, so an accumulation follows, of the
+      // default set or of a 4-bin set committed after it
+      default_set = (short_set == 0);
       for (int beat = 0; beat < BEATS; beat++) check_beats[beat] = check_beat();
       start = $realtime;
     end else begin
@@ -1193,11 +1197,13 @@ module lpm_overlap_tb;
       end
     endcase
     if (trial_failed) failed_trials++;
+    if (default_set) set_name = "default";
+    else set_name = "short";
     $display("%sTRIAL offset %0d %s: %s, core pin %0.3f to %0.3f ns, management pin %0.3f to %0.3f ns, cfg_ready %s, tap_ready %s from the later pin rise, commit_count %0d, %s set, %s",
              power_on ? $sformatf("POWER-ON seed %0d ", seed) : "", trial_offset, class_name, outcome, tc0, tc1, tm0, tm1,
              cfg_release >= 0.0 ? $sformatf("%0.3f ns", cfg_release - tl) : "never",
              tap_release >= 0.0 ? $sformatf("%0.3f ns", tap_release - tl) : "never",
-             commit_count, default_set ? "default" : "short", trial_failed ? {"FAIL: ", trial_reason} : "pass");
+             commit_count, set_name, trial_failed ? {"FAIL: ", trial_reason} : "pass");
     if (trial_failed) begin
       foreach (common_miss[i]) if (i > 0) $display("  also: %s", common_miss[i]);
       if (pair != SEPARATE) foreach (both_miss[i]) $display("  as one reset of both: %s", both_miss[i]);
@@ -1225,6 +1231,7 @@ module lpm_overlap_tb;
     void'($value$plusargs("last=%d", last_offset));
     void'($value$plusargs("default_every=%d", default_every));
     void'($value$plusargs("repeats=%d", repeats));
+    void'($value$plusargs("short_set=%d", short_set));
     random_state = 32'h9E37_79B9 ^ (seed * 32'h0001_0DCD);
 
     // a power-on trial: for an offset d, the pin that falls first is low from time 0, the other falls d core
