@@ -95,10 +95,11 @@ Hand-off views
 
 ``make handoff`` writes one folder of views for each database:
 ``build/handoff/frozen`` for the frozen database, ``build/handoff/kit_eco``
-for the database after the kit update's ECO, which is the one to integrate on
-the updated kit, and ``build/handoff/eco1`` for the database after the reset
-bridges' functional ECO. That ECO changes the top of the kit update's database
-and keeps its lanes, so the lane's files of ``eco1`` are those of ``kit_eco``.
+for the database after the kit update's ECO, and ``build/handoff/eco1`` for
+the database after the reset bridges' functional ECO, which is the one to
+integrate on the updated kit. Only ``eco1`` keeps the interface's rule for
+overlapping resets. That ECO changes the top of the kit update's database and
+keeps its lanes, so the lane's files of ``eco1`` are those of ``kit_eco``.
 All three folders hold the same files, each taken from its own database as the
 table shows. The folder is written anew on every run, and a run that fails
 leaves no folder behind.
