@@ -1238,7 +1238,8 @@ module lpm_overlap_tb;
     // cycles after the core pin's fall
     if ($value$plusargs("power_on=%d", power_offset)) begin
       power_on = 1'b1;
-      $display("POWER-ON TRIAL offset %0d core cycles from the core pin's fall, seed %0d", power_offset, seed);
+      $display("POWER-ON TRIAL offset %0d core cycles from the core pin's fall, seed %0d, pins of %0d core and %0d management cycles",
+               power_offset, seed, core_cycles, mgmt_cycles);
       run_trial(power_offset, 1'b1);
       $display("POWER-ON: %0d of 1 trials, %0d failed", trials, failed_trials);
       if (failures == 0 && trials == 1) begin
@@ -1263,8 +1264,8 @@ module lpm_overlap_tb;
       checking_mgmt = 1'b1;
       stream_open = 1'b1;
 
-      $display("OVERLAP SWEEP offsets %0d to %0d core cycles from the core pin's fall, seed %0d, the default set every %0d trials",
-               first_offset, last_offset, seed, default_every);
+      $display("OVERLAP SWEEP offsets %0d to %0d core cycles from the core pin's fall, seed %0d, the default set every %0d trials, pins of %0d core and %0d management cycles",
+               first_offset, last_offset, seed, default_every, core_cycles, mgmt_cycles);
       for (int trial_offset = first_offset; trial_offset <= last_offset; trial_offset++)
         repeat (repeats) run_trial(trial_offset, 1'b0);
 
