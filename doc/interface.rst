@@ -477,12 +477,16 @@ cycles plus 8 core cycles (30.03 ns at the specification's clocks, taken as
 last, the core's reset ends first, up to 10 core cycles before the management
 side's.
 
-The other pin is seen through a reset synchronizer of the domain's own clock,
-low 2 or 3 edges after it falls and high 5 or 6 edges after it rises. A
-reset of the minimum length on the far side raises its flush request at most 4
-of its cycles after its pin falls, and the request crosses in at most 3 edges
-of the near clock. With the pin seen high only on the fifth edge after its
-rise, the request always arrives first, with at least one near cycle to spare.
+The other pin is seen through a reset synchronizer of the domain's own clock
+and one more register. The view goes low on the 2nd or 3rd edge after the pin
+falls. It goes high on the 4th or 5th edge after the pin rises, and a release
+needs it high on two successive edges, so after the other pin rises the
+domain's internal reset ends on the 6th edge at the earliest and its port
+opens on the 7th. A reset of the minimum length on the far side raises its
+flush request at most 4 of its cycles after its pin falls, and the request
+crosses in at most 3 edges of the near clock. The request therefore always
+arrives before the view of the pin has been high for two edges, with at least
+one near cycle to spare.
 
 Overlapping resets
 ~~~~~~~~~~~~~~~~~~
