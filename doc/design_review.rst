@@ -5,7 +5,9 @@ The plan was reviewed before design work by reviewers who had no part in it and
 read only the requirements and the plan. Each finding below came with a case
 that fails. The plan was corrected for each, and the specification (the
 Barrhead-LPM design plan and interface documents) carries the fix. A second
-reading of the plan against the requirements added findings S1 to S6.
+reading of the plan against the requirements added findings S1 to S6. The
+reset bridges' change of release 1.1 was reviewed on its own, by a reviewer
+who read only the interface and the patch (findings E1 to E7).
 
 The last column names the test or run that covers the finding. The bench runs
 are the ``+test=`` runs of the top-level testbench.
@@ -181,3 +183,83 @@ Second review
        its word address and with its mapped data.
      - SRAM check over every bench run (largest latency 4 cycles in all
        eight lanes), which fails on a copy with one more channel register
+
+Reset bridge change
+-------------------
+
+Release 1.1 makes each reset bridge see the other domain's pin through a
+reset synchronizer of its own clock and a further register, and release only
+with that pin seen high and both of its FIFO flushes ended. The reviewer
+worked pin timings edge by edge through the bridges at the specification's
+clocks, with a synchronizer's first stage allowed to resolve one edge late,
+and took the flush handshake as the interface described it. No fault of the
+patch's logic was shown. The findings below are faults and gaps of the
+interface text, each corrected there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The release bound is 9 management plus 8 core cycles, which is
+       30.028 ns, but the text gave 30.0 ns, so a check of the stated bound
+       can fail on a design that keeps the derivation.
+     - low
+     - The bound is written as 30.03 ns and taken as 30.1 ns for the window
+       and the release.
+     - overlapping-reset check (release of the management port within
+       30.1 ns in every trial); formal release bound
+   * - E2
+     - With the core pin rising last, the management side's reset ends up to
+       1.26 ns before the core's, while the ports table said ``cfg_ready``
+       stays low until both resets end and also rises in the first cycle
+       after the management side's reset ends.
+     - low
+     - Each port stays closed until its own domain's reset ends, and the
+       text says which domain ends first.
+     - overlapping-reset check (each port judged against its own domain)
+   * - E3
+     - The text did not say when a domain reset again during an earlier
+       handshake raises its request. A request that waited for the old
+       acknowledge to drop could arrive after the other domain has left its
+       reset, which is the fault that the change removes.
+     - medium
+     - The request rises in the first cycle after the synchronizer asserts,
+       whatever state an earlier handshake is in, and the far side
+       acknowledges while in reset itself.
+     - formal proof of the overlap rule on the patched top, from any start
+       state
+   * - E4
+     - "Drops the request once its reset has ended" could be read as the
+       internal reset, which waits for the flush, so the handshake would
+       never end.
+     - low
+     - The request drops once the side's synchronizer has released.
+     - overlapping-reset check, four-state reset check on the patched RTL
+   * - E5
+     - "Seen high for two cycles of its own clock" could name either
+       domain's clock.
+     - low
+     - Two cycles of the domain's own clock.
+     - formal proof of the overlap rule
+   * - E6
+     - ``tap_ready`` could rise up to 10 core cycles before ``cfg_ready``
+       when the management pin rises last, against a table that said both
+       ports stay closed until both resets end.
+     - low
+     - Covered by E2's fix, with the order stated.
+     - overlapping-reset check (``tap_ready`` against the core's release)
+   * - E7
+     - Nothing said what the resets do in shift, where ``test_mode`` holds
+       the synchronizers inactive and each domain's release would follow
+       the other pin.
+     - low
+     - With ``test_mode`` high every synchronizer reads inactive and neither
+       pin resets either domain.
+     - scan shift check of the ECO's netlist (every chain, ``test_mode``
+       high)
