@@ -16,10 +16,6 @@ PNR_RUN = env PNR_HOOKS=$(PNR_HOOKS) $(PNR) -exit -no_init -no_splash -threads $
 SIM_RUN = $(SIM) sim
 SIM_VERILATE = $(SIM) verilate
 
-# a run whose module MODULE starts from a random state of every register and memory, drawn from SEED, and is
-# checked against a four-state run: $(call sim_random_start,SEED,MODULE)
-sim_random_start = --two-state=random:$(1) --two-state-module $(2)
-
 # a bench built once for many runs, each from a random state of every register and memory drawn from its seed:
 # $(call sim_random_build,FOLDER,TOP) FILES writes FOLDER/TOP, run as FOLDER/TOP $(call sim_random_seed,SEED)
 # the bench's own variables without an initial value start random too
