@@ -229,3 +229,51 @@ trials. The seeds are fixed, so the result repeats, but a change to the
 bench's random draws or clock phases moves which seeds fail, and about 6
 failures are expected from any such draw. The check took 341 s in run
 overlap-2 with four runs side by side.
+
+Run release-bars-2 (commit 17083b2, the bench patch applied, ``signoff run
+signoff/lpm_top_eco1.toml --release``) gave SIGNOFF PASS:
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 285 s
+   PASS  mutants      2 of 2 items passed, 2641 s
+   PASS  drc          3 of 3 items passed, 3022 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS lpm_top_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+
+The mutants are caught at 26 of 30 over all modules and 19 of 20 in control
+logic. The survivors are the four of the frozen top's draw, the result FIFO's
+flush-done term among them, now at ``lpm_top.sv`` line 137 of the patched
+copy. Every other figure is as in signoff-eco1-1.
+
+.. list-table:: The kit update's top against the reset bridges' ECO (sign-off figures)
+   :header-rows: 1
+
+   * - Figure
+     - lpm_top_kit (release-1)
+     - lpm_top_eco1 (release-bars-2)
+   * - setup at SS
+     - +49.2 ps
+     - +46.7 ps
+   * - hold at FF
+     - +10.2 ps
+     - +9.9 ps
+   * - static drop, VDD and VSS
+     - 1.86% and 1.69%
+     - 1.86% and 1.69%
+   * - block power at TT
+     - 276.5 mW
+     - 276.6 mW
+   * - placed cells at the top
+     - 54,155
+     - 54,185
+   * - port register skew, clock slew
+     - 18.9 ps, 30.3 ps
+     - 18.9 ps, 30.3 ps
+
+The worst setup path of the ECO's top starts at the core bridge's release
+register, whose output now also drives the new release gate, and ends at a
+tap register of the decoder (``u_cfg_dec.g_lane[4].g_tap[3].tap_value[30]``)
+through the core's internal reset. The kit update's top had its worst path
+into the same register from the decoder's ``bad_acq`` register. No setup
+repair was run, since the path meets the period with 46.7 ps to spare.
