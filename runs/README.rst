@@ -265,6 +265,45 @@ sign-off command's cell area for a routed run.
      - 0
      - sign-off DRC passes at every level
      - lane 2,914 and 3,527 um2, top 5,536 and 6,739 um2 of cells
+   * - eco1-4
+     - 29f1bda, on the kit update's top
+     - reset bridges' ECO: 30 cells added, none moved, 46 nets routed again
+     - +32.9 (own extraction, as before the edit)
+     - 0
+     - +9.1 (as before the edit)
+     - 0
+     - 0 router markers
+     - 30 cells added
+   * - signoff-eco1-1
+     - 1847b2d
+     - ECO sign-off with ``--record``: SIGNOFF FAIL on mutants (24 of 30),
+       every other check passes
+     - top +46.7
+     - 0
+     - top +9.9
+     - 0
+     - sign-off DRC passes
+     - top 6,744 um2 of cells
+   * - overlap-2
+     - ff6091f
+     - overlapping-reset check: 3,344 trials on each RTL, the patched RTL
+       passes all, the frozen RTL fails 6
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+   * - release-bars-2
+     - 17083b2, checkout
+     - ``signoff run --release`` of ``lpm_top_eco1`` with the bench patch:
+       SIGNOFF PASS, 26 of 30 mutants caught
+     - top +46.7
+     - 0
+     - top +9.9
+     - 0
+     - sign-off DRC passes
+     - top 6,744 um2 of cells
 
 The records below give the cause and the fix behind each change.
 ``signoff.csv`` holds the figures of the last whole sign-off run of each
@@ -287,4 +326,5 @@ level, written by the sign-off command's ``--record``.
    sram-check
    proofs
    handoff
+   eco1
    release
