@@ -67,3 +67,32 @@ proof-flush-done-ports:
 	  if [ $$status -ne 0 ]; then failed=1; fi; \
 	done; \
 	exit $$failed
+
+# the overlapping-reset rule on the patched top, its failure on the release 1.0 top, the release bound and
+# the checks of a FIFO write side left blocked; up to 4 tasks at a time, and this target fails while any
+# task ends otherwise than the file expects
+PROOF_OVERLAP_JOBS = 4
+PROOF_OVERLAP_TASKS = overlap_rule overlap_rule_original overlap_core_original overlap_mgmt_original \
+	overlap_mgmt_observable reentry_core_observable reentry_mgmt_observable overlap_rule_late \
+	overlap_rule_late_original late_exercised late_without_far_seen survivor_rule write_stuck_cut write_stuck \
+	write_stuck_holds release_bound
+
+.PHONY: proof-overlap
+
+proof-overlap:
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(ECO1_RTL)/patched.sha
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k -j$(PROOF_OVERLAP_JOBS) \
+		$(addprefix $(PROOF_DIR)/overlap_rule/,$(addsuffix .pass,$(PROOF_OVERLAP_TASKS)))
+	@echo "proof-overlap: all $(words $(PROOF_OVERLAP_TASKS)) tasks ended as expected"
+
+$(PROOF_DIR)/overlap_rule/%.pass: proofs/overlap_rule.sby proofs/overlap_rule.sv proofs/sync_late.sv FORCE
+	@rm -f $@
+	@mkdir -p $(@D)
+	@start=$$(date +%s); \
+	( cd proofs && timeout -k 10 $(PROOF_TIMEOUT) sby -f -d ../$(@D)/$* overlap_rule.sby $* ) > $(@D)/$*.log 2>&1; \
+	status=$$?; \
+	seconds=$$(( $$(date +%s) - start )); \
+	result=$$(grep -o 'DONE ([A-Z]*' $(@D)/$*.log | tail -1 | cut -c7-); \
+	echo "overlap_rule $*: $${result:-no result} in $$seconds s, exit $$status"; \
+	if [ $$status -ne 0 ]; then grep -v Warning $(@D)/$*.log | tail -3; exit 1; fi; \
+	echo "overlap_rule $* $$result $$seconds s" > $@
