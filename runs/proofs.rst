@@ -331,6 +331,203 @@ keeps the window open are not bounded at all, and there the mutant's core
 runs an accumulation during the management reset, as the specification
 allows for a management reset alone.
 
+Overlapping resets on the patched top
+-------------------------------------
+
+``proofs/overlap_rule.sby`` states the rule of the Barrhead-LPM interface,
+section Resets, subsections Flush handshake and Overlapping resets, for both
+domains and proves it on the top of the reset bridge ECO, read from the
+patched copy of the RTL that ``make eco1-rtl`` writes. Tasks whose name ends
+in ``original`` read the release 1.0 RTL instead. The pins and clocks are
+those of the flush-done port model. Each pin is a register on its own clock,
+held low for at least 4 of its cycles, the management clock rises at least
+once in every 3 core edges, and the core clock at least once between two
+management edges. The monitors run on the model's step, the global clock of
+the two-clock model, so that they see every change of either domain in the
+step it happens. The first 3 edges of each clock after power-on are not
+judged.
+
+Most tasks read every block but the two reset bridges and the two crossing
+FIFOs, with their flush logic and synchronizers, as a black box, and
+``cutpoint`` frees the outputs of each black box. These are the eight lanes,
+the sequencer, the readout, both fits, the decoder, the distributor, the
+formatter, the result drop unit, the configuration ingress and the result
+egress. A free output can do all that its block can and more, so a pass on
+the cut model holds for the whole top, and only a failure has to be read
+against the block. The ``write_stuck`` task keeps every block but the lanes
+and the decoder, and ``survivor_tap`` keeps the distributor and the sequencer.
+
+.. list-table:: The rule in the model's terms
+   :header-rows: 1
+
+   * - Term
+     - Model
+   * - overlapping pair
+     - both pins low in the same step; a pin changes only on an edge of its
+       own clock, so this is the second pin falling before the first pin
+       rises, and a fall and a rise in the same step, the window's edge at
+       0 ns, is not an overlap
+   * - one reset of both domains (``CHECK_OVERLAP_CORE``,
+       ``CHECK_OVERLAP_MGMT``)
+     - a domain's internal reset that ends a reset holding an overlap ends
+       only after the other pin has been high in a later step and both of the
+       other domain's flush requests have fallen after that; the overlap
+       counts once the domain's own pin has been low for 2 edges of its
+       clock, and a release in the edge after the domain's pin falls ends
+       the previous reset and is judged against that reset's overlap
+   * - a later far reset is a reset alone (``CHECK_REENTRY_CORE``,
+       ``CHECK_REENTRY_MGMT``)
+     - a domain's internal reset falls only while its own pin is low
+   * - bounded release (``CHECK_BOUND``)
+     - with both pins high since the later one rose, both internal resets are
+       high after 35 core edges or after 17 management edges, where a pin
+       falls again only once its domain has left the reset of its previous
+       fall
+
+Run overlap-3 is ``make proof-overlap`` on the files of this commit, with the
+patched RTL from ``eco/reset_overlap.patch``, on a machine shared with other
+runs at a load of about 15. Runs overlap-1 and overlap-2 ran earlier states
+of the same files, overlap-1 without the four tasks with late-resolving
+synchronizers, with the same result for every task, and in both
+``release_bound`` also ended at the time-out. ``make proof-overlap`` ends
+with an error because of ``release_bound``, which stays as a listed miss.
+
+.. list-table:: Run overlap-3
+   :header-rows: 1
+
+   * - Task
+     - Top and check
+     - Result
+   * - ``overlap_rule``
+     - patched, the rule of both domains
+     - PASS in 15 s
+   * - ``overlap_rule_original``
+     - release 1.0, the rule of both domains
+     - FAIL at step 37 in 6 s, as expected, on the core's term
+   * - ``overlap_core_original``
+     - release 1.0, the core's overlap term alone
+     - FAIL at step 19 in 5 s, as expected
+   * - ``overlap_mgmt_original``
+     - release 1.0, the management side's overlap term alone
+     - PASS in 66 s, as expected
+   * - ``overlap_mgmt_observable``
+     - patched, with the management bridge's flush-done term held at 1
+     - FAIL at step 22 in 3 s, as expected
+   * - ``reentry_core_observable``
+     - patched, with the core's internal reset following the configuration
+       FIFO's core side, which a management flush blocks
+     - FAIL at step 38 in 4 s, as expected
+   * - ``reentry_mgmt_observable``
+     - patched, the same for the management side
+     - FAIL at step 34 in 2 s, as expected
+   * - ``overlap_rule_late``
+     - patched, the rule with late-resolving synchronizers
+     - PASS in 34 s
+   * - ``overlap_rule_late_original``
+     - release 1.0, the same
+     - FAIL at step 24 in 6 s, as expected
+   * - ``late_exercised``
+     - patched, asks that the management side's requests cross in 2 edges
+     - FAIL at step 6 in 1 s, as expected
+   * - ``late_without_far_seen``
+     - patched, late-resolving synchronizers, with the ECO's ``far_seen``
+       register taken out of both bridges
+     - PASS in 27 s, as expected
+   * - ``survivor_rule``
+     - patched, with the flush-done survivor's term in the core bridge
+     - PASS in 97 s, as expected
+   * - ``write_stuck_cut``
+     - patched, cut model, a FIFO write side blocked for good with both pins
+       high
+     - FAIL at step 62 in 116 s, as expected
+   * - ``write_stuck``
+     - patched, the same with the real writers, searched to 80 steps
+     - PASS, no trace in 80 steps, in 961 s
+   * - ``write_stuck_holds``
+     - patched, that blocked state kept while both pins stay high
+     - PASS by k-induction at depth 4 in 2 s
+   * - ``release_bound``
+     - patched, the bounded release
+     - no answer at the 30-minute time-out, abc pdr at frame 35 in its
+       26th pass
+
+Release 1.0 breaks the core's term. In the trace of
+``overlap_core_original`` both pins are low from power-on, the core pin rises
+after 4 core edges, and the core's internal reset ends at step 19, at core
+edge 10 and management edge 3, while the management pin is still low and the
+management side's requests, raised at that management edge, have not
+crossed. The management side's term holds on release 1.0 under these clock
+bounds, where the core clock is the faster one, so that term is shown to fail
+on the bridge edit of ``overlap_mgmt_observable`` instead, where the
+management side ends its reset before the core's requests have dropped.
+
+``proofs/sync_late.sv`` holds models of the two synchronizers whose first
+register may take the value of the edge before, a free choice at every edge,
+so that a level crosses in 2 or 3 edges and a reset releases in 4 or 5, as
+the interface states. They cover every timing of the plain registers and
+more. The rule holds with them, and release 1.0 fails it as before. The rule
+also holds with the ``far_seen`` register taken out of both bridges, with
+plain registers (a development run of 48 s) and with late-resolving ones.
+The model therefore has no case in which the ECO needs that register, and the
+register is neither shown necessary nor shown harmful.
+
+The flush handshake can leave a FIFO's write side blocked for good.
+In the trace of ``write_stuck_cut`` both pins are low for 16 core edges, both
+rise, the core pin falls again 3 core edges later and rises after 4 more,
+before the core has left its reset. The result FIFO's write-side request
+drops for one core edge and rises again. The management side sees the gap,
+drops its acknowledge and raises it again, while the core side takes the
+earlier acknowledge as the answer to its new request, drops the request, and
+writes a word when the acknowledge is seen low. The renewed acknowledge then
+waits for a zero write pointer that the blocked side cannot write, and
+``write_stuck_holds`` proves that nothing but a pin's fall leaves that state.
+In the trace the word comes from the free output of the cut result drop unit
+while the core's internal reset is still held. The real drop unit is held in
+reset by that reset, and ``write_stuck`` with the real writers found no such
+trace in 80 steps, which is a bounded search and not a proof. The bounded
+release is therefore stated only for pins that fall again once their domain
+has left the reset of their previous fall, which excludes such pulses.
+
+The bounded release is not proved. abc pdr did not finish in 30 minutes in
+any of the three runs. Development runs without the pin restriction at 35
+and 40 core edges and at 17 and 20 management edges, with the restriction at
+40 core and 20 management edges, with added terms on the synchronizers and
+the ratio of the two edge counts in the same assertion, and with one rise of
+each pin after a clean reset were all stopped after 6 to 17 minutes without
+an answer, as were ABC's ``scorr``, ``int`` and ``dprove`` on the 35-edge
+model.
+Bounded searches for a slower release, at 30 and 33 core edges and 14
+management edges, reached 71 to 77 and 46 steps in 8 minutes without a trace.
+No bound was found, so no check with a bound one less was run. The figures 35
+and 17 are the interface's chain of 9 management and 8 core cycles taken at
+the model's slowest ratio, 3 core edges for each management cycle and one
+management edge for each core cycle. The clock bounds let a management period
+last from 1 to 3 core periods, so even a proof in edges of one clock could
+not show the interface's 30.03 ns. At the specification's clocks 35 core
+edges are 32.9 ns and 17 management edges 42.5 ns, while the interface's
+30.03 ns adds 9 management and 8 core cycles at the fixed ratio of 941 ps to
+2.5 ns.
+
+On the patched top the flush-done survivor keeps the rule. ``survivor_rule``
+passes with the core bridge's term reduced to the configuration FIFO's side,
+so the rule as stated does not tell the survivor from the ECO. Whether its
+early release is seen at a port stays undecided. ``survivor_tap``, which asks
+that ``tap_ready`` stay low after the core's release until the result FIFO's
+write side has finished the flush of that reset, with the distributor and
+the sequencer kept, had no answer at its 30-minute time-out (abc pdr at frame
+42) in a development run of the same check, cut and clocks. A check that
+``tap_ready`` stays low until both internal resets of one reset of both
+domains have ended, run on the survivor and on the ECO, was stopped after
+about 12 minutes each without an answer and was not kept. The survivor's
+question took about 66 minutes of machine time in all. ``survivor_tap`` is in
+the file but not in ``make proof-overlap``.
+
+The rule's checks name the other domain's requests, not its acknowledges, and
+no port of the table Ports in one reset of both domains is checked. The
+synchronizers of the plain tasks resolve in 2 and 4 edges only, and metastable
+values other than a late edge are outside the model. The clock bounds allow
+ratios other than 941 ps to 2.5 ns.
+
 Not checked
 -----------
 
