@@ -121,3 +121,21 @@ latency and the test-mode block, cannot add to these figures.
 Two branches of the top stay uncovered: the amplifier gain's saturation,
 which needs a mean gain of 128 dB, about 190 full-scale snapshots in one
 accumulation, and case defaults for state codes that are never used.
+
+Reset bridges' ECO
+------------------
+
+At ``lpm_top_eco1`` the command draws from the patched copy of the RTL. The
+first draw (run signoff-eco1-1) caught 24 of 30, below the bar: besides the
+four survivors above, two mutants of the management bridge's new logic
+survived, its release term stuck at 1 and ``test_mode`` inverted at the
+output of its new synchronizer. The top's bench had no pair of overlapping
+resets that told them from the patched design, so the configuration's copy of
+the bench is patched with such pairs (``eco/reset_overlap_bench.patch``, in
+the run ``reset_both``), which catch both (``runs/eco1.rst``). Run
+release-bars-2 then caught 26 of 30 and 19 of 20, with the four survivors of
+the frozen top's draw. The flush-done survivor stands at line 137 of the
+patched copy. On the patched top it keeps the rule for overlapping resets
+(``make proof-overlap``, task ``survivor_rule``), and whether its early
+release shows at a port stays undecided (task ``survivor_tap`` ended at its
+time-out), so it stays a listed miss.
