@@ -304,6 +304,19 @@ sign-off command's cell area for a routed run.
      - 0
      - sign-off DRC passes
      - top 6,744 um2 of cells
+   * - release-2
+     - 12931a4, fresh clone, empty build folder
+     - ``make signoff`` from nothing with the release bars: SIGNOFF PASS at
+       all five configurations, every own check passes, the three hand-off
+       folders complete and timed alone
+     - lane +7.1, top +86.9; kit ECO lane +15.4, top +49.2; reset ECO top
+       +46.7
+     - 0
+     - lane +7.8, top +6.7; kit ECO lane +11.4, top +10.2; reset ECO top
+       +9.9
+     - 0
+     - sign-off DRC passes at every level
+     - lane 2,914 and 3,527 um2, top 5,536, 6,739 and 6,744 um2 of cells
 
 The records below give the cause and the fix behind each change.
 ``signoff.csv`` holds the figures of the last whole sign-off run of each

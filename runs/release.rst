@@ -1,5 +1,8 @@
+Releases
+========
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 holds both databases, frozen and after the kit update's ECO, at
 the limits of the specification with the outline goals that joined them at
@@ -14,7 +17,7 @@ a fresh clone of the release commit, which runs them again with every own
 check and builds the hand-off.
 
 Run release-bars-1
-------------------
+~~~~~~~~~~~~~~~~~~
 
 The sign-off command's release bars (``signoff run signoff/NAME.toml
 --release``) ran on the four configurations in the checkout, on the layouts
@@ -109,8 +112,8 @@ to fix.
 Every figure equals that of the earlier whole runs (signoff-3, signoff-4,
 signoff-kit-2 and signoff-kit-3) to the digits shown.
 
-Release run
------------
+Run release-1
+~~~~~~~~~~~~~
 
 Run release-1 is ``make signoff`` alone in a fresh clone of the release
 commit 9659132 beside the project's checkout, with ``build/`` a link to an
@@ -159,3 +162,79 @@ timing of each folder alone gave the figures of handoff-2:
 Not run here: the landing checks, which ran in a fresh clone of commit
 cdb13f8 while release-1 ran (15 steps passed in 28.5 minutes, slowed by the
 release run beside it), and ``make proofs``, which stays outside both.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the reset bridges' functional ECO on the kit update's top
+and its sign-off configuration ``lpm_top_eco1`` (``runs/eco1.rst``), with the
+same limits and goals. The four configurations of release 1.0 are unchanged:
+their configurations, designs, benches, flows and constraints are those of
+release 1.0. At the release commit the pending list held the two project
+rows of release 1.0. Its overlap row was closed by the ECO in a later commit,
+and the release bound joined it after the proofs of ``make proof-overlap``.
+
+The release bars of ``lpm_top_eco1`` passed in the checkout in run
+release-bars-2 (commit 17083b2). The release bars of the other four
+configurations are those of release-bars-1.
+
+Run release-2
+~~~~~~~~~~~~~
+
+Run release-2 is ``make signoff`` alone in a fresh clone of the release
+commit 12931a4 beside the project's checkout, with ``build/`` a link to an
+empty folder. It took 146 minutes 9 seconds: 10 minutes to build both levels
+to GDS with both ECOs, 31 minutes for the lanes' round, 52 minutes for the
+tops' round, 45 minutes for the round of ``lpm_top_eco1`` with the own checks
+beside it (12 minutes, 7 of them the overlapping-reset check), and 10 for the
+hand-off and its timing. The release bars of ``lpm_top_eco1`` and the
+landing checks of a fresh clone ran on the same machine during its first two
+rounds, which slowed them.
+
+.. code-block:: text
+
+   == lpm_lane
+   SIGNOFF PASS lpm_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   == lpm_lane_kit
+   SIGNOFF PASS lpm_lane_kit: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   == lpm_top
+   SIGNOFF PASS lpm_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   == lpm_top_kit
+   SIGNOFF PASS lpm_top_kit: 31 passed; not applicable: antenna, rebuilt, faults
+   == lpm_top_eco1
+   SIGNOFF PASS lpm_top_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+   check-reset-overlap: PASS
+   check-handoff: PASS
+   signoff: every level and every own check passed, both ECOs too, and the hand-off is complete
+
+All nineteen own checks passed: the seven of the frozen database, the five
+``check-kit-*``, the six ``check-eco1-*`` and ``check-reset-overlap``. The
+three hand-off folders were built with ``commit 12931a43a638``, ``tree
+clean``. Every figure of the five reports equals that of release-1 and
+release-bars-2, the simulator's run time aside. The hand-off's timing of
+each folder alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Folder
+     - Worst setup, folder against sign-off
+     - Worst hold, folder against sign-off
+   * - frozen
+     - +75.8 ps against +86.9 ps
+     - +6.9 ps against +6.7 ps
+   * - kit_eco
+     - +40.5 ps against +49.2 ps
+     - +9.0 ps against +10.2 ps
+   * - eco1
+     - +40.5 ps against +46.7 ps
+     - +9.0 ps against +9.9 ps
+
+The plain timer's worst setup of ``eco1`` ends at the decoder's tap register
+``u_cfg_dec.g_lane[4].g_tap[3].tap_value[30]``, as that of ``kit_eco`` does,
+with the same slack (its report gives no start point). The sign-off's worst
+of ``eco1`` ends there too and starts at the core bridge's release register.
+
+Not run here: the landing checks, which ran in a fresh clone of commit
+e092d68 while release-2 ran (16 steps passed in 25 minutes), and ``make
+proofs`` and ``make proof-overlap``, which stay outside both.
