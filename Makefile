@@ -42,6 +42,7 @@ include checks.mk
 include checks_kit.mk
 include proofs/proofs.mk
 include flow/eco1.mk
+include flow/r2.mk
 -include checks_overlap.mk
 -include checks_eco1.mk
 
