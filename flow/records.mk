@@ -1,5 +1,5 @@
 # the run records' tables that come from the layouts, written again from the databases in build/ as they stand
-.PHONY: record-hold-buffers
+.PHONY: record-hold-buffers record-added-cells
 
 HOLDBUF = build/holdbuf
 
@@ -33,3 +33,19 @@ record-hold-buffers:
 	python3 scripts/eco_buffers.py $(HOLDBUF)/eco --eco-slack $(KIT_TOP)/slack_global.rpt \
 		--routed-spef $(KIT_TOP)/routed.spef --slew 60 > $(HOLDBUF)/eco/tables.rst
 	@echo "record-hold-buffers: tables in $(HOLDBUF)/frozen/tables.rst and $(HOLDBUF)/eco/tables.rst"
+
+# the top's cells by the step that made them, from the stage DEFs and netlists
+ADDED_CELLS = build/added_cells
+ADDED_CELLS_LEFS = $(foreach vt,R L SL,$(ASAP7_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(TOP_LANE_LEF)
+
+record-added-cells:
+	@rm -rf $(ADDED_CELLS)
+	@mkdir -p $(ADDED_CELLS)
+	python3 scripts/added_cells.py --synthesized $(TOP_NETLIST) $(addprefix --lef ,$(ADDED_CELLS_LEFS)) \
+		--stage floorplan=floorplan:$(TOP)/floorplan --stage placement=place:$(TOP)/place \
+		--stage "clock tree=cts:$(TOP)/cts" --stage routing=route:$(TOP)/route --stage ECO=eco:$(TOP)/eco \
+		--stage "frozen top=finish:$(TOP)/final" --stage "kit update's ECO=kit_eco:$(KIT_TOP)" \
+		--stage "kit update's top=finish:$(KIT_TOP_FINAL)" --stage "reset bridges' ECO=eco1:$(ECO1_TOP)" \
+		--stage "reset bridges' top=finish:$(ECO1_FINAL)" --report "frozen top" --report "reset bridges' top" \
+		--hold-split "frozen top" > $(ADDED_CELLS)/tables.rst || { rm -f $(ADDED_CELLS)/tables.rst; exit 1; }
+	@echo "record-added-cells: tables in $(ADDED_CELLS)/tables.rst"
