@@ -23,3 +23,75 @@ $(R2_SYNTH)/lpm_top.v: $(R2_SYNTH)/inputs.sha
 	$(call synthesize,lpm_top,$(@D),constraints/lpm_top/func.sdc,lpm_lane,$(SYNTH_LIBERTY))
 	$(CELL_COUNTS) $@ > $(@D)/counts.txt
 	@sed -n "1,/^$$/p" $(@D)/counts.txt
+
+# layout stages, each read from the one before, with the kit update's lanes and rules
+R2_TOP = $(TOP)/r2
+R2_FINAL = $(TOP)/r2_final
+R2_START_DEF = $(KIT_TOP_FINAL)/lpm_top.def
+R2_LANE_VIEWS = $(KIT_LANE_VIEWS)
+R2_LANE_VIEW_FILES = $(KIT_TOP_LANE_VIEW_FILES)
+R2_ENV = LANE_LEF=$(R2_LANE_VIEWS)/lpm_lane.lef LANE_VIEWS=$(R2_LANE_VIEWS) LANE_LIB=$(R2_LANE_VIEWS)/lpm_lane_SS.lib \
+	KIT_DONT_USE=$(KIT_UPDATE)/dont_use.txt LAYER_RC=$(KIT_UPDATE)/layer_rc.tcl KIT_RULES=$(KIT_UPDATE)/rcx_patterns.rules
+R2_COMMON = $(TOP_COMMON) flow/lib/gate_scan.tcl $(TOP_FLOW)/r2_setup.tcl $(TOP_FLOW)/r2_settings.tcl $(KIT_UPDATE_OUTPUTS) \
+	$(R2_LANE_VIEW_FILES)
+
+# run a stage script: $(call r2_step,SCRIPT,FOLDER,LOG,ENVIRONMENT)
+define r2_step
+@echo "$(1) into $(2)"
+@mkdir -p $(2)
+@env RESULTS_DIR=$(2) SDC=$(TOP_SDC) $(R2_ENV) $(4) $(PNR_RUN) $(TOP_FLOW)/$(1) > $(2)/$(3) 2>&1 || { tail -30 $(2)/$(3); exit 1; }
+endef
+
+.PHONY: r2-floorplan r2-place
+
+$(R2_TOP)/floorplan/lpm_top.odb $(R2_TOP)/place/lpm_top.odb: PNR_THREADS = 4
+
+r2-floorplan: $(R2_TOP)/floorplan/lpm_top.odb
+
+$(R2_TOP)/floorplan/inputs.sha: $(R2_SYNTH)/lpm_top.v $(R2_START_DEF) FORCE
+	@mkdir -p $(@D)
+	@$(STAMP) $@ --file $(R2_SYNTH)/lpm_top.v --file $(R2_START_DEF) --file constraints/lpm_top \
+		$(addprefix --file ,$(R2_COMMON) $(TOP_CHECKS)) --file $(TOP_FLOW)/r2_floorplan.tcl --file $(TOP_FLOW)/pdn.tcl \
+		--setting "$(PNR_VERSION)"
+
+$(R2_TOP)/floorplan/lpm_top.odb: $(R2_TOP)/floorplan/inputs.sha
+	$(call r2_step,r2_floorplan.tcl,$(@D),floorplan.log,NETLIST=$(R2_SYNTH)/lpm_top.v START_DEF=$(R2_START_DEF))
+	@cat $(@D)/outline.rpt
+	python3 scripts/check_floorplan_top.py $(@D)/lpm_top.def $(R2_LANE_VIEWS)/lpm_lane.lef
+
+r2-place: $(R2_TOP)/place/lpm_top.odb
+
+$(R2_TOP)/place/inputs.sha: $(R2_TOP)/floorplan/lpm_top.odb FORCE
+	@$(STAMP) $@ --file $(R2_TOP)/floorplan/lpm_top.odb --file constraints/lpm_top \
+		$(addprefix --file ,$(R2_COMMON) $(TOP_CHECKS)) --file $(TOP_FLOW)/r2_place.tcl --setting "$(PNR_VERSION)"
+
+$(R2_TOP)/place/lpm_top.odb: $(R2_TOP)/place/inputs.sha
+	$(call r2_step,r2_place.tcl,$(@D),place.log,FLOORPLAN_DB=$(R2_TOP)/floorplan/lpm_top.odb)
+	@cat $(@D)/summary.rpt
+	python3 scripts/check_floorplan_top.py $(@D)/lpm_top.def $(R2_LANE_VIEWS)/lpm_lane.lef
+
+.PHONY: r2-tree r2-cts
+
+$(R2_TOP)/tree/lpm_top.odb $(R2_TOP)/cts/lpm_top.odb: PNR_THREADS = 4
+
+r2-tree: $(R2_TOP)/tree/lpm_top.odb
+
+$(R2_TOP)/tree/inputs.sha: $(R2_TOP)/place/lpm_top.odb FORCE
+	@$(STAMP) $@ --file $(R2_TOP)/place/lpm_top.odb --file constraints/lpm_top \
+		$(addprefix --file ,$(R2_COMMON) $(TOP_LATE_COMMON) flow/lib/register_tree.tcl $(TOP_CHECKS)) \
+		--file $(TOP_FLOW)/r2_tree.tcl --setting "$(PNR_VERSION)"
+
+$(R2_TOP)/tree/lpm_top.odb: $(R2_TOP)/tree/inputs.sha
+	$(call r2_step,r2_tree.tcl,$(@D),tree.log,PLACE_DB=$(R2_TOP)/place/lpm_top.odb)
+	@cat $(@D)/balance.rpt
+
+r2-cts: $(R2_TOP)/cts/lpm_top.odb
+
+$(R2_TOP)/cts/inputs.sha: $(R2_TOP)/tree/lpm_top.odb FORCE
+	@$(STAMP) $@ --file $(R2_TOP)/tree/lpm_top.odb --file constraints/lpm_top \
+		$(addprefix --file ,$(R2_COMMON) $(TOP_LATE_COMMON) flow/lib/register_tree.tcl $(TOP_CHECKS)) \
+		--file $(TOP_FLOW)/r2_cts.tcl --setting "$(PNR_VERSION)"
+
+$(R2_TOP)/cts/lpm_top.odb: $(R2_TOP)/cts/inputs.sha
+	$(call r2_step,r2_cts.tcl,$(@D),cts.log,TREE_DB=$(R2_TOP)/tree/lpm_top.odb)
+	@cat $(@D)/tap_delay.rpt $(@D)/slack.rpt

@@ -1,0 +1,376 @@
+proc tree_master {name} {
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL"} {
+    error "no cell $name"
+  }
+  return $master
+}
+
+proc tree_cell {name master x y} {
+  set inst [odb::dbInst_create [ord::get_db_block] [tree_master $master] $name]
+  if {$inst eq "NULL"} {
+    error "could not create $name"
+  }
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc tree_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  if {$net eq "NULL"} {
+    error "could not create net $name"
+  }
+  $net setSigType CLOCK
+  return $net
+}
+
+proc move_pin {iterm net} {
+  $iterm disconnect
+  $iterm connect $net
+}
+
+# items are {key x y}; balanced groups of at most size, cut along the wider side each time
+proc bisect_groups {items size} {
+  set count [llength $items]
+  set parts [expr {($count + $size - 1) / $size}]
+  if {$parts <= 1} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set tall [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -real -index [expr {$wide >= $tall ? 1 : 2}] $items]
+  set left_parts [expr {$parts / 2}]
+  set cut [expr {($count * $left_parts + $parts / 2) / $parts}]
+  return [concat [bisect_groups [lrange $sorted 0 [expr {$cut - 1}]] $size] \
+    [bisect_groups [lrange $sorted $cut end] $size]]
+}
+
+proc items_centre {items} {
+  set x 0.0
+  set y 0.0
+  foreach item $items {
+    set x [expr {$x + [lindex $item 1]}]
+    set y [expr {$y + [lindex $item 2]}]
+  }
+  return [list [expr {$x / [llength $items]}] [expr {$y / [llength $items]}]]
+}
+
+proc iterm_item {iterm} {
+  return [list $iterm {*}[instance_centre [$iterm getInst]]]
+}
+
+# west strip, channels or east column, by the lanes' outer edges in database units
+proc point_region {x west east} {
+  if {$x < $west} {
+    return west
+  }
+  if {$x > $east} {
+    return east
+  }
+  return channel
+}
+
+# The registers of a clock, each set under one clock gate or free, and the gates' own clock pins.
+# A clock gate's output must reach registers alone.
+proc clock_sink_sets {clock_net} {
+  set sets {}
+  foreach iterm [$clock_net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[string match ICG* [$master getName]]} {
+      foreach sink [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {![$sink isInputSignal]} {
+          continue
+        }
+        if {![is_flop [[$sink getInst] getMaster]]} {
+          error "[[$sink getInst] getName] under [$inst getName] is no register"
+        }
+        dict lappend sets [$inst getName] $sink
+      }
+    } elseif {[is_flop $master]} {
+      dict lappend sets "" $iterm
+    } else {
+      error "[$inst getName] ([$master getName]) on the clock net is neither a register nor a clock gate"
+    }
+  }
+  return $sets
+}
+
+# Builds the tree of one clock below a root buffer at the clock pin and returns {region {head ...}}, where a head
+# is {instance leaves}. Every register hangs from a leaf buffer, every leaf from a branch head, and every head sits
+# at the same depth of its region's trunk. A gate whose leaves fall into several head clusters is cloned.
+proc build_register_tree {clock settings west east} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set clock_net [[$block findBTerm $clock] getNet]
+  set leaf_size [dict get $settings leaf_size]
+  set head_size [dict get $settings head_size]
+  set trunk_size [dict get $settings trunk_size]
+  set leaf_cell [dict get $settings leaf_cell]
+  set free_head_cell [dict get $settings free_head_cell]
+  set trunk_cell [dict get $settings trunk_cell]
+  set repeater_cell [dict get $settings repeater_cell]
+  set repeater_length [expr {[dict get $settings repeater_length] * $dbu}]
+
+  # leaves and heads
+  set heads {}
+  set leaf_count 0
+  set free_count 0
+  dict for {gate sinks} [clock_sink_sets $clock_net] {
+    set sink_items [lmap iterm $sinks {iterm_item $iterm}]
+    if {$gate eq ""} {
+      set by_region {}
+      foreach item $sink_items {
+        dict lappend by_region [point_region [lindex $item 1] $west $east] $item
+      }
+      set item_sets [dict values $by_region]
+    } else {
+      set item_sets [list $sink_items]
+    }
+    foreach items $item_sets {
+      set leaves [bisect_groups $items $leaf_size]
+      set leaf_items {}
+      set index 0
+      foreach leaf $leaves {
+        lappend leaf_items [list $index {*}[items_centre $leaf]]
+        incr index
+      }
+      set clone 0
+      foreach group [bisect_groups $leaf_items $head_size] {
+        lassign [items_centre $group] x y
+        if {$gate eq ""} {
+          set head [tree_cell clock_branch_${clock}_$free_count $free_head_cell $x $y]
+          incr free_count
+          set head_out [tree_net [$head getName]]
+          [$head findITerm Y] connect $head_out
+          set head_in [$head findITerm A]
+        } elseif {$clone == 0} {
+          set head [$block findInst $gate]
+          $head setLocation [expr {round($x)}] [expr {round($y)}]
+          set head_out [[$head findITerm GCLK] getNet]
+          set head_in [$head findITerm CLK]
+        } else {
+          set original [$block findInst $gate]
+          set head [tree_cell ${gate}_clone$clone [[$original getMaster] getName] $x $y]
+          foreach pin {ENA SE} {
+            [$head findITerm $pin] connect [[$original findITerm $pin] getNet]
+          }
+          [$head findITerm CLK] connect $clock_net
+          set head_out [tree_net [$head getName]]
+          [$head findITerm GCLK] connect $head_out
+          set head_in [$head findITerm CLK]
+        }
+        incr clone
+        set leaf_insts {}
+        foreach leaf_item $group {
+          set leaf [lindex $leaves [lindex $leaf_item 0]]
+          set buffer [tree_cell clock_leaf_${clock}_$leaf_count $leaf_cell [lindex $leaf_item 1] [lindex $leaf_item 2]]
+          incr leaf_count
+          set leaf_net [tree_net [$buffer getName]]
+          [$buffer findITerm A] connect $head_out
+          [$buffer findITerm Y] connect $leaf_net
+          foreach item $leaf {
+            move_pin [lindex $item 0] $leaf_net
+          }
+          lappend leaf_insts $buffer
+        }
+        dict lappend heads [point_region $x $west $east] [list $head $leaf_insts $head_in]
+      }
+    }
+  }
+
+  # the root at the clock pin
+  set pin_box [[lindex [[$block findBTerm $clock] getBPins] 0] getBBox]
+  set root_x [expr {max([$pin_box xMin], [dict get $settings core_margin] * $dbu)}]
+  set root_y [$pin_box yMin]
+  set root [tree_cell clock_root_$clock [dict get $settings root_cell] $root_x $root_y]
+  set root_out [tree_net [$root getName]]
+  [$root findITerm Y] connect $root_out
+
+  # trunk of each region, then repeaters from the root to the region's first trunk buffer
+  set result {}
+  set starts {}
+  dict for {region region_heads} $heads {
+    set nodes [lmap head $region_heads {iterm_item [lindex $head 2]}]
+    set level 0
+    while {[llength $nodes] > 1 || $level == 0} {
+      set next {}
+      set index 0
+      foreach group [bisect_groups $nodes $trunk_size] {
+        lassign [items_centre $group] x y
+        set buffer [tree_cell clock_trunk_${clock}_${region}_${level}_$index $trunk_cell $x $y]
+        set net [tree_net [$buffer getName]]
+        [$buffer findITerm Y] connect $net
+        foreach item $group {
+          move_pin [lindex $item 0] $net
+        }
+        lappend next [iterm_item [$buffer findITerm A]]
+        incr index
+      }
+      set nodes $next
+      incr level
+    }
+    lassign [lindex $nodes 0] start x y
+    set distance [expr {abs($x - $root_x) + abs($y - $root_y)}]
+    set repeaters [expr {int($distance / $repeater_length)}]
+    set net $root_out
+    for {set step 1} {$step <= $repeaters} {incr step} {
+      set share [expr {double($step) / ($repeaters + 1)}]
+      set along [expr {$share * $distance}]
+      set run_x [expr {abs($x - $root_x)}]
+      if {$along <= $run_x} {
+        set at_x [expr {$root_x + ($x > $root_x ? $along : -$along)}]
+        set at_y $root_y
+      } else {
+        set at_x $x
+        set at_y [expr {$root_y + ($y > $root_y ? 1 : -1) * ($along - $run_x)}]
+      }
+      set repeater [tree_cell clock_repeater_${clock}_${region}_$step $repeater_cell $at_x $at_y]
+      [$repeater findITerm A] connect $net
+      set net [tree_net [$repeater getName]]
+      [$repeater findITerm Y] connect $net
+    }
+    move_pin $start $net
+    dict set result $region [lmap head $region_heads {lrange $head 0 1}]
+    dict set starts $region [$start getInst]
+  }
+  [$root findITerm A] connect $clock_net
+  return [list $result $starts $root]
+}
+
+# mean arrival over a head's registers, midway between early and late
+proc head_arrival {head clock scene} {
+  set sum 0.0
+  set count 0
+  foreach leaf [lindex $head 1] {
+    foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set sum [expr {$sum + [midway_arrival [get_pins "[[$iterm getInst] getName]/CLK"] $clock $scene]}]
+        incr count
+      }
+    }
+  }
+  return [expr {$sum / $count}]
+}
+
+proc swap_cell {inst master_name} {
+  $inst swapMaster [tree_master $master_name]
+}
+
+# Sizes each head and its leaves, one pair of cells for the whole branch, so that its arrival comes closest to the
+# region's median, in rounds.
+proc balance_heads {heads clock scene gate_cells free_cells leaf_cells rounds} {
+  set report {}
+  for {set round 0} {$round < $rounds} {incr round} {
+    set arrivals [lmap head $heads {head_arrival $head $clock $scene}]
+    set target [lindex [lsort -real $arrivals] [expr {[llength $arrivals] / 2}]]
+    foreach head $heads arrival $arrivals {
+      lassign $head inst leaves
+      set cells [expr {[string match ICG* [[$inst getMaster] getName]] ? $gate_cells : $free_cells}]
+      set best [list [expr {abs($arrival - $target)}] [[$inst getMaster] getName] [[[lindex $leaves 0] getMaster] getName]]
+      foreach head_cell $cells {
+        foreach leaf_cell $leaf_cells {
+          swap_cell $inst $head_cell
+          foreach leaf $leaves {
+            swap_cell $leaf $leaf_cell
+          }
+          set gap [expr {abs([head_arrival $head $clock $scene] - $target)}]
+          if {$gap < [lindex $best 0]} {
+            set best [list $gap $head_cell $leaf_cell]
+          }
+        }
+      }
+      swap_cell $inst [lindex $best 1]
+      foreach leaf $leaves {
+        swap_cell $leaf [lindex $best 2]
+      }
+    }
+    set arrivals [lmap head $heads {head_arrival $head $clock $scene}]
+    lappend report [format "round %d: target %.1f, heads %.1f to %.1f" $round $target \
+      [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+  }
+  return $report
+}
+
+# output pin of a branch head
+proc head_output {inst} {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    return [get_pins [$inst getName]/GCLK]
+  }
+  return [get_pins [$inst getName]/Y]
+}
+
+# the heads below a trunk buffer
+proc heads_below {inst head_names} {
+  set found {}
+  set frontier [list $inst]
+  while {[llength $frontier]} {
+    set next {}
+    foreach cell $frontier {
+      foreach iterm [$cell getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+          if {![$load isInputSignal]} {
+            continue
+          }
+          set child [$load getInst]
+          if {[dict exists $head_names [$child getName]]} {
+            lappend found $child
+          } else {
+            lappend next $child
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $found
+}
+
+# Sizes the trunk buffers of a region from its start down, each so that the mean arrival at the head outputs
+# below it comes closest to the region's median, since the bisection leaves trunk wires of unequal length.
+proc balance_trunk {clock region heads scene trunk_cells} {
+  set block [ord::get_db_block]
+  set head_names {}
+  foreach head $heads {
+    dict set head_names [[lindex $head 0] getName] 1
+  }
+  set levels {}
+  foreach inst [$block getInsts] {
+    if {[regexp "^clock_trunk_${clock}_${region}_(\\d+)_\\d+$" [$inst getName] -> level]} {
+      dict lappend levels $level $inst
+    }
+  }
+  set arrivals [lmap head $heads {midway_arrival [head_output [lindex $head 0]] $clock $scene}]
+  set target [lindex [lsort -real $arrivals] [expr {[llength $arrivals] / 2}]]
+  foreach level [lsort -integer -decreasing [dict keys $levels]] {
+    foreach inst [dict get $levels $level] {
+      set below [heads_below $inst $head_names]
+      set best_cell [[$inst getMaster] getName]
+      set best_gap ""
+      foreach cell $trunk_cells {
+        swap_cell $inst $cell
+        set sum 0.0
+        foreach head $below {
+          set sum [expr {$sum + [midway_arrival [head_output $head] $clock $scene]}]
+        }
+        set gap [expr {abs($sum / [llength $below] - $target)}]
+        if {$best_gap eq "" || $gap < $best_gap} {
+          set best_gap $gap
+          set best_cell $cell
+        }
+      }
+      swap_cell $inst $best_cell
+    }
+  }
+  set arrivals [lmap head $heads {midway_arrival [head_output [lindex $head 0]] $clock $scene}]
+  return [format "trunk: target %.1f, head outputs %.1f to %.1f" $target [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}

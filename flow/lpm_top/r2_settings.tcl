@@ -1,0 +1,26 @@
+# scan order
+set gate_strip_width 40.0
+
+# the far-pin synchronizers of the patched reset bridges clear asynchronously too
+set unscanned_flops {*.u_sync.sync_stage* *.u_far_sync.sync_stage*}
+
+# register trees: a leaf buffer for every 16 registers, a branch head for every 6 leaves, trunk buffers of fanout 6
+set register_tree {
+  leaf_size 16 head_size 6 trunk_size 6 leaf_cell BUFx4_ASAP7_75t_L free_head_cell BUFx6f_ASAP7_75t_L
+  trunk_cell BUFx12f_ASAP7_75t_L repeater_cell BUFx12f_ASAP7_75t_L repeater_length 70 root_cell BUFx16f_ASAP7_75t_L
+  core_margin 1.08
+}
+set tree_clocks {clk_core clk_mgmt}
+set gate_head_cells {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+set free_head_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set leaf_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+set balance_rounds 2
+set region_tolerance 3
+set region_delay_limit 16
+set trunk_cells {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+
+# tap inputs and tap_ready, sized at FF
+set tap_delay_cell BUFx2_ASAP7_75t_R
+set tap_hold_margin 12
+# delay in front of a region in the tree's own threshold voltage, so that it scales as the tree does between corners
+set region_delay_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L}

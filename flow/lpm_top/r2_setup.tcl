@@ -1,0 +1,127 @@
+source [file join [file dirname [info script]] setup.tcl]
+source [file join $flow_dir lib gate_scan.tcl]
+source [file join $flow_dir lib register_tree.tcl]
+source [file join $flow_dir lpm_top r2_settings.tcl]
+
+# the kit update's banned cells join the flow's own dont-use list at every stage
+proc kit_dont_use {path} {
+  set cells {}
+  set in [open $path]
+  foreach line [split [read $in] \n] {
+    set line [string trim [lindex [split $line #] 0]]
+    if {$line ne ""} {
+      lappend cells [lindex $line 0]
+    }
+  }
+  close $in
+  return $cells
+}
+set dont_use [lsort -unique [concat $dont_use [kit_dont_use $::env(KIT_DONT_USE)]]]
+
+# the update's layer values for estimates, and its extraction rules for routed wires
+proc set_kit_wire_values {} {
+  source $::env(LAYER_RC)
+  set_wire_rc -clock -layer M5
+}
+
+# worst hold slack of the paths through a port
+proc port_hold_slack {port scene} {
+  set direction [get_property $port direction]
+  set option [expr {$direction eq "input" ? "-from" : "-to"}]
+  set paths [find_timing_paths $option $port -path_delay min -scenes $scene -group_path_count 1]
+  if {[llength $paths] == 0} {
+    error "no hold path through [get_full_name $port] at $scene"
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+proc tap_setup_slack {ports scene} {
+  set paths [find_timing_paths -from $ports -path_delay max -scenes $scene -group_path_count 1]
+  if {[llength $paths] == 0} {
+    error "no setup path from the tap inputs at $scene"
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+# the net into a port's loads, behind its port buffer where it has one
+proc port_load_net {port} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm [get_full_name $port]] getNet]
+  foreach iterm [$net getITerms] {
+    if {[string match port_buffer* [[$iterm getInst] getName]] && [$iterm isInputSignal]} {
+      return [[[$iterm getInst] findITerm Y] getNet]
+    }
+  }
+  return $net
+}
+
+proc port_location {port} {
+  lassign [port_centre [get_full_name $port]] x y
+  return [list [to_microns $x] [to_microns $y]]
+}
+
+# the port buffers and their nets are kept untouched, so the delay goes in front of the loads
+proc insert_port_delay {port cell} {
+  set loads {}
+  foreach iterm [[port_load_net $port] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  return [insert_buffer -buffer_cell $cell -load_pins $loads -location [port_location $port] \
+    -buffer_name tap_delay -net_name tap_delay]
+}
+
+proc insert_output_delay {name cell} {
+  set net [[[ord::get_db_block] findBTerm $name] getNet]
+  return [insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] -location [port_location [get_ports $name]] \
+    -buffer_name ready_delay -net_name ready_delay]
+}
+
+# the hold slack that one delay cell adds behind the first tap input
+proc tap_unit_delay {cell scene} {
+  set port [lindex [get_ports tap_field*] 0]
+  set before [port_hold_slack $port $scene]
+  set trial [insert_port_delay $port $cell]
+  estimate_parasitics -placement
+  set after [port_hold_slack $port $scene]
+  remove_buffer [sta::sta_to_db_inst $trial]
+  estimate_parasitics -placement
+  if {$after <= $before} {
+    error "a delay cell behind [get_full_name $port] adds no hold slack"
+  }
+  return [expr {$after - $before}]
+}
+
+proc write_failing_endpoints {path scene} {
+  set out [open $path w]
+  set count 0
+  foreach end [find_timing_paths -path_delay max -scenes $scene -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+    puts $out [format "%s %s %.1f" [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]] \
+      [get_property $end slack]]
+    incr count
+  }
+  close $out
+  puts "failing setup endpoints at $scene: $count"
+}
+
+proc instance_names {} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set names [$inst getName] [[$inst getMaster] getName]
+  }
+  return $names
+}
+
+proc write_new_instances {path before} {
+  set out [open $path w]
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+      puts $out "[$inst getName] [[$inst getMaster] getName]"
+      incr count
+    }
+  }
+  close $out
+  puts "new instances: $count, listed in $path"
+}
