@@ -95,3 +95,74 @@ $(R2_TOP)/cts/inputs.sha: $(R2_TOP)/tree/lpm_top.odb FORCE
 $(R2_TOP)/cts/lpm_top.odb: $(R2_TOP)/cts/inputs.sha
 	$(call r2_step,r2_cts.tcl,$(@D),cts.log,TREE_DB=$(R2_TOP)/tree/lpm_top.odb)
 	@cat $(@D)/tap_delay.rpt $(@D)/slack.rpt
+
+.PHONY: r2-route r2-hold r2-gds
+
+$(R2_TOP)/route/lpm_top.odb $(R2_TOP)/hold/lpm_top.odb: PNR_THREADS = 8
+$(R2_FINAL)/lpm_top.odb: PNR_THREADS = 4
+
+r2-route: $(R2_TOP)/route/lpm_top.odb
+
+$(R2_TOP)/route/inputs.sha: $(R2_TOP)/cts/lpm_top.odb FORCE
+	@$(STAMP) $@ --file $(R2_TOP)/cts/lpm_top.odb --file constraints/lpm_top \
+		$(addprefix --file ,$(R2_COMMON) $(TOP_LATE_COMMON) $(TOP_CHECKS)) --file $(TOP_FLOW)/r2_route.tcl --setting "$(PNR_VERSION)"
+
+$(R2_TOP)/route/lpm_top.odb: $(R2_TOP)/route/inputs.sha
+	$(call r2_step,r2_route.tcl,$(@D),route.log,CTS_DB=$(R2_TOP)/cts/lpm_top.odb)
+	@cat $(@D)/slack_global.rpt $(@D)/slack.rpt
+
+# hold repair, once, on the routed top with its extracted wires
+r2-hold: $(R2_TOP)/hold/lpm_top.odb
+
+$(R2_TOP)/hold/inputs.sha: $(R2_TOP)/route/lpm_top.odb FORCE
+	@$(STAMP) $@ --file $(R2_TOP)/route/lpm_top.odb --file $(R2_TOP)/route/lpm_top.spef --file constraints/lpm_top \
+		$(addprefix --file ,$(R2_COMMON) $(TOP_LATE_COMMON) $(TOP_CHECKS)) --file $(TOP_FLOW)/r2_hold.tcl --setting "$(PNR_VERSION)"
+
+$(R2_TOP)/hold/lpm_top.odb: $(R2_TOP)/hold/inputs.sha
+	$(call r2_step,r2_hold.tcl,$(@D),hold.log,ROUTE_DB=$(R2_TOP)/route/lpm_top.odb ROUTE_SPEF=$(R2_TOP)/route/lpm_top.spef)
+	@cat $(@D)/slack_before.rpt $(@D)/slack.rpt $(@D)/balance.rpt
+	@cp $(R2_TOP)/place/chains.txt $(@D)/chains.txt
+	python3 scripts/check_floorplan_top.py $(@D)/lpm_top.def $(R2_LANE_VIEWS)/lpm_lane.lef
+
+# fill check, GDS and picture
+r2-gds: $(R2_FINAL)/lpm_top.gds $(R2_FINAL)/lpm_top.png
+
+R2_STREAM_LEFS = $(KIT_TOP_STREAM_LEFS)
+
+$(R2_FINAL)/inputs.sha: $(R2_TOP)/hold/lpm_top.odb $(KIT_LANE_FINAL)/lpm_lane.gds FORCE
+	@$(STAMP) $@ --file $(R2_TOP)/hold/lpm_top.odb --file $(KIT_LANE_FINAL)/lpm_lane.gds \
+		$(addprefix --file ,$(TOP_LATE_COMMON) $(TOP_CELL_GDS) $(R2_STREAM_LEFS)) \
+		--file $(TOP_FLOW)/finish.tcl --file $(TOP_FLOW)/stream.py --setting "$(PNR_VERSION)" --setting "$$($(STREAM_RUN) -v)"
+
+$(R2_FINAL)/lpm_top.odb: $(R2_FINAL)/inputs.sha
+	$(call top_step,finish.tcl,$(@D),finish.log,ROUTE_DB=$(R2_TOP)/hold/lpm_top.odb $(KIT_TOP_LANE_ENV))
+
+$(R2_FINAL)/lpm_top.gds: $(R2_FINAL)/lpm_top.odb
+	@$(STREAM_RUN) -r $(TOP_FLOW)/stream.py -rd technology=$(TOP_PLATFORM)/KLayout/asap7.lyt -rd def=$(@D)/lpm_top.def \
+		-rd "lefs=$(R2_STREAM_LEFS)" -rd "gds=$(TOP_CELL_GDS)" -rd lane_gds=$(KIT_LANE_FINAL)/lpm_lane.gds -rd lane_cell=lpm_lane \
+		-rd "via_layers=$(TOP_VIA_LAYERS)" -rd out=$@ > $(@D)/stream.log 2>&1 || { tail -20 $(@D)/stream.log; exit 1; }
+	@tail -1 $(@D)/stream.log
+
+$(R2_FINAL)/lpm_top.png: $(R2_FINAL)/lpm_top.odb $(TOP_FLOW)/routed_picture.tcl
+	@env QT_QPA_PLATFORM=offscreen $(KIT_TOP_LANE_ENV) DEF=$(@D)/lpm_top.def IMAGE=$@ RESOLUTION=0.12 \
+		$(VIEWER_RUN) $(TOP_FLOW)/routed_picture.tcl > $(@D)/picture.log 2>&1 || { tail -20 $(@D)/picture.log; exit 1; }
+
+# picture of release 1.2's top, for the documents
+pictures: doc/images/lpm_top_r2.png
+
+doc/images/lpm_top_r2.png: $(R2_FINAL)/lpm_top.odb $(TOP_FLOW)/routed_picture.tcl
+	@mkdir -p $(@D)
+	@env QT_QPA_PLATFORM=offscreen $(KIT_TOP_LANE_ENV) DEF=$(R2_FINAL)/lpm_top.def IMAGE=$@ RESOLUTION=0.45 \
+		$(VIEWER_RUN) $(TOP_FLOW)/routed_picture.tcl > $(R2_FINAL)/doc_picture.log 2>&1 || { tail -20 $(R2_FINAL)/doc_picture.log; exit 1; }
+
+# nominal skew between the branches of each region at FF, on the routed tree before the hold stage
+.PHONY: check-r2-skew
+
+check-r2-skew: PNR_THREADS = 4
+check-r2-skew: $(R2_TOP)/route/lpm_top.odb
+	@mkdir -p $(R2_TOP)/skew
+	@env DB=$< SPEF=$(R2_TOP)/route/lpm_top.spef CORNER=FF SDC=$(TOP_SDC) LANE_LEF=$(R2_LANE_VIEWS)/lpm_lane.lef \
+		LANE_VIEWS=$(R2_LANE_VIEWS) RESULTS_DIR=$(R2_TOP)/skew LIMIT=5 $(PNR_RUN) $(TOP_FLOW)/branch_skew.tcl \
+		> $(R2_TOP)/skew/branch_skew_FF.log 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL)|worst|median' $(R2_TOP)/skew/branch_skew_FF.rpt | head -20; \
+	[ $$status -eq 0 ] || { echo "check-r2-skew: FAIL"; exit 1; }; echo "check-r2-skew: PASS"

@@ -123,16 +123,14 @@ proc build_register_tree {clock settings west east} {
   set leaf_count 0
   set free_count 0
   dict for {gate sinks} [clock_sink_sets $clock_net] {
-    set sink_items [lmap iterm $sinks {iterm_item $iterm}]
-    if {$gate eq ""} {
-      set by_region {}
-      foreach item $sink_items {
-        dict lappend by_region [point_region [lindex $item 1] $west $east] $item
-      }
-      set item_sets [dict values $by_region]
-    } else {
-      set item_sets [list $sink_items]
+    # a head never drives registers of two regions
+    set by_region {}
+    foreach iterm $sinks {
+      set item [iterm_item $iterm]
+      dict lappend by_region [point_region [lindex $item 1] $west $east] $item
     }
+    set item_sets [dict values $by_region]
+    set clone 0
     foreach items $item_sets {
       set leaves [bisect_groups $items $leaf_size]
       set leaf_items {}
@@ -141,7 +139,6 @@ proc build_register_tree {clock settings west east} {
         lappend leaf_items [list $index {*}[items_centre $leaf]]
         incr index
       }
-      set clone 0
       foreach group [bisect_groups $leaf_items $head_size] {
         lassign [items_centre $group] x y
         if {$gate eq ""} {

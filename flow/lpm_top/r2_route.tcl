@@ -1,0 +1,72 @@
+source [file join [file dirname [info script]] r2_setup.tcl]
+source [file join [file dirname [info script]] route_settings.tcl]
+source [file join [file dirname [info script]] scenes.tcl]
+
+set_thread_count $route_threads
+read_scene_libraries $timing_scenes $cell_vts
+read_db $::env(CTS_DB)
+set ::clock_tree_built 1
+read_checked_sdc $::env(SDC)
+set_kit_wire_values
+set_dont_use $dont_use
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+set keepout [keepout_box]
+set block [ord::get_db_block]
+set results $::env(RESULTS_DIR)
+
+# global route, which stops on overflow
+global_route -congestion_report_file [file join $results congestion.rpt] -verbose
+estimate_parasitics -global_routing
+report_scene_slacks [file join $results slack_global.rpt] [dict keys $timing_scenes]
+
+# setup repair on the endpoints that fail on global routes, each listed before the repair
+write_failing_endpoints [file join $results setup_failing.rpt] slow
+set before [instance_names]
+global_route -start_incremental
+repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer"
+detailed_placement
+global_route -end_incremental -congestion_report_file [file join $results congestion_repaired.rpt]
+write_new_instances [file join $results setup_repair.rpt] $before
+estimate_parasitics -global_routing
+report_scene_slacks [file join $results slack_repaired.rpt] [dict keys $timing_scenes]
+
+# detailed route
+# the keep-out carries an obstruction on every routing layer, so a wire in it would count as a short
+detailed_route -output_drc [file join $results drc.rpt] -verbose 1
+check_router_drc [file join $results drc.rpt]
+
+# slew and load on the extracted wires, on the nets that break a limit
+extract_parasitics -ext_model_file $::env(KIT_RULES)
+write_spef [file join $results routed.spef]
+read_spef [file join $results routed.spef]
+set before [instance_names]
+global_route -start_incremental
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+detailed_placement
+global_route -end_incremental
+write_new_instances [file join $results design_repair.rpt] $before
+detailed_route -output_drc [file join $results drc_repaired.rpt] -verbose 1
+check_router_drc [file join $results drc_repaired.rpt]
+
+# checks
+global_connect
+check_placement
+check_macros
+check_keepout $keepout
+check_pins_placed
+check_supplies $supply_nets
+check_constraints [file join $results constraints.rpt]
+
+write_stage $results $design
+write_verilog -remove_cells [list $tap_cell] [file join $results $design.v]
+
+# timing on wires extracted with the update's rules
+extract_parasitics -ext_model_file $::env(KIT_RULES)
+write_spef [file join $results $design.spef]
+read_spef [file join $results $design.spef]
+report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fanout} -digits 1 > [file join $results timing.rpt]
+report_checks -path_delay min -group_path_count 10 -digits 1 >> [file join $results timing.rpt]
+report_scene_slacks [file join $results slack.rpt] [dict keys $timing_scenes]
+tee -file [file join $results summary.rpt] {report_design_area}
