@@ -7,7 +7,11 @@ that fails. The plan was corrected for each, and the specification (the
 Barrhead-LPM design plan and interface documents) carries the fix. A second
 reading of the plan against the requirements added findings S1 to S6. The
 reset bridges' change of release 1.1 was reviewed on its own, by a reviewer
-who read only the interface and the patch (findings E1 to E7).
+who read only the interface and the patch (findings E1 to E7). The top's
+re-implementation of release 1.2 was reviewed in two parts: faults P1 to P5,
+shown against the hold-buffer record before the plan's section was written,
+and T1 to T9 from a reviewer who read only the requirements, the interface
+and that section.
 
 The last column names the test or run that covers the finding. The bench runs
 are the ``+test=`` runs of the top-level testbench.
@@ -263,3 +267,132 @@ interface text, each corrected there.
        pin resets either domain.
      - scan shift check of the ECO's netlist (every chain, ``test_mode``
        high)
+
+Top re-implementation
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The tap class's 27 ps is OCV on the whole 266 ps latency at FF, with
+       no common path to credit. Clocking the port registers 16 ps early, as
+       far as the port register skew limit allows at FF, leaves each of 417
+       inputs about 23 ps short and moves the same loss onto the channel
+       registers behind them.
+     - high
+     - Port registers stay at the mean. Each tap input gets a designed delay
+       behind its port buffer, sized at FF and checked at SS, counted in the
+       hold target.
+     - the clock-tree stage's tap delay report; hold and setup of the tap
+       inputs at sign-off
+   * - P2
+     - A commit gate driving 1,317 registers through one ICG is a level
+       deeper than a 32-register staging gate (about 30 ps at FF), so the
+       commit copy's skew returns to about 37 ps however small the OCV.
+     - high
+     - Every gated and free branch of a region has the same depth and
+       matched leaf load, with gates cloned per cluster, and the nominal skew
+       between branches is checked on the routed tree.
+     - ``make check-r2-skew`` on the routed top before the hold stage
+   * - P3
+     - An output port register clocked x early needs about 35 + 0.95x ps
+       from clock to pin at FF; the management outputs fail once x passes
+       about 10 ps, and ``tap_ready`` needs about 69 ps whatever its clock.
+     - medium
+     - Output registers stay at the mean or later; ``tap_ready`` gets a
+       stated delay before its pin.
+     - the clock-tree stage's tap delay report; output hold at sign-off
+   * - P4
+     - 23,400 synthesized cells plus the frozen top's 7,074 others plus about
+       400 tap port buffers is about 30,900 before any hold cell, so a
+       target of 30,000 placed cells cannot follow.
+     - medium
+     - At most 34,000 placed cells and at most 3,000 hold cells, tightened
+       by the budget that the sorted added cells give.
+     - ``make record-added-cells``; the plan's budget table
+   * - P5
+     - The command's frozen placement, netlist, logic and clock-tree kinds
+       fail by design when every standard cell is replaced, and a layers
+       entry for M2 to M7 compares the new signal wires.
+     - medium
+     - The configuration keeps ports, pins, pin order, outline and M8 and M9
+       with their vias; lane origins and orientations, M1 and M2 rails, M7
+       connectors and feed points are compared by the project's own check.
+     - ``make check-r2-layout``
+   * - T1
+     - The tap ports' budget cancels the port registers' latency against an
+       outside register without saying how the constraints show that. With
+       plain port delays on the propagated clock the tap inputs would need
+       about 22 delay cells each.
+     - high
+     - The plan states the model the constraints already use: every port
+       delay counts from the mean arrival of its clock at the top's
+       registers (a reference pin at the mean), so only the OCV of the
+       latency stands against a port path. The management ports follow the
+       same model.
+     - sign-off port budgets and port register skew in both modes
+   * - T2
+     - The hold budget of 3,000 cells is not derived. Tap inputs at three
+       cells each take 1,251, and channel registers into lane inputs take up
+       to 1,696 more if the lanes sit 30 ps late.
+     - medium
+     - The lanes are balanced to the top's mean at both corners, and the
+       budget is counted by class from the hold stage's list of repaired
+       endpoints.
+     - the hold stage's repair list; open while the stage is tuned
+   * - T3
+     - The banned cells are named only at synthesis, while the tree,
+       repairs and hold repair pick their own cells.
+     - medium
+     - Every layout stage reads the update's dont-use list, and the tree and
+       hold repair use named plain buffers.
+     - ``make check-r2-cells`` on the final top
+   * - T4
+     - Hold repair at FF in the functional mode alone could miss a scan hop
+       in shift, and the repaired top gets no setup check after its route.
+     - medium
+     - Scan inputs are timed in function too, so shift adds no hold
+       endpoint; the hold stage routes the touched nets, extracts again and
+       reports setup and hold at SS and FF.
+     - sign-off timing in both modes at SS and FF; the hold stage's reports
+   * - T5
+     - The 900 cells allowed for trees, port buffers and chain buffers are
+       below the tree rules' own lower bound of 933, and the setup line has
+       no basis.
+     - low
+     - The budget table is set from the first build's counts by step.
+     - ``make record-added-cells`` on the final top; open
+   * - T6
+     - Leaf and head counts cannot come from halving, and a gate's head can
+       drive leaves in two regions.
+     - low
+     - Cuts are proportional (ceil(n/16) leaves, ceil(k/6) heads), as the
+       tree script does; heads are to be cut per region.
+     - the tree stage's balance report; open for heads across regions
+   * - T7
+     - Scan order by gate does not follow the clones, which exist only after
+       the tree, so a chain crosses clone branches about 13 times in the
+       committed set.
+     - low
+     - Order by head within a region after the tree.
+     - open
+   * - T8
+     - The section placed the staging and committed sets inconsistently, so
+       the commit pairs across regions cannot be counted.
+     - low
+     - The section states where each set stands after placement.
+     - the skew check's commit and refill pairs
+   * - T9
+     - Region delays built of cells match at FF but leave wire-heavy and
+       cell-heavy regions apart at SS by about 20 ps.
+     - low
+     - The region delays are chosen against both corners at once.
+     - the tree stage's balance report at SS and FF
+

@@ -482,3 +482,190 @@ layouts.
 The ECO is signed off by its own configuration for each level, with the same
 limits, the update's extraction rules at every corner and a table of what it
 keeps from the frozen layout.
+
+Top re-implementation (release 1.2)
+------------------------------------
+
+Release 1.1's top carries about 17,000 hold cells and 6,771 buffers of the kit
+update's setup repair on a synthesized netlist of 22,580 cells. The hold need
+comes from the clock structure and the repair policy. The committed set's gate
+hangs on the first leaf of the register tree and drives a tree of its own,
+while the staging sets' gates sit at the main tree's leaves, so commit and
+refill paths share only 86 to 116 ps of 250 to 290 ps of latency at FF. Scan
+chains stitched by place hop between such branches, and hold was repaired on
+global routes that read about 37 ps more pessimistic than the extracted wires
+on the lane outputs.
+
+Release 1.2 implements the top again from synthesis on the updated kit. It is
+a drop-in replacement for ``lpm_top_eco1``: the same function, ports and
+abstract, with a new netlist, placement, clock tree and repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kept from the kit update's final top
+     - Redesigned
+   * - RTL of release 1.1 and its testbench
+     - synthesis, with the update's dont-use list from the start
+   * - the kit update's lanes, views and GDS
+     - placement of the top's cells
+   * - ports, pins, pin order, die, core, lane placement, keep-out
+     - register trees, clock gates and the lane branch's balance
+   * - power grid (rails, straps, rings, feed points)
+     - scan order, port buffering, setup and hold repair
+
+Synthesis and floorplan
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis reads the update's dont-use list, and so does every layout stage,
+so no full adder, majority cell or fractional-drive inverter or buffer
+appears at any stage and no replacement step runs. The tree and the tap
+delays name their own plain cells. The patched RTL gives 23,663 cells, 7,697 of them registers and 66
+clock gates, against 22,580 with the banned cells. The floorplan script is the
+frozen one with the die taken from the kit update's final top, so the lanes,
+pins, rows, taps and grid are built by the same commands at the same places.
+The project's layout check compares them with that top.
+
+Clock structure
+~~~~~~~~~~~~~~~
+
+Every register of ``clk_core`` and ``clk_mgmt`` hangs from a leaf buffer of
+at most 16 registers, every leaf from a branch head, and every head from the
+last level of its region's trunk. A head is a clock gate, a clone of one, or a
+free branch buffer (``clock_branch_*``) for registers without a gate. Leaves
+are cut from the registers of one gate (or the free registers) in one region
+by recursive bisection along the wider side, with proportional cuts, so that
+n registers give ceil(n/16) leaves of equal counts. Leaves are grouped the
+same way into ceil(k/6) heads, so a head never drives two regions. A gate
+whose leaves need more than one head is cloned, one clone for each head,
+with the clones sharing the gate's enable and test enable. The committed
+set's gate (1,317 registers, 803 of them in the east column and 514 in the
+channels) becomes about 15 clones. Each
+region has one trunk of fanout six, so every head of a region is at the same
+depth. The regions are the west strip (the tap port registers), the channels between
+the lanes (the channel registers of the tap bus, and the staging and
+committed coefficient sets of the even lanes, which placement puts beside
+the lanes they feed) and the east column (the odd lanes' sets and everything
+else).
+
+The clock pin is at mid-height of the west edge, and the east column's centre
+is about 375 um away, so its trunk starts behind five repeaters of 70 um. That
+sets the register tree's latency at about 230 to 270 ps at FF, the least that
+reaches every region with equal-depth branches. The west strip and channels
+start within 150 um and are delayed at their trunk's start to the east
+column's mean with cells of the tree's own threshold voltage, each cell
+chosen for the smaller of the two gaps at SS and FF. The east column's share
+of wire delay does not scale with the corner, so a residue of some ps at SS
+remains between regions and is read from the tree stage's report. The lane branch (a root
+buffer at the clock pin and a balanced tree to the eight lane clock pins) is
+delayed to put the lanes' registers within 30 ps of the top's, counting the
+lanes' own insertion delay of about 141 ps at FF.
+
+Within a region the branches differ only in their last levels. On a trial
+route with the update's extraction, the trunk buffers are sized from the
+region's start down so that the heads below each come to the region's median,
+and then each head and its leaves are sized together for the same. The
+nominal skew between any two branches of a region is budgeted at 5 ps at FF.
+
+.. list-table:: Register pairs at FF
+   :header-rows: 1
+
+   * - Pair
+     - Shared latency
+     - Unshared, each side
+     - OCV skew (10% of unshared)
+   * - commit and refill, same region
+     - root, repeaters, region delay and upper trunk, about 170 to 190 ps
+     - last trunk level, head and leaf, about 60 to 90 ps
+     - 6 to 9 ps
+   * - commit and refill, across regions
+     - root, about 20 ps
+     - 230 to 250 ps
+     - 23 to 25 ps
+   * - tap inputs into port registers
+     - none
+     - the whole latency, about 260 ps
+     - about 26 ps
+   * - top registers into lane inputs
+     - root
+     - the rest of each branch
+     - 20 to 25 ps
+
+A commit or refill pair crosses regions only where placement put a lane's
+staging register and its committed copy on different sides of a lane's edge.
+The skew check reports the commit and refill pairs by region.
+
+Tap ports
+~~~~~~~~~
+
+Every port delay counts from the mean arrival of its clock at the top's
+registers (the constraints name a register at the mean as the reference pin),
+so the outside register is taken to be clocked with the tree's mean
+latency. A port path still shares no clock path with its register, so at FF
+the minimum input delay of 0 stands against about 26 ps of OCV, the
+register's hold time and 8 ps of uncertainty. The management ports follow
+the same model on ``clk_mgmt``. Port registers stay at the mean arrival, since clocking
+them early moves the same loss onto the channel registers behind them and the
+output ports. The clock-tree stage measures each tap input's hold slack at FF
+and puts ``BUFx2`` (13 ps at FF) after its port buffer until the slack reaches
+12 ps, and checks the inputs' setup at SS. ``tap_ready`` leaves a register
+clocked at the mean with a minimum output delay of 0, so it gets a stated chain
+of the same cells before its pin, sized the same way. These cells count as
+hold cells.
+
+Scan order
+~~~~~~~~~~
+
+Chains keep their ports, clocks and lengths (four core chains of 1,747 flops
+and one management chain of 701). Flops are ordered gate by gate, the gates
+up and down 40 um strips by their sinks' centre, and each gate's flops by
+place, so that a chain crosses from one gated branch to another once per gate
+and not at every neighbour. The reset synchronizers' asynchronously cleared
+stages, the far-pin synchronizers included, stay off the chains.
+
+Repair
+~~~~~~
+
+Placement is timing-driven for net weights only and adds no buffers. Design
+repair acts only on nets that break a slew, capacitance or fanout limit.
+Setup repair runs after the clock tree and after global routing, on the
+endpoints that fail at that point, and each stage lists those endpoints and
+the cells it adds. Hold is repaired once, as a scripted ECO stage on the
+routed top with wires extracted under the update's rules, with a margin of
+10 ps at FF, in plain buffers, since the update bans the delay cells.
+
+Budgets
+~~~~~~~
+
+The frozen top's 7,267 cells that are neither synthesized nor hold repair
+(``make record-added-cells``) were made by these steps: 5,841 buffers of the
+timing-driven placement, 437 register tree cells, 36 port buffers, 16 lane
+tree cells, 343 buffers and 139 remapped cells of setup repair, 50 of design
+repair at placement and 375 after detailed routing, and a few chain buffers
+and ties. Release 1.2 drops the placement's buffering and keeps the rest
+within these figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cells
+   * - synthesis
+     - 23,663
+   * - design repair on limit-breaking nets
+     - 4,500
+   * - clock trees, port buffers and chain buffers
+     - 1,200
+   * - setup repair on failing endpoints
+     - 500
+   * - design repair after routing
+     - 400
+   * - hold repair, tap delays included
+     - 3,000
+   * - total placed
+     - 33,300
+
+The long wires between the lanes' outputs and the readout, and between the
+decoder and the lanes' coefficient inputs, cross the die whatever the
+placement, so about 4,300 of the cells are the repeaters that keep their slew
+within limits.
