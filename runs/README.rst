@@ -317,6 +317,26 @@ sign-off command's cell area for a routed run.
      - 0
      - sign-off DRC passes at every level
      - lane 2,914 and 3,527 um2, top 5,536, 6,739 and 6,744 um2 of cells
+   * - r2-1
+     - before ccd47f3
+     - release 1.2's top from synthesis to the hold stage, which stopped on
+       two slew violations after hold repair
+     - -104.7 (own extraction, update's rules)
+     - not recorded
+     - +9.9 after hold repair
+     - 0
+     - 0 router markers
+     - not written
+   * - r2-2
+     - ccd47f3
+     - release 1.2's top to GDS; branch skew check fails (31.2 ps worst pair
+       in the channels)
+     - -68.6 (own extraction, update's rules)
+     - not recorded
+     - +3.6
+     - 0
+     - 0 router markers
+     - 42,362 placed cells
 
 The records below give the cause and the fix behind each change.
 ``signoff.csv`` holds the figures of the last whole sign-off run of each
@@ -336,6 +356,7 @@ level, written by the sign-off command's ``--record``.
    kit-eco
    mutants
    hold-buffers
+   r2
    sram-check
    proofs
    handoff
