@@ -90,16 +90,17 @@ check-r2-clock-slew:
 			line=$$(grep -E '^clock pin slew at most [0-9.]+ at [^ ]+$$' $$session.rpt 2>/dev/null); \
 			slew=$$(echo "$$line" | cut -d' ' -f6); pin=$$(echo "$$line" | cut -d' ' -f8); \
 			if [ "$$status" != 0 ]; then \
-				echo "FAIL $$mode $$corner: the session ended with exit $${status:-unknown}: $$(grep -i error $$session.log 2>/dev/null | tail -1)"; \
+				echo "FAIL $$mode $$corner session: exit $${status:-unknown}, $$(grep -i error $$session.log 2>/dev/null | tail -1)"; \
 				failed=1; \
-			elif [ $$(echo "$$line" | grep -c .) -ne 1 ]; then \
-				echo "FAIL $$mode $$corner: no single clock pin slew line in $$session.rpt"; \
+			fi; \
+			if [ $$(echo "$$line" | grep -c .) -ne 1 ]; then \
+				echo "FAIL $$mode $$corner slew: no single clock pin slew line in $$session.rpt"; \
 				failed=1; \
 			elif awk -v slew=$$slew -v limit=$(R2_SLEW_LIMIT) 'BEGIN { exit !(slew > limit) }'; then \
-				echo "FAIL $$mode $$corner: clock slew $$slew ps at $$pin, over $(R2_SLEW_LIMIT) ps"; \
+				echo "FAIL $$mode $$corner slew: $$slew ps at $$pin, over $(R2_SLEW_LIMIT) ps"; \
 				failed=1; \
 			else \
-				echo "PASS $$mode $$corner: clock slew at most $$slew ps at $$pin, limit $(R2_SLEW_LIMIT) ps"; \
+				echo "PASS $$mode $$corner slew: at most $$slew ps at $$pin, limit $(R2_SLEW_LIMIT) ps"; \
 			fi; \
 		done; \
 	done; \
