@@ -332,8 +332,9 @@ proc heads_below {inst head_names} {
   return $found
 }
 
-# Sizes the trunk buffers of a region from its start down, each so that the mean arrival at the head outputs
-# below it comes closest to the region's median, since the bisection leaves trunk wires of unequal length.
+# Sizes the trunk buffers of a region from its start down, each so that the mean arrival at the leaf outputs
+# below it comes closest to the region's median, since the bisection leaves trunk wires of unequal length and a
+# large gate's clone is slower than a small gate.
 proc balance_trunk {clock region heads scene trunk_cells} {
   set block [ord::get_db_block]
   set head_names {}
@@ -346,7 +347,11 @@ proc balance_trunk {clock region heads scene trunk_cells} {
       dict lappend levels $level $inst
     }
   }
-  set arrivals [lmap head $heads {midway_arrival [head_output [lindex $head 0]] $clock $scene}]
+  set leaves_of {}
+  foreach head $heads {
+    dict set leaves_of [[lindex $head 0] getName] [lindex $head 1]
+  }
+  set arrivals [lmap head $heads {leaf_mean [lindex $head 1] $clock $scene}]
   set target [lindex [lsort -real $arrivals] [expr {[llength $arrivals] / 2}]]
   foreach level [lsort -integer -decreasing [dict keys $levels]] {
     foreach inst [dict get $levels $level] {
@@ -357,7 +362,7 @@ proc balance_trunk {clock region heads scene trunk_cells} {
         swap_cell $inst $cell
         set sum 0.0
         foreach head $below {
-          set sum [expr {$sum + [midway_arrival [head_output $head] $clock $scene]}]
+          set sum [expr {$sum + [leaf_mean [dict get $leaves_of [$head getName]] $clock $scene]}]
         }
         set gap [expr {abs($sum / [llength $below] - $target)}]
         if {$best_gap eq "" || $gap < $best_gap} {
@@ -368,6 +373,179 @@ proc balance_trunk {clock region heads scene trunk_cells} {
       swap_cell $inst $best_cell
     }
   }
-  set arrivals [lmap head $heads {midway_arrival [head_output [lindex $head 0]] $clock $scene}]
-  return [format "trunk: target %.1f, head outputs %.1f to %.1f" $target [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+  set arrivals [lmap head $heads {leaf_mean [lindex $head 1] $clock $scene}]
+  return [format "trunk: target %.1f, leaf outputs %.1f to %.1f" $target [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
+
+proc leaf_mean {leaves clock scene} {
+  set sum 0.0
+  foreach leaf $leaves {
+    set sum [expr {$sum + [midway_arrival [get_pins [$leaf getName]/Y] $clock $scene]}]
+  }
+  return [expr {$sum / [llength $leaves]}]
+}
+
+proc region_leaf_mean {heads clock scene} {
+  set leaves {}
+  foreach head $heads {
+    lappend leaves {*}[lindex $head 1]
+  }
+  return [leaf_mean $leaves $clock $scene]
+}
+
+# Resizes the delay cells in front of a region, one at a time, each to the cell that leaves the smaller of the
+# region's gaps to the reference region at SS and FF, since cells and wire scale differently between corners. A
+# delay cell shifts the whole region, so the gap is read at the region's first trunk buffer.
+proc balance_region_delay {clock region heads start reference_heads cells scenes} {
+  set block [ord::get_db_block]
+  set delays {}
+  foreach inst [$block getInsts] {
+    if {[string match "clock_delay_${clock}_${region}*" [$inst getName]]} {
+      lappend delays $inst
+    }
+  }
+  set start_pin [get_pins [$start getName]/A]
+  set targets {}
+  foreach scene $scenes {
+    set gap [expr {[region_leaf_mean $reference_heads $clock $scene] - [region_leaf_mean $heads $clock $scene]}]
+    dict set targets $scene [expr {[midway_arrival $start_pin $clock $scene] + $gap}]
+  }
+  set before [dict map {scene target} $targets {expr {[midway_arrival $start_pin $clock $scene] - $target}}]
+  for {set round 0} {$round < 2} {incr round} {
+    foreach inst $delays {
+      set best_cell [[$inst getMaster] getName]
+      set best_gap ""
+      foreach cell [concat [list $best_cell] $cells] {
+        swap_cell $inst $cell
+        set gap [tcl::mathfunc::max {*}[lmap scene $scenes {
+          expr {abs([midway_arrival $start_pin $clock $scene] - [dict get $targets $scene])}
+        }]]
+        if {$best_gap eq "" || $gap < $best_gap} {
+          set best_gap $gap
+          set best_cell $cell
+        }
+      }
+      swap_cell $inst $best_cell
+    }
+  }
+  set after [dict map {scene target} $targets {expr {[midway_arrival $start_pin $clock $scene] - $target}}]
+  return [format "%d delay cells, from the reference %s before, %s after" [llength $delays] \
+    [join [lmap {scene value} $before {format "%s %+.1f" $scene $value}] {, }] \
+    [join [lmap {scene value} $after {format "%s %+.1f" $scene $value}] {, }]]
+}
+
+# the same cell in another threshold voltage, which keeps its footprint and pins
+proc vt_variants {master_name vts} {
+  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master_name -> stem vt]} {
+    error "$master_name has no threshold voltage in its name"
+  }
+  return [lmap vt $vts {string cat $stem $vt}]
+}
+
+# the branch heads of a routed tree, {clock {region {{head leaves} ...}}}, found by their names and cells
+proc routed_heads {west east} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set input [[$inst findITerm CLK] getNet]
+      set output [[$inst findITerm GCLK] getNet]
+    } elseif {[string match clock_branch_* [$inst getName]]} {
+      set input [[$inst findITerm A] getNet]
+      set output [[$inst findITerm Y] getNet]
+    } else {
+      continue
+    }
+    set clock ""
+    foreach iterm [$input getITerms] {
+      if {[$iterm isOutputSignal] && [regexp {^clock_trunk_(clk_[a-z]+)_} [[$iterm getInst] getName] -> name]} {
+        set clock $name
+      }
+    }
+    if {$clock eq ""} {
+      error "[$inst getName] hangs from no trunk buffer"
+    }
+    set leaves {}
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend leaves [$iterm getInst]
+      }
+    }
+    set x [lindex [instance_centre $inst] 0]
+    dict lappend found $clock [list [point_region $x $west $east] $inst $leaves]
+  }
+  set heads {}
+  dict for {clock entries} $found {
+    foreach entry $entries {
+      lassign $entry region inst leaves
+      dict update heads $clock regions {
+        dict lappend regions $region [list $inst $leaves]
+      }
+    }
+  }
+  return $heads
+}
+
+# Levels the branches of a region on routed wires by threshold voltage alone, the trunk from its start down and
+# then each head with its leaves, so that no cell moves and no wire changes.
+proc level_branches_by_vt {clock region heads scene vts} {
+  set block [ord::get_db_block]
+  set arrivals [lmap head $heads {head_arrival $head $clock $scene}]
+  set target [lindex [lsort -real $arrivals] [expr {[llength $arrivals] / 2}]]
+  set before [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+
+  # trunk
+  set head_of {}
+  foreach head $heads {
+    dict set head_of [[lindex $head 0] getName] $head
+  }
+  set levels {}
+  foreach inst [$block getInsts] {
+    if {[regexp "^clock_trunk_${clock}_${region}_(\\d+)_\\d+$" [$inst getName] -> level]} {
+      dict lappend levels $level $inst
+    }
+  }
+  foreach level [lsort -integer -decreasing [dict keys $levels]] {
+    foreach inst [dict get $levels $level] {
+      set below [lmap head [heads_below $inst $head_of] {dict get $head_of [$head getName]}]
+      set best_cell [[$inst getMaster] getName]
+      set best_gap ""
+      foreach cell [vt_variants $best_cell $vts] {
+        swap_cell $inst $cell
+        set gap [expr {abs([mean [lmap head $below {head_arrival $head $clock $scene}]] - $target)}]
+        if {$best_gap eq "" || $gap < $best_gap} {
+          set best_gap $gap
+          set best_cell $cell
+        }
+      }
+      swap_cell $inst $best_cell
+    }
+  }
+
+  # heads and their leaves, one threshold voltage for all leaves of a head
+  foreach head $heads {
+    lassign $head inst leaves
+    set head_cell [[$inst getMaster] getName]
+    set leaf_cell [[[lindex $leaves 0] getMaster] getName]
+    set best [list "" $head_cell $leaf_cell]
+    foreach trial_head [vt_variants $head_cell $vts] {
+      foreach trial_leaf [vt_variants $leaf_cell $vts] {
+        swap_cell $inst $trial_head
+        foreach leaf $leaves {
+          swap_cell $leaf $trial_leaf
+        }
+        set gap [expr {abs([head_arrival $head $clock $scene] - $target)}]
+        if {[lindex $best 0] eq "" || $gap < [lindex $best 0]} {
+          set best [list $gap $trial_head $trial_leaf]
+        }
+      }
+    }
+    swap_cell $inst [lindex $best 1]
+    foreach leaf $leaves {
+      swap_cell $leaf [lindex $best 2]
+    }
+  }
+  set arrivals [lmap head $heads {head_arrival $head $clock $scene}]
+  return [format "target %.1f, branches %.1f to %.1f before, %.1f to %.1f after" $target {*}$before \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
 }

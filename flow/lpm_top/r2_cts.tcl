@@ -70,7 +70,8 @@ close $delay_report
 # setup repair on failing endpoints only, each listed before the repair
 write_failing_endpoints [file join $results setup_failing.rpt] slow
 set before [instance_names]
-repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer"
+# the clock tree is left as built
+repair_timing -setup -skip_last_gasp
 write_new_instances [file join $results setup_repair.rpt] $before
 detailed_placement
 global_connect

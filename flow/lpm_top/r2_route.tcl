@@ -23,7 +23,8 @@ report_scene_slacks [file join $results slack_global.rpt] [dict keys $timing_sce
 write_failing_endpoints [file join $results setup_failing.rpt] slow
 set before [instance_names]
 global_route -start_incremental
-repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer"
+# the clock tree is left as built
+repair_timing -setup -skip_last_gasp
 detailed_placement
 global_route -end_incremental -congestion_report_file [file join $results congestion_repaired.rpt]
 write_new_instances [file join $results setup_repair.rpt] $before
@@ -66,6 +67,24 @@ write_verilog -remove_cells [list $tap_cell] [file join $results $design.v]
 extract_parasitics -ext_model_file $::env(KIT_RULES)
 write_spef [file join $results $design.spef]
 read_spef [file join $results $design.spef]
+# branches levelled on the routed wires by threshold voltage, which keeps every cell's place and pins
+set lane_edges {}
+foreach lane [lane_instances [expr {$lane_columns * $lane_rows}]] {
+  set box [$lane getBBox]
+  lappend lane_edges [$box xMin] [$box xMax]
+}
+set west [tcl::mathfunc::min {*}$lane_edges]
+set east [tcl::mathfunc::max {*}$lane_edges]
+set level_report [open [file join $results level.rpt] w]
+dict for {clock regions} [routed_heads $west $east] {
+  dict for {region heads} $regions {
+    puts $level_report "$clock $region [llength $heads] heads: [level_branches_by_vt $clock $region $heads fast $tree_vts]"
+  }
+}
+close $level_report
+write_stage $results $design
+write_verilog -remove_cells [list $tap_cell] [file join $results $design.v]
+
 report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fanout} -digits 1 > [file join $results timing.rpt]
 report_checks -path_delay min -group_path_count 10 -digits 1 >> [file join $results timing.rpt]
 report_scene_slacks [file join $results slack.rpt] [dict keys $timing_scenes]

@@ -24,3 +24,6 @@ set tap_delay_cell BUFx2_ASAP7_75t_R
 set tap_hold_margin 12
 # delay in front of a region in the tree's own threshold voltage, so that it scales as the tree does between corners
 set region_delay_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+# on the trial route the region delays are resized among threshold voltages, whose delays scale differently
+set region_delay_swap_cells {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_SL BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_R}
+set tree_vts {SL L R}

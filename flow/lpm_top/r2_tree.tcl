@@ -82,6 +82,7 @@ proc region_gap {heads clock latest} {
 
 estimate_parasitics -placement
 set balance [open [file join $results balance.rpt] w]
+set reference_regions {}
 dict for {clock tree} $trees {
   lassign $tree regions starts root
   set region_means {}
@@ -96,6 +97,7 @@ dict for {clock tree} $trees {
     }
   }
   set latest [dict get $region_means $latest_region]
+  dict set reference_regions $clock $latest_region
   set latest_scenes {}
   foreach scene {slow fast} {
     dict set latest_scenes $scene [region_mean [dict get $regions $latest_region] $clock $scene]
@@ -149,6 +151,13 @@ dict for {clock tree} $trees {
       puts $balance "$clock $region [llength $heads] heads, $line"
     }
     puts $balance [format "%s %s mean %.1f" $clock $region [region_mean $heads $clock]]
+  }
+  set reference [dict get $reference_regions $clock]
+  dict for {region heads} $regions {
+    if {$region ne $reference} {
+      puts $balance "$clock $region against $reference: [balance_region_delay $clock $region $heads \
+        [dict get $starts $region] [dict get $regions $reference] $region_delay_swap_cells {slow fast}]"
+    }
   }
 }
 
