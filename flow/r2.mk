@@ -32,7 +32,7 @@ R2_LANE_VIEWS = $(KIT_LANE_VIEWS)
 R2_LANE_VIEW_FILES = $(KIT_TOP_LANE_VIEW_FILES)
 R2_ENV = LANE_LEF=$(R2_LANE_VIEWS)/lpm_lane.lef LANE_VIEWS=$(R2_LANE_VIEWS) LANE_LIB=$(R2_LANE_VIEWS)/lpm_lane_SS.lib \
 	KIT_DONT_USE=$(KIT_UPDATE)/dont_use.txt LAYER_RC=$(KIT_UPDATE)/layer_rc.tcl KIT_RULES=$(KIT_UPDATE)/rcx_patterns.rules
-R2_COMMON = $(TOP_COMMON) flow/lib/gate_scan.tcl $(TOP_FLOW)/r2_setup.tcl $(TOP_FLOW)/r2_settings.tcl $(KIT_UPDATE_OUTPUTS) \
+R2_COMMON = $(TOP_COMMON) flow/lib/gate_scan.tcl flow/lib/register_tree.tcl $(TOP_FLOW)/r2_setup.tcl $(TOP_FLOW)/r2_settings.tcl $(KIT_UPDATE_OUTPUTS) \
 	$(R2_LANE_VIEW_FILES)
 
 # run a stage script: $(call r2_step,SCRIPT,FOLDER,LOG,ENVIRONMENT)

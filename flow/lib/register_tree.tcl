@@ -30,22 +30,26 @@ proc move_pin {iterm net} {
   $iterm connect $net
 }
 
-# items are {key x y}; balanced groups of at most size, cut along the wider side each time
-proc bisect_groups {items size} {
+# items are {key x y}; balanced groups of at most size, cut along the wider side each time, and where span is
+# given, cut again until no group is wider or taller than it
+proc bisect_groups {items size {span ""}} {
   set count [llength $items]
   set parts [expr {($count + $size - 1) / $size}]
-  if {$parts <= 1} {
-    return [list $items]
-  }
   set xs [lmap item $items {lindex $item 1}]
   set ys [lmap item $items {lindex $item 2}]
   set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set tall [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$span ne "" && $count > 1 && max($wide, $tall) > $span} {
+    set parts [expr {max($parts, 2)}]
+  }
+  if {$parts <= 1} {
+    return [list $items]
+  }
   set sorted [lsort -real -index [expr {$wide >= $tall ? 1 : 2}] $items]
   set left_parts [expr {$parts / 2}]
   set cut [expr {($count * $left_parts + $parts / 2) / $parts}]
-  return [concat [bisect_groups [lrange $sorted 0 [expr {$cut - 1}]] $size] \
-    [bisect_groups [lrange $sorted $cut end] $size]]
+  return [concat [bisect_groups [lrange $sorted 0 [expr {$cut - 1}]] $size $span] \
+    [bisect_groups [lrange $sorted $cut end] $size $span]]
 }
 
 proc items_centre {items} {
@@ -117,6 +121,7 @@ proc build_register_tree {clock settings west east} {
   set trunk_cell [dict get $settings trunk_cell]
   set repeater_cell [dict get $settings repeater_cell]
   set repeater_length [expr {[dict get $settings repeater_length] * $dbu}]
+  set trunk_span [expr {[dict get $settings trunk_span] * $dbu}]
 
   # leaves and heads
   set heads {}
@@ -199,7 +204,9 @@ proc build_register_tree {clock settings west east} {
     while {[llength $nodes] > 1 || $level == 0} {
       set next {}
       set index 0
-      foreach group [bisect_groups $nodes $trunk_size] {
+      # the last level drives the heads' clock pins, so its nets are kept short for their slew
+      set span [expr {$level == 0 ? $trunk_span : ""}]
+      foreach group [bisect_groups $nodes $trunk_size $span] {
         lassign [items_centre $group] x y
         set buffer [tree_cell clock_trunk_${clock}_${region}_${level}_$index $trunk_cell $x $y]
         set net [tree_net [$buffer getName]]
@@ -456,9 +463,10 @@ proc routed_heads {west east} {
     } else {
       continue
     }
+    # the trunk buffer that drives a head names its clock and region
     set clock ""
     foreach iterm [$input getITerms] {
-      if {[$iterm isOutputSignal] && [regexp {^clock_trunk_(clk_[a-z]+)_} [[$iterm getInst] getName] -> name]} {
+      if {[$iterm isOutputSignal] && [regexp {^clock_trunk_(clk_[a-z]+)_([a-z]+)_} [[$iterm getInst] getName] -> name region]} {
         set clock $name
       }
     }
@@ -471,8 +479,7 @@ proc routed_heads {west east} {
         lappend leaves [$iterm getInst]
       }
     }
-    set x [lindex [instance_centre $inst] 0]
-    dict lappend found $clock [list [point_region $x $west $east] $inst $leaves]
+    dict lappend found $clock [list $region $inst $leaves]
   }
   set heads {}
   dict for {clock entries} $found {
@@ -487,12 +494,35 @@ proc routed_heads {west east} {
 }
 
 # Levels the branches of a region on routed wires by threshold voltage alone, the trunk from its start down and
-# then each head with its leaves, so that no cell moves and no wire changes.
-proc level_branches_by_vt {clock region heads scene vts} {
+# then each head with its leaves, so that no cell moves and no wire changes. A branch is judged at FF and at SS,
+# where delays run about twice as long, since threshold voltages scale differently between corners.
+proc branch_gap {head clock targets} {
+  set gaps {}
+  dict for {scene target} $targets {
+    set weight [expr {$scene eq "slow" ? 0.5 : 1.0}]
+    lappend gaps [expr {$weight * abs([head_arrival $head $clock $scene] - $target)}]
+  }
+  return [tcl::mathfunc::max {*}$gaps]
+}
+
+proc branches_gap {heads clock targets} {
+  set gaps {}
+  dict for {scene target} $targets {
+    set weight [expr {$scene eq "slow" ? 0.5 : 1.0}]
+    lappend gaps [expr {$weight * abs([mean [lmap head $heads {head_arrival $head $clock $scene}]] - $target)}]
+  }
+  return [tcl::mathfunc::max {*}$gaps]
+}
+
+proc level_branches_by_vt {clock region heads scenes vts} {
   set block [ord::get_db_block]
-  set arrivals [lmap head $heads {head_arrival $head $clock $scene}]
-  set target [lindex [lsort -real $arrivals] [expr {[llength $arrivals] / 2}]]
-  set before [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+  set targets {}
+  set before {}
+  foreach scene $scenes {
+    set arrivals [lmap head $heads {head_arrival $head $clock $scene}]
+    dict set targets $scene [lindex [lsort -real $arrivals] [expr {[llength $arrivals] / 2}]]
+    lappend before [format "%s %.1f to %.1f" $scene [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+  }
 
   # trunk
   set head_of {}
@@ -512,7 +542,7 @@ proc level_branches_by_vt {clock region heads scene vts} {
       set best_gap ""
       foreach cell [vt_variants $best_cell $vts] {
         swap_cell $inst $cell
-        set gap [expr {abs([mean [lmap head $below {head_arrival $head $clock $scene}]] - $target)}]
+        set gap [branches_gap $below $clock $targets]
         if {$best_gap eq "" || $gap < $best_gap} {
           set best_gap $gap
           set best_cell $cell
@@ -534,7 +564,7 @@ proc level_branches_by_vt {clock region heads scene vts} {
         foreach leaf $leaves {
           swap_cell $leaf $trial_leaf
         }
-        set gap [expr {abs([head_arrival $head $clock $scene] - $target)}]
+        set gap [branch_gap $head $clock $targets]
         if {[lindex $best 0] eq "" || $gap < [lindex $best 0]} {
           set best [list $gap $trial_head $trial_leaf]
         }
@@ -545,7 +575,10 @@ proc level_branches_by_vt {clock region heads scene vts} {
       swap_cell $leaf [lindex $best 2]
     }
   }
-  set arrivals [lmap head $heads {head_arrival $head $clock $scene}]
-  return [format "target %.1f, branches %.1f to %.1f before, %.1f to %.1f after" $target {*}$before \
-    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+  set after {}
+  foreach scene $scenes {
+    set arrivals [lmap head $heads {head_arrival $head $clock $scene}]
+    lappend after [format "%s %.1f to %.1f" $scene [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+  }
+  return "branches [join $before {, }] before, [join $after {, }] after"
 }
