@@ -374,8 +374,9 @@ Top re-implementation
        drive leaves in two regions.
      - low
      - Cuts are proportional (ceil(n/16) leaves, ceil(k/6) heads), as the
-       tree script does; heads are to be cut per region.
-     - the tree stage's balance report; open for heads across regions
+       tree script does, and a gate's registers are cut per region first, so
+       that no head drives two regions.
+     - the tree stage's balance report and the branch skew check's tables
    * - T7
      - Scan order by gate does not follow the clones, which exist only after
        the tree, so a chain crosses clone branches about 13 times in the
@@ -393,6 +394,9 @@ Top re-implementation
      - Region delays built of cells match at FF but leave wire-heavy and
        cell-heavy regions apart at SS by about 20 ps.
      - low
-     - The region delays are chosen against both corners at once.
-     - the tree stage's balance report at SS and FF
+     - The region delays are chosen against both corners at once on
+       estimates, then resized among threshold voltages on the trial route
+       for the smaller gap at SS and FF, and the routed branches are levelled
+       at both corners.
+     - the tree stage's balance report at SS and FF; flat timing at SS
 

@@ -561,10 +561,17 @@ buffer at the clock pin and a balanced tree to the eight lane clock pins) is
 delayed to put the lanes' registers within 30 ps of the top's, counting the
 lanes' own insertion delay of about 141 ps at FF.
 
-Within a region the branches differ only in their last levels. On a trial
-route with the update's extraction, the trunk buffers are sized from the
-region's start down so that the heads below each come to the region's median,
-and then each head and its leaves are sized together for the same. The
+Within a region the branches differ only in their last levels. The trunk's
+last level drives the heads' clock pins, so its groups are cut until none
+spans more than 60 um, which keeps the slew at a gate's clock pin within the
+limit in the long channels. On a trial route with the update's extraction,
+the region delays are resized among threshold voltages for the smaller gap at
+SS and FF, the trunk buffers are sized from the region's start down so that
+the leaves below each come to the region's median, and then each head and its
+leaves are sized together for the same. The trial route's wires are removed,
+and after the real routing every branch is levelled once more on the
+extracted wires by threshold voltage alone (trunk, head and leaves), judged
+at FF and at SS, which keeps every cell's footprint and every wire. The
 nominal skew between any two branches of a region is budgeted at 5 ps at FF.
 
 .. list-table:: Register pairs at FF
@@ -608,7 +615,10 @@ the same model on ``clk_mgmt``. Port registers stay at the mean arrival, since c
 them early moves the same loss onto the channel registers behind them and the
 output ports. The clock-tree stage measures each tap input's hold slack at FF
 and puts ``BUFx2`` (13 ps at FF) after its port buffer until the slack reaches
-12 ps, and checks the inputs' setup at SS. ``tap_ready`` leaves a register
+22 ps, and checks the inputs' setup at SS. The margin covers the 10 ps by
+which the extracted wires of a routed top read the tap inputs' hold worse
+than the placement's estimate did (median slack 2.0 ps against the 12 ps that
+the first sizing aimed for, in run r2-4). ``tap_ready`` leaves a register
 clocked at the mean with a minimum output delay of 0, so it gets a stated chain
 of the same cells before its pin, sized the same way. These cells count as
 hold cells.
