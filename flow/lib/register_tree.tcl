@@ -16,8 +16,9 @@ proc tree_cell {name master x y} {
   return $inst
 }
 
+# a net takes its driver's name with a suffix, since a netlist cannot give a wire and a cell one name
 proc tree_net {name} {
-  set net [odb::dbNet_create [ord::get_db_block] $name]
+  set net [odb::dbNet_create [ord::get_db_block] ${name}_clock]
   if {$net eq "NULL"} {
     error "could not create net $name"
   }
@@ -122,6 +123,8 @@ proc build_register_tree {clock settings west east} {
   set repeater_cell [dict get $settings repeater_cell]
   set repeater_length [expr {[dict get $settings repeater_length] * $dbu}]
   set trunk_span [expr {[dict get $settings trunk_span] * $dbu}]
+  set leaf_span [expr {[dict get $settings leaf_span] * $dbu}]
+  set head_span [expr {[dict get $settings head_span] * $dbu}]
 
   # leaves and heads
   set heads {}
@@ -137,14 +140,14 @@ proc build_register_tree {clock settings west east} {
     set item_sets [dict values $by_region]
     set clone 0
     foreach items $item_sets {
-      set leaves [bisect_groups $items $leaf_size]
+      set leaves [bisect_groups $items $leaf_size $leaf_span]
       set leaf_items {}
       set index 0
       foreach leaf $leaves {
         lappend leaf_items [list $index {*}[items_centre $leaf]]
         incr index
       }
-      foreach group [bisect_groups $leaf_items $head_size] {
+      foreach group [bisect_groups $leaf_items $head_size $head_span] {
         lassign [items_centre $group] x y
         if {$gate eq ""} {
           set head [tree_cell clock_branch_${clock}_$free_count $free_head_cell $x $y]

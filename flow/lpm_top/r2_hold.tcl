@@ -18,7 +18,7 @@ set results $::env(RESULTS_DIR)
 read_spef $::env(ROUTE_SPEF)
 report_scene_slacks [file join $results slack_before.rpt] [dict keys $timing_scenes]
 set out [open [file join $results hold_failing.rpt] w]
-foreach end [find_timing_paths -path_delay min -scenes fast -group_path_count 100000 -endpoint_path_count 1 -slack_max $hold_margin] {
+foreach end [find_timing_paths -path_delay min -scenes fast -group_path_count 100000 -endpoint_path_count 1 -slack_max $r2_hold_margin] {
   puts $out [format "%s %s %.1f" [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]] \
     [get_property $end slack]]
 }
@@ -27,7 +27,7 @@ close $out
 # one round of hold repair in plain buffers, then the touched nets are routed again
 set before [instance_names]
 global_route -start_incremental
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $r2_hold_margin
 
 # hold buffers can load a net past its slew limit, so limits are repaired once more
 unset_case_analysis [get_ports {scan_en test_mode}]

@@ -8,7 +8,7 @@ set unscanned_flops {*.u_sync.sync_stage* *.u_far_sync.sync_stage*}
 set register_tree {
   leaf_size 16 head_size 6 trunk_size 6 leaf_cell BUFx4_ASAP7_75t_L free_head_cell BUFx6f_ASAP7_75t_L
   trunk_cell BUFx12f_ASAP7_75t_L repeater_cell BUFx12f_ASAP7_75t_L repeater_length 70 root_cell BUFx16f_ASAP7_75t_L
-  core_margin 1.08 trunk_span 60
+  core_margin 1.08 trunk_span 60 leaf_span 30 head_span 60
 }
 set tree_clocks {clk_core clk_mgmt}
 set gate_head_cells {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
@@ -19,9 +19,12 @@ set region_tolerance 3
 set region_delay_limit 16
 set trunk_cells {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 
-# tap inputs and tap_ready, sized at FF
+# tap inputs and tap_ready, sized at FF in the clock-tree stage
 set tap_delay_cell BUFx2_ASAP7_75t_R
 set tap_hold_margin 22
+
+# hold repair aims 2 ps past the 10 ps margin, which the routing of its own buffers takes back
+set r2_hold_margin 12
 # delay in front of a region in the tree's own threshold voltage, so that it scales as the tree does between corners
 set region_delay_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 # on the trial route the region delays are resized among threshold voltages, whose delays scale differently
