@@ -1,12 +1,12 @@
 # the run records' tables that come from the layouts, written again from the databases in build/ as they stand
-.PHONY: record-hold-buffers record-added-cells
+.PHONY: record-hold-buffers record-hold-buffers-r2 record-added-cells
 
 HOLDBUF = build/holdbuf
 
 record-hold-buffers: PNR_THREADS = 2
 
 record-hold-buffers:
-	@rm -rf $(HOLDBUF)
+	@rm -rf $(HOLDBUF)/frozen $(HOLDBUF)/eco
 	@mkdir -p $(HOLDBUF)/frozen $(HOLDBUF)/eco
 	@for mode in func shift; do \
 		env THREADS=$(PNR_THREADS) CORNER=FF MODE=$$mode PARASITICS=$(TOP_FINAL_SPEF) DB=$(TOP_FINAL_DB) \
@@ -33,6 +33,43 @@ record-hold-buffers:
 	python3 scripts/eco_buffers.py $(HOLDBUF)/eco --eco-slack $(KIT_TOP)/slack_global.rpt \
 		--routed-spef $(KIT_TOP)/routed.spef --slew 60 > $(HOLDBUF)/eco/tables.rst
 	@echo "record-hold-buffers: tables in $(HOLDBUF)/frozen/tables.rst and $(HOLDBUF)/eco/tables.rst"
+
+# release 1.2's hold cells in the same classes, beside the frozen top's figures as its record gives them
+# its stages are rebuilt in place, so their files are first copied together, each stage checked against the
+# database that the next one was built from, and the sessions read the copies
+R2_HOLDBUF = $(HOLDBUF)/r2
+R2_HOLDBUF_INPUTS = $(R2_HOLDBUF)/inputs
+R2_HOLD_NAMES = ^(hold|tap_delay|ready_delay)[0-9]+$$
+R2_DESIGNED_DELAY = ^(tap|ready)_delay[0-9]+$$
+R2_HOLDBUF_ENV = THREADS=$(PNR_THREADS) CORNER=FF DB=$(R2_HOLDBUF_INPUTS)/final/lpm_top.odb LANE_VIEWS=$(R2_LANE_VIEWS) \
+	'HOLD_NAMES=$(R2_HOLD_NAMES)' 'DESIGNED_DELAY=$(R2_DESIGNED_DELAY)' RESULTS_DIR=$(R2_HOLDBUF)
+
+record-hold-buffers-r2: PNR_THREADS = 2
+
+record-hold-buffers-r2:
+	@rm -rf $(R2_HOLDBUF)
+	@mkdir -p $(R2_HOLDBUF)
+	python3 scripts/hold_buffers.py snapshot $(R2_HOLDBUF_INPUTS) \
+		--stages placement=$(R2_TOP)/place tree=$(R2_TOP)/tree cts=$(R2_TOP)/cts routing=$(R2_TOP)/route \
+			hold=$(R2_TOP)/hold final=$(R2_FINAL) \
+		--take $(addprefix $(R2_TOP)/,place/lpm_top.v cts/lpm_top.v route/lpm_top.v hold/lpm_top.v hold/lpm_top.spef \
+			hold/hold_repair.rpt hold/hold_failing.rpt) $(R2_FINAL)/lpm_top.odb \
+		--take-current $(R2_TOP)/cts/tap_delay.rpt $(R2_TOP)/hold/tap_delay.rpt
+	@for mode in func shift; do \
+		env $(R2_HOLDBUF_ENV) MODE=$$mode PARASITICS=$(R2_HOLDBUF_INPUTS)/hold/lpm_top.spef SDC=constraints/lpm_top/$$mode.sdc \
+			$(PNR_RUN) scripts/hold_buffers.tcl > $(R2_HOLDBUF)/$${mode}_FF.log 2>&1 \
+			|| { tail -5 $(R2_HOLDBUF)/$${mode}_FF.log; exit 1; }; \
+	done
+	@env $(R2_HOLDBUF_ENV) MODE=func PARASITICS=global LAYER_RC=$(KIT_UPDATE)/layer_rc.tcl SDC=constraints/lpm_top/func.sdc \
+		$(PNR_RUN) scripts/hold_buffers.tcl > $(R2_HOLDBUF)/func_FF_global.log 2>&1 || { tail -5 $(R2_HOLDBUF)/func_FF_global.log; exit 1; }
+	python3 scripts/hold_buffers.py $(R2_HOLDBUF) --liberty $(ASAP7_LIB) --margin 10 \
+		--stages placement=$(R2_HOLDBUF_INPUTS)/placement/lpm_top.v "clock tree=$(R2_HOLDBUF_INPUTS)/cts/lpm_top.v" \
+			routing=$(R2_HOLDBUF_INPUTS)/routing/lpm_top.v --last-stage "hold stage" --hold-names '$(R2_HOLD_NAMES)' \
+		--repair-report $(R2_HOLDBUF_INPUTS)/hold/hold_repair.rpt --failing $(R2_HOLDBUF_INPUTS)/hold/hold_failing.rpt \
+		--designed-delay "clock tree=$(R2_HOLDBUF_INPUTS)/cts/tap_delay.rpt" "hold stage=$(R2_HOLDBUF_INPUTS)/hold/tap_delay.rpt" \
+		--before runs/hold-buffers.rst > $(R2_HOLDBUF)/tables.new || { rm -f $(R2_HOLDBUF)/tables.new; exit 1; }
+	@mv $(R2_HOLDBUF)/tables.new $(R2_HOLDBUF)/tables.rst
+	@echo "record-hold-buffers-r2: tables in $(R2_HOLDBUF)/tables.rst"
 
 # the top's cells by the step that made them, from the stage DEFs and netlists
 ADDED_CELLS = build/added_cells

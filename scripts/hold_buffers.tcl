@@ -18,13 +18,38 @@ read_checked_sdc $::env(SDC)
 # extracted wires, or global routes as hold repair saw them in the routing stage
 set session ${mode}_$corner
 if {$::env(PARASITICS) eq "global"} {
-  set_wire_values
+  # a top on the kit update reads the update's layer values, as its own stages do
+  if {[info exists ::env(LAYER_RC)]} {
+    source $::env(LAYER_RC)
+    set_wire_rc -clock -layer M5
+  } else {
+    set_wire_values
+  }
   set_routing_layers -signal $min_routing_layer-$max_routing_layer
   global_route
   estimate_parasitics -global_routing
   set session ${session}_global
 } else {
   read_spef $::env(PARASITICS)
+  # a SPEF of another build leaves nets without wires, which would time as ideal, while drivers of no net need none
+  sta::with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+  if {![regexp {Found \d+ unannotated drivers.(.*)Found (\d+) partially unannotated drivers} $annotation -> pins partial]} {
+    error "no annotation count after reading $::env(PARASITICS)"
+  }
+  set unwired {}
+  foreach pin $pins {
+    set iterm [[ord::get_db_block] findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {[llength [$net getBTerms]] > 0 || [llength [lmap sink [$net getITerms] {expr {[$sink isInputSignal] ? 1 : [continue]}}]] > 0} {
+      lappend unwired $pin
+    }
+  }
+  if {[llength $unwired] + $partial > 0} {
+    error "$::env(PARASITICS) leaves [llength $unwired] driven nets without wires and $partial in part, [lindex $unwired 0] first"
+  }
 }
 set block [ord::get_db_block]
 set results $::env(RESULTS_DIR)
@@ -92,13 +117,19 @@ proc write_lanes {path corner} {
 }
 
 # hold buffers by cell and by the name that hold repair gives
+# a top on the kit update has no delay cells, so its hold cells go by name alone and a delay cell there is an error
 set hold_pattern [lindex $hold_cells 0]
+set by_master [expr {![info exists ::env(HOLD_NAMES)]}]
+set hold_names [expr {$by_master ? {^hold\d+$} : $::env(HOLD_NAMES)}]
 set buffers {}
 set cells {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   dict incr cells $master
-  if {[string match $hold_pattern $master] || [regexp {^hold\d+$} [$inst getName]]} {
+  if {!$by_master && [string match $hold_pattern $master]} {
+    error "[$inst getName] is a $master, a delay cell that this top should not hold"
+  }
+  if {($by_master && [string match $hold_pattern $master]) || [regexp $hold_names [$inst getName]]} {
     lappend buffers $inst
   }
 }
@@ -111,6 +142,59 @@ dict for {master count} $cells {
   puts $out [format "%s\t%d\t%.6f\t%d" $master $count [master_area $lib_master] [$lib_master isBlock]]
 }
 close $out
+
+# the port that each designed delay cell serves, through the port buffer and the hold cells on the way
+proc chain_port {inst pattern direction} {
+  set seen {}
+  while {![dict exists $seen [$inst getName]]} {
+    dict set seen [$inst getName] 1
+    set iterm [$inst findITerm [expr {$direction eq "back" ? "A" : "Y"}]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      return ""
+    }
+    set net [$iterm getNet]
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set next ""
+    foreach other [$net getITerms] {
+      set name [[$other getInst] getName]
+      if {[regexp $pattern $name] || [string match port_buffer* $name]} {
+        if {($direction eq "back" && [$other isOutputSignal]) || ($direction ne "back" && [$other isInputSignal])} {
+          set next [$other getInst]
+        }
+      }
+    }
+    if {$next eq ""} {
+      return ""
+    }
+    set inst $next
+  }
+  return ""
+}
+
+if {[info exists ::env(DESIGNED_DELAY)]} {
+  set out [open [file join $results designed_delay.tsv] w]
+  set designed 0
+  foreach inst $buffers {
+    if {![regexp $::env(DESIGNED_DELAY) [$inst getName]]} {
+      continue
+    }
+    set port [chain_port $inst $hold_names back]
+    if {$port eq ""} {
+      set port [chain_port $inst $hold_names forward]
+    }
+    if {$port eq ""} {
+      error "[$inst getName] reaches no port through buffers"
+    }
+    puts $out [join [list [$inst getName] [[$inst getMaster] getName] $port] "\t"]
+    incr designed
+  }
+  close $out
+  if {$designed == 0} {
+    error "no designed delay cell in $::env(DB)"
+  }
+}
 
 # each buffer's endpoints, and each endpoint's buffers
 set reached {}
