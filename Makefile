@@ -107,18 +107,18 @@ $(LANE)/equiv/placed.pass: $(LANE)/equiv/placed.sha
 FORCE:
 
 # whole sign-off: every level from the committed files to GDS, the kit update's ECO on the frozen levels, the
-# reset bridges' functional ECO on the kit update's top, the sign-off command's release bars at each level, the
-# project's own checks, and last the hand-off folders, each timed alone; every step runs, and the target fails
-# unless each level says SIGNOFF PASS, every own check passes and the hand-off is complete, since a level that is
-# open on listed misses exits 0
+# reset bridges' functional ECO on the kit update's top, release 1.2's top built again from synthesis, the sign-off
+# command's release bars at each level, the project's own checks, and last the hand-off folders, each timed alone;
+# every step runs, and the target fails unless each level says SIGNOFF PASS, every own check passes and the
+# hand-off is complete, since a level that is open on listed misses exits 0
 # the lanes run first, because each top's run reads its lane's verdict; the frozen and the kit update's level of
-# each kind run side by side, then the functional ECO's top with the own checks beside it; a round shares the
-# cores among its levels
+# each kind run side by side, then the functional ECO's top and release 1.2's top with the own checks beside them;
+# a round shares the cores among its levels
 SIGNOFF_CORE_TOTAL = 14
 SIGNOFF_CORE_MAX = 7
 SIGNOFF_FLAGS = --release
 SIGNOFF_LOGS = build/signoff/logs
-SIGNOFF_ROUNDS = "lpm_lane lpm_lane_kit" "lpm_top lpm_top_kit" "lpm_top_eco1"
+SIGNOFF_ROUNDS = "lpm_lane lpm_lane_kit" "lpm_top lpm_top_kit" "lpm_top_eco1 lpm_top_r2"
 FROZEN_OWN_CHECKS = check-lane-floorplan check-scan-lane check-scan-top check-reset check-sram check-flat check-targets
 
 .PHONY: signoff
@@ -128,8 +128,10 @@ signoff: all gds-top
 	@failed=""; \
 	$(MAKE) --no-print-directory kit-eco || failed="$$failed kit-eco"; \
 	$(MAKE) --no-print-directory eco1-synth eco1-gds || failed="$$failed eco1"; \
-	last=$(lastword $(SIGNOFF_ROUNDS)); \
-	for round in $(SIGNOFF_ROUNDS); do \
+	$(MAKE) --no-print-directory r2-synth r2-gds || failed="$$failed r2"; \
+	rounds=($(SIGNOFF_ROUNDS)); \
+	last=$${rounds[-1]}; \
+	for round in "$${rounds[@]}"; do \
 		cores=$$(( $(SIGNOFF_CORE_TOTAL) / $$(echo $$round | wc -w) )); \
 		[ $$cores -le $(SIGNOFF_CORE_MAX) ] || cores=$(SIGNOFF_CORE_MAX); \
 		for level in $$round; do \
@@ -149,4 +151,4 @@ signoff: all gds-top
 	$(MAKE) --no-print-directory handoff check-handoff HANDOFF_SIGNOFF=build/signoff HANDOFF_CHECK_LOGS=$(SIGNOFF_LOGS) \
 		|| failed="$$failed handoff"; \
 	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi; \
-	echo "signoff: every level and every own check passed, both ECOs too, and the hand-off is complete"
+	echo "signoff: every level and every own check passed, both ECOs and release 1.2's top too, and the hand-off is complete"

@@ -286,7 +286,7 @@ def compare_folder(folder, configuration, timing, rows, faults):
 
 # the update's rules raise wire capacitance by 6 to 12%, while the router's extraction and the sign-off
 # command's differ by a near constant factor between databases, so each folder's SPEF is held to the
-# sign-off's figure of its own database, and each ECO folder's ratio to the frozen one's
+# sign-off's figure of its own database, and each later folder's ratio to the frozen one's
 def spef_ratios(folder, configurations):
     ratios = {}
     for level, configuration in configurations.items():
@@ -320,6 +320,8 @@ def command_compare(args):
     ecos = [(args.eco, args.eco_top, args.eco_lane)]
     if args.eco1:
         ecos.append((args.eco1, args.eco1_top, args.eco1_lane))
+    if args.r2:
+        ecos.append((args.r2, args.r2_top, args.r2_lane))
     for folder in [args.frozen] + [eco[0] for eco in ecos]:
         try:
             check_sums(folder)
@@ -362,7 +364,7 @@ def command_compare(args):
     if spef_rows:
         lines.append("")
         lines.append("SPEF capacitance over sign-off's extraction of the same database, pF")
-        lines.append(f"{'folder':<8} {'level':<9} {'frozen':>25} {'ECO':>25} {'drift':>7}  result")
+        lines.append(f"{'folder':<8} {'level':<9} {'frozen':>25} {'this folder':>25} {'drift':>7}  result")
         for name, level, frozen_row, eco_row, drift, verdict in spef_rows:
             lines.append(f"{name:<8} {level:<9} {frozen_row[0]:7.3f}/{frozen_row[1]:7.3f}={frozen_row[2]:6.4f} "
                          f"{eco_row[0]:7.3f}/{eco_row[1]:7.3f}={eco_row[2]:6.4f} {drift:+7.2%}  {verdict}")
@@ -403,6 +405,9 @@ def main():
     compare.add_argument("--eco1", help="the reset bridges' ECO folder, timed and held to the frozen one as the other is")
     compare.add_argument("--eco1-top", default="lpm_top_eco1")
     compare.add_argument("--eco1-lane", default="lpm_lane_kit")
+    compare.add_argument("--r2", help="release 1.2's folder, timed and held to the frozen one as the others are")
+    compare.add_argument("--r2-top", default="lpm_top_r2")
+    compare.add_argument("--r2-lane", default="lpm_lane_kit")
     compare.add_argument("--spef-drift", type=float, default=0.02)
     compare.add_argument("--out")
 
