@@ -95,12 +95,14 @@ Hand-off views
 
 ``make handoff`` writes one folder of views for each database:
 ``build/handoff/frozen`` for the frozen database, ``build/handoff/kit_eco``
-for the database after the kit update's ECO, and ``build/handoff/eco1`` for
+for the database after the kit update's ECO, ``build/handoff/eco1`` for
 the database after the reset bridges' functional ECO, which is the one to
-integrate on the updated kit. Only ``eco1`` keeps the interface's rule for
-overlapping resets. That ECO changes the top of the kit update's database and
-keeps its lanes, so the lane's files of ``eco1`` are those of ``kit_eco``.
-All three folders hold the same files, each taken from its own database as the
+integrate on the updated kit, and ``build/handoff/r2`` for release 1.2's top,
+implemented again from synthesis of the patched RTL on the updated kit. Only
+``eco1`` and ``r2`` keep the interface's rule for overlapping resets. Both
+change only the top of the kit update's database and keep its lanes, so the
+lane's files of ``eco1`` and ``r2`` are those of ``kit_eco``.
+All four folders hold the same files, each taken from its own database as the
 table shows. The folder is written anew on every run, and a run that fails
 leaves no folder behind.
 
@@ -112,39 +114,47 @@ leaves no folder behind.
      - Frozen database, from
      - Kit update's ECO, from
      - Reset bridges' ECO, from
+     - Release 1.2's top, from
    * - ``lpm_top.gds``
      - merged GDS of the block, the lanes' GDS included
      - ``make gds-top``
      - ``make kit-gds-top``
      - ``make eco1-gds``
+     - ``make r2-gds``
    * - ``lpm_top.odb``, ``lpm_top.def``
      - final database of the top and its DEF
      - ``make gds-top``
      - ``make kit-gds-top``
      - ``make eco1-gds``
+     - ``make r2-gds``
    * - ``lpm_top.v``
      - netlist of the top, with the lanes as instances of ``lpm_lane``
      - ``make gds-top``
      - ``make kit-gds-top``
      - ``make eco1-gds``
+     - ``make r2-gds``
    * - ``lpm_top.lef``
      - abstract of the block
      - ``make views-top``
      - ``make kit-views-top``
      - ``make eco1-views-top``
+     - ``make r2-views-top``
    * - ``lpm_top_SS.lib``, ``_TT``, ``_FF``
      - Liberty timing views of the block at each corner
      - ``make views-top``
      - ``make kit-views-top``
      - ``make eco1-views-top``
+     - ``make r2-views-top``
    * - ``lpm_top.spef``
      - wires of the top, extracted from its final layout
      - ``make views-top``, the kit's rules
      - ``make kit-views-top``, the update's rules
      - ``make eco1-views-top``, the update's rules
+     - ``make r2-views-top``, the update's rules
    * - ``lpm_lane.gds``
      - GDS of the lane
      - ``make gds-lane``
+     - ``make kit-gds-lane``
      - ``make kit-gds-lane``
      - ``make kit-gds-lane``
    * - ``lpm_lane.odb``, ``lpm_lane.def``
@@ -152,9 +162,11 @@ leaves no folder behind.
      - ``make gds-lane``
      - ``make kit-gds-lane``
      - ``make kit-gds-lane``
+     - ``make kit-gds-lane``
    * - ``lpm_lane.v``
      - netlist of the lane
      - ``make gds-lane``
+     - ``make kit-gds-lane``
      - ``make kit-gds-lane``
      - ``make kit-gds-lane``
    * - ``lpm_lane.lef``, ``lpm_lane_SS.lib``, ``_TT``, ``_FF``
@@ -162,13 +174,16 @@ leaves no folder behind.
      - ``make views-lane-routed``
      - ``make kit-views-lane``
      - ``make kit-views-lane``
+     - ``make kit-views-lane``
    * - ``lpm_lane.spef``
      - wires of the lane, for flat timing of the top with the lane's netlist
      - ``make handoff``, the kit's rules on the final lane
      - ``make kit-eco-lane``, the update's rules
      - ``make kit-eco-lane``, the update's rules
+     - ``make kit-eco-lane``, the update's rules
    * - ``sdc/func.sdc``, ``sdc/shift.sdc``
      - constraints of both modes, written by the timer (see below)
+     - ``make handoff``
      - ``make handoff``
      - ``make handoff``
      - ``make handoff``
@@ -177,9 +192,11 @@ leaves no folder behind.
      - ``lpm_lane``, ``lpm_top``
      - ``lpm_lane_kit``, ``lpm_top_kit``
      - ``lpm_lane_kit``, ``lpm_top_eco1``
+     - ``lpm_lane_kit``, ``lpm_top_r2``
    * - ``signoff/CONFIGURATION/summary.txt``
      - verdict, main figures, slack by mode and corner, the status of every
        check, the worst paths and every item that did not pass
+     - ``make handoff``, from the report
      - ``make handoff``, from the report
      - ``make handoff``, from the report
      - ``make handoff``, from the report
@@ -193,8 +210,13 @@ leaves no folder behind.
      - ``check-eco1-cells``, ``check-eco1-scan-top``, ``check-eco1-flat``,
        ``check-eco1-targets``, ``check-eco1-reset`` and ``check-eco1-sram``
        (on the patched RTL), ``check-reset-overlap``
+     - ``check-r2-layout``, ``check-r2-cells``, ``check-r2-scan-top``,
+       ``check-r2-flat``, ``check-r2-clock-slew``, ``check-r2-targets``,
+       ``check-r2-reset``, ``check-r2-sram`` and ``check-r2-overlap`` (the
+       last three on the patched RTL)
    * - ``verdicts.txt``
      - one line for each sign-off configuration and each own check
+     - ``make handoff``
      - ``make handoff``
      - ``make handoff``
      - ``make handoff``
@@ -203,8 +225,10 @@ leaves no folder behind.
      - ``make handoff``
      - ``make handoff``
      - ``make handoff``
+     - ``make handoff``
    * - ``sources.txt``, ``SHA256SUMS``
      - the build file behind each copied file, and a checksum of every file
+     - ``make handoff``
      - ``make handoff``
      - ``make handoff``
      - ``make handoff``
@@ -236,7 +260,7 @@ does not require them to pass, so a folder can be built from a database that
 is not signed off, and ``verdicts.txt`` then says so. The reports are read
 from ``HANDOFF_SIGNOFF`` (``build/signoff`` by default) and the logs from
 ``HANDOFF_CHECK_LOGS`` (``build/signoff/logs``), which ``make own-check-logs``
-writes, running every own check of the three databases and
+writes, running every own check of the four databases and
 ``check-reset-overlap``.
 
 Constraints
@@ -298,5 +322,5 @@ timing alone could not tell which rules a SPEF was extracted with. The check
 therefore also divides the total capacitance of each SPEF of a folder by the
 sign-off command's own extraction of the same database
 (``wire_capacitance_SS_pf``). The router's extraction gives a near constant
-factor more than the sign-off's, so each ECO folder's factor must be within
-2% of the frozen folder's at each level.
+factor more than the sign-off's, so the factor of each of the other three
+folders must be within 2% of the frozen folder's at each level.
