@@ -382,8 +382,10 @@ Top re-implementation
        the tree, so a chain crosses clone branches about 13 times in the
        committed set.
      - low
-     - Order by head within a region after the tree.
-     - open
+     - The tree stage stitches the chains again head by head once the
+       clones stand.
+     - the hold-buffer record's scan hop class (``make
+       record-hold-buffers-r2``); scan shift check of the final netlist
    * - T8
      - The section placed the staging and committed sets inconsistently, so
        the commit pairs across regions cannot be counted.

@@ -620,16 +620,20 @@ which the extracted wires of a routed top read the tap inputs' hold worse
 than the placement's estimate did (median slack 2.0 ps against the 12 ps that
 the first sizing aimed for, in run r2-4). ``tap_ready`` leaves a register
 clocked at the mean with a minimum output delay of 0, so it gets a stated chain
-of the same cells before its pin, sized the same way. These cells count as
+of the same cells before its pin alone, sized the same way, which leaves the
+register's other loads in ``u_dist`` as they were. An output that a lane
+drives straight (the lanes' scan outputs) gets a buffer of its own. These cells count as
 hold cells.
 
 Scan order
 ~~~~~~~~~~
 
 Chains keep their ports, clocks and lengths (four core chains of 1,747 flops
-and one management chain of 701). Flops are ordered gate by gate, the gates
-up and down 40 um strips by their sinks' centre, and each gate's flops by
-place, so that a chain crosses from one gated branch to another once per gate
+and one management chain of 701). Placement stitches the flops gate by gate,
+the gates up and down 40 um strips by their sinks' centre and each gate's
+flops by place. Once the register trees stand, the tree stage stitches the
+same chains again head by head, since the clones of a gate are branches of
+their own, so that a chain crosses from one branch to another once per head
 and not at every neighbour. The reset synchronizers' asynchronously cleared
 stages, the far-pin synchronizers included, stay off the chains.
 
@@ -638,9 +642,10 @@ Repair
 
 Placement is timing-driven for net weights only and adds no buffers. Design
 repair acts only on nets that break a slew, capacitance or fanout limit.
-Setup repair runs after the clock tree and after global routing, on the
-endpoints that fail at that point, and each stage lists those endpoints and
-the cells it adds. Hold is repaired once, as a scripted ECO stage on the
+Setup repair runs after the clock tree, after global routing and once more
+on the extracted wires ahead of hold repair, on the endpoints that fail at
+that point, with the clock tree kept as built, and each stage lists those
+endpoints and the cells it adds. Hold is repaired once, as a scripted ECO stage on the
 routed top with wires extracted under the update's rules, with a margin of
 10 ps at FF, in plain buffers, since the update bans the delay cells.
 

@@ -121,7 +121,7 @@ $(R2_TOP)/hold/inputs.sha: $(R2_TOP)/route/lpm_top.odb FORCE
 $(R2_TOP)/hold/lpm_top.odb: $(R2_TOP)/hold/inputs.sha
 	$(call r2_step,r2_hold.tcl,$(@D),hold.log,ROUTE_DB=$(R2_TOP)/route/lpm_top.odb ROUTE_SPEF=$(R2_TOP)/route/lpm_top.spef)
 	@cat $(@D)/slack_before.rpt $(@D)/slack.rpt $(@D)/balance.rpt
-	@cp $(R2_TOP)/place/chains.txt $(@D)/chains.txt
+	@cp $(R2_TOP)/tree/chains.txt $(@D)/chains.txt
 	python3 scripts/check_floorplan_top.py $(@D)/lpm_top.def $(R2_LANE_VIEWS)/lpm_lane.lef
 
 # fill check, GDS and picture

@@ -122,3 +122,56 @@ proc stitch_ordered_chains {order chains buffer_cell {avoid_last {}}} {
   }
   return $orders
 }
+
+# the branch head above a flop once the register tree stands: the cell that drives its leaf buffer
+proc flop_head {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set leaf [$iterm getInst]
+      set input [[$leaf findITerm A] getNet]
+      foreach driver [$input getITerms] {
+        if {[$driver isOutputSignal]} {
+          return [[$driver getInst] getName]
+        }
+      }
+    }
+  }
+  return free
+}
+
+# Stitches the chains again once the tree stands, head by head and by place within a head's flops, so that a
+# chain crosses from one branch to another once per head; ports, clocks and lengths stay as placement made them.
+proc restitch_by_head {chains_by_clock gate_strip_width strip_width buffer_cell avoid_last} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {[string match scan_out_buffer_* [$inst getName]]} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  foreach inst [scan_flops] {
+    [$inst findITerm SI] disconnect
+  }
+  set orders {}
+  dict for {clock entry} $chains_by_clock {
+    lassign $entry flops chains
+    set groups {}
+    foreach inst $flops {
+      dict lappend groups [flop_head $inst] $inst
+    }
+    set keyed {}
+    dict for {head members} $groups {
+      lassign [group_centre $members] x y
+      set strip [expr {int($x / ($gate_strip_width * [[ord::get_db_tech] getDbUnitsPerMicron]))}]
+      lappend keyed [list $head $strip [expr {$strip % 2 ? -$y : $y}]]
+    }
+    set order {}
+    foreach entry [lsort -integer -index 1 [lsort -real -index 2 $keyed]] {
+      set members [dict get $groups [lindex $entry 0]]
+      lappend order {*}[expr {[llength $members] > 1 ? [order_chain $members $strip_width] : $members}]
+    }
+    puts "scan order again: [llength $flops] $clock flops under [dict size $groups] heads"
+    set orders [concat $orders [stitch_ordered_chains $order $chains $buffer_cell $avoid_last]]
+  }
+  return $orders
+}

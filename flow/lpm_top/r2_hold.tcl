@@ -24,9 +24,16 @@ foreach end [find_timing_paths -path_delay min -scenes fast -group_path_count 10
 }
 close $out
 
-# one round of hold repair in plain buffers, then the touched nets are routed again
+# setup repair on the endpoints that the extracted wires show failing, each listed before the repair, since the
+# branches are levelled at FF and a few paths inside the east column can fall short at SS
+write_failing_endpoints [file join $results setup_failing.rpt] slow
 set before [instance_names]
 global_route -start_incremental
+repair_timing -setup -skip_last_gasp
+write_new_instances [file join $results setup_repair.rpt] $before
+
+# one round of hold repair in plain buffers, then the touched nets are routed again
+set before [instance_names]
 repair_timing -hold -hold_margin $r2_hold_margin
 
 # hold buffers can load a net past its slew limit, so limits are repaired once more

@@ -72,10 +72,22 @@ proc insert_port_delay {port cell} {
     -buffer_name tap_delay -net_name tap_delay]
 }
 
+# a delay cell in front of an output pin alone, so that the register's other loads keep their timing
 proc insert_output_delay {name cell} {
-  set net [[[ord::get_db_block] findBTerm $name] getNet]
-  return [insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] -location [port_location [get_ports $name]] \
-    -buffer_name ready_delay -net_name ready_delay]
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
+  set index [llength [lsearch -all [lmap inst [$block getInsts] {$inst getName}] ready_delay*]]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] ready_delay$index]
+  set pin_net [odb::dbNet_create $block ready_delay${index}_net]
+  $bterm disconnect
+  $bterm connect $pin_net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $pin_net
+  lassign [port_location [get_ports $name]] x y
+  $buffer setLocation [to_dbu $x] [to_dbu $y]
+  $buffer setPlacementStatus PLACED
+  return $buffer
 }
 
 # the hold slack that one delay cell adds behind the first tap input

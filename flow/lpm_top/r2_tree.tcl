@@ -31,6 +31,18 @@ foreach port [all_inputs -no_clocks] {
   }
 }
 
+# an output that a lane drives straight gets a buffer of its own, which the port budgets and repairs expect
+foreach port [all_outputs] {
+  set net [[$block findBTerm [get_full_name $port]] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+      set buffer [insert_buffer -buffer_cell $port_buffer_cell -net [get_nets [$net getName]] \
+        -buffer_name port_buffer -net_name port_buffer]
+      set_dont_touch $buffer
+    }
+  }
+}
+
 # register trees
 set lanes [lane_instances [expr {$lane_columns * $lane_rows}]]
 set lane_edges {}
@@ -48,6 +60,26 @@ set trees {}
 foreach clock $tree_clocks {
   dict set trees $clock [build_register_tree $clock $register_tree $west $east]
 }
+
+# scan chains again, ordered by branch head now that the clones stand
+set domains {}
+foreach clock {clk_core clk_mgmt} {
+  foreach cell [all_registers -clock $clock -cells] {
+    dict set domains [[sta::sta_to_db_inst $cell] getName] $clock
+  }
+}
+set core_flops {}
+set management_flops {}
+foreach inst [scan_flops] {
+  if {[dict get $domains [$inst getName]] eq "clk_core"} {
+    lappend core_flops $inst
+  } else {
+    lappend management_flops $inst
+  }
+}
+set orders [restitch_by_head [dict create clk_core [list $core_flops $core_chains] clk_mgmt [list $management_flops $management_chains]] \
+  $gate_strip_width $scan_strip_width $scan_buffer $synchronizer_first_stages]
+write_chains [file join $results chains.txt] $orders
 detailed_placement
 
 # lane tree, from a root buffer at the clock pin
