@@ -8,145 +8,368 @@ pins and grid rebuilt by the frozen floorplan commands, placement without
 setup buffering, register trees built by region, setup repair on failing
 endpoints after the tree and after global routing, and one hold repair on the
 routed top with the update's extraction. ``make r2-gds`` runs every stage and
-``make check-r2-skew`` checks the tree. Two runs reached a routed top. Neither
-meets the targets, and no sign-off run was made on them.
+``make check-r2-skew`` checks the routed tree before the hold stage. Fourteen
+runs were made, and twelve reached a routed top. Figures are the layout's own extraction under the
+update's rules, setup at SS and hold at FF, unless a row says otherwise.
 
-Runs r2-1 and r2-2
-------------------
-
-Run r2-1 ran the stages of commit ccd47f3 without its two last changes (heads
-kept within one region, and limit repair after hold repair). Its hold stage
-stopped on two slew violations that the hold buffers caused (537 ps at
-``_34919_/A`` against 320 ps), so it wrote no database. Run r2-2 is commit
-ccd47f3 and reached GDS. Figures are the layout's own extraction under the
-update's rules, at SS for setup and FF for hold.
+Runs
+----
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure
-     - ``lpm_top_eco1`` (release-2)
-     - r2-1
-     - r2-2
-     - Target
-   * - synthesized cells
-     - 22,580
-     - 23,663
-     - 23,663
-     - reported
-   * - placed cells
-     - 54,185
-     - not written
-     - 42,362
-     - at most 33,300 by the plan's budget (34,000 in the release target)
-   * - tap delay cells
-     - none (repaired as hold)
-     - 1,996
-     - 2,276
-     - counted as hold cells
-   * - hold repair cells
-     - about 17,000
-     - 4,633 on 940 endpoints
-     - 2,681 on 595 endpoints, and 100 from setup repair's hold pass
-     - at most 3,000 with the tap delays
-   * - setup repair after the tree
-     - not applicable
-     - 1,564 cells for 1,691 failing endpoints
-     - 33 cells for 1,688 failing endpoints
-     - on failing endpoints only
-   * - setup repair on global routes
-     - not applicable
-     - 14 cells for 2 failing endpoints
-     - 8,478 cells for 269 failing endpoints
-     - on failing endpoints only
-   * - setup at SS, routed
+   * - Run
+     - Commit
+     - Change
+   * - r2-1
+     - before ccd47f3
+     - first build; region delays chosen on estimates, heads and leaves sized
+       on a trial route; the hold stage stopped on two slew violations that
+       its buffers caused (537 ps at ``_34919_/A``), so no database
+   * - r2-2
+     - ccd47f3
+     - heads kept within one region, limit repair after hold repair
+   * - r2-3
+     - before 2dbcc75
+     - region delays resized among threshold voltages on the trial route,
+       trunk sized by the leaves below it, setup repair one timed change at
+       a time
+   * - r2-4
+     - 2dbcc75
+     - routed branches levelled by threshold voltage at FF, setup repair
+       with buffering again and the clock tree kept
+   * - r2-5
+     - before 415f6e7
+     - last trunk level cut to 60 um, tap delay sized for 22 ps, levelling
+       at FF and SS
+   * - r2-6
+     - before 415f6e7
+     - levelling at FF only
+   * - r2-7
+     - 1ab2e39
+     - each region levelled on its own (the west strip had been levelled
+       with the channels)
+   * - r2-8
+     - 1ab2e39 with leaves cut to 30 um and heads to 60 um, in a second
+       build folder
+     - compact branches in the channels and the west strip
+   * - r2-9
+     - r2-8 with the tap delay sized in the hold stage and hold repair
+       aimed at 12 ps
+     - the hold stage's routing stopped with 5,150 violations around the
+       1,996 tap delay cells that it put at the west pins, so no database
+   * - r2-10
+     - c6f64f1
+     - r2-8 with tree nets named apart from their cells and hold repair
+       aimed at 12 ps, the tap delay back in the clock-tree stage
+   * - r2-11
+     - c6f64f1 with leaves of BUFx4 and up and the tap delay sized for
+       45 ps, in the second build folder
+     - 1,576 tap delay cells and 2,693 of the hold stage
+   * - r2-12
+     - c6f64f1 with leaves of BUFx4 and up, an own buffer for each
+       lane-driven output and the ``tap_ready`` delay before the pin alone,
+       in the second build folder
+     - the sign-off command's two layout faults of r2-10 addressed
+   * - r2-13
+     - r2-12 with the chains stitched again by head after the tree, in the
+       second build folder
+     - scan hops fall from 580 endpoints to 90
+   * - r2-14
+     - bd7609c
+     - r2-13 with setup repaired once more on the extracted wires ahead of
+       hold repair
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+     - Placed cells
+     - Tap delay cells
+     - Hold stage's new cells (endpoints under its margin)
+     - Worst nominal skew, west, channels, east (ps)
+   * - ``lpm_top_eco1``
      - +46.7 (sign-off)
-     - -104.7, -103.9 after hold repair
-     - -68.6
-     - at least +46.7
-   * - hold at FF, routed
      - +9.9 (sign-off)
-     - +9.9 after hold repair
-     - +3.6
-     - at least +9.9
-   * - lanes from the top's registers
-     - within 30 ps
+     - 54,185
+     - none
+     - about 17,000
+     - not levelled (18.7, 27.1, 16.9 on its routed tree)
+   * - r2-1
+     - -103.9
+     - +9.9
+     - not written
+     - 1,996
+     - 4,633 (940)
      - not measured
-     - +2.2 ps at SS, +1.2 ps at FF
-     - within 30 ps
+   * - r2-2
+     - -68.6
+     - +3.6
+     - 42,362
+     - 2,276
+     - 2,684 (595)
+     - 6.9, 31.2, 28.1
+   * - r2-3
+     - -203.9
+     - +6.7
+     - not counted
+     - 1,160
+     - 3,663 (897)
+     - 8.3, 49.7, 28.9
+   * - r2-4
+     - +24.8
+     - +10.1
+     - 34,077
+     - 1,158
+     - 2,799 (583)
+     - 5.2, 21.6, 10.7
+   * - r2-5
+     - +24.1
+     - +6.3
+     - 34,143
+     - 1,513
+     - 2,167 (303)
+     - 14.8, 17.3, 11.5
+   * - r2-6
+     - +25.7
+     - +9.5
+     - 34,191
+     - 1,513
+     - 2,215 (350)
+     - 14.8, 17.3, 8.6
+   * - r2-7
+     - +25.7
+     - +8.8
+     - 34,283
+     - 1,513
+     - 2,307 (413)
+     - 4.4, 17.3, 8.6
+   * - r2-8
+     - +28.0
+     - +7.7
+     - 34,203
+     - 868
+     - 3,103 (638)
+     - 0.4, 13.3, 5.1
+   * - r2-9
+     - not written
+     - not written
+     - not written
+     - 1,996
+     - 5,428 (784)
+     - 1.2, 14.1, 5.0
+   * - r2-10
+     - +30.3
+     - +11.5
+     - 34,538
+     - 868
+     - 3,438 (735)
+     - 0.4, 13.3, 5.1
+   * - r2-11
+     - +22.6
+     - +12.2
+     - 34,643
+     - 1,576
+     - 2,693 (462)
+     - 0.7, 13.8, 4.6
+   * - r2-12
+     - +27.4
+     - +11.9
+     - 34,688
+     - 1,360
+     - 3,140 (665)
+     - 1.2, 15.6, 4.8
+   * - r2-13
+     - -14.3
+     - +10.9
+     - 34,382
+     - 1,223
+     - 2,457 (513)
+     - 2.0, 14.9, 4.7
+   * - r2-14
+     - +7.0
+     - +11.1
+     - 34,382
+     - 1,223
+     - 2,457 (513)
+     - 2.0, 14.9, 4.7
 
-The placed cells of r2-2 by kind: 23,696 synthesized (with the gate clones),
-12,716 ``load_slew`` buffers (8,336 of setup repair and about 4,380 of design
-repair), 188 ``max_length`` and 44 ``max_cap`` buffers, 2,781 hold buffers, 2,276 tap
-delay cells, 488 leaf buffers, 49 free branch heads, 30 trunk buffers, 12
-repeaters, 21 region delay cells, 2 roots, 37 port buffers, 10 lane tree
-cells, 5 chain buffers and 1 wire buffer.
+The placed cells of r2-10 by kind: 23,580 synthesized cells and gate clones,
+4,062 ``load_slew``, 1,362 ``rebuffer``, 113 ``max_length``, 43 ``max_cap``
+and 9 ``wire`` buffers of design and setup repair, 191 cells that setup
+repair rebuilt (``remap``), 3,468 hold buffers, 868 tap delay cells, 591 leaf
+buffers, 88 free branch heads, 70 trunk buffers, 12 repeaters, 18 region
+delay cells, 2 roots, 37 port buffers, 15 lane tree cells and 5 chain
+buffers. ``clk_mgmt`` is within 1.5 ps between branches in every run from
+r2-2 on.
 
-Branch skew
------------
+Hold cells by class
+-------------------
 
-``make check-r2-skew`` on the routed top of r2-2 fails: the nominal skew
-between branches of a region at FF is at most 5 ps only for ``clk_mgmt``.
+``make record-hold-buffers-r2`` sorts the hold cells of release 1.2's top
+into the classes of the hold-buffer record, at FF in func, from the final
+database of run r2-14 and its hold stage's wires (tables in
+``build/holdbuf/r2/tables.rst``). Before is the frozen top as that record
+gives it (its cells include the delay cells that the kit update later
+replaced, and no record sorted ``lpm_top_eco1``'s 4,368 further hold
+buffers); after is r2-14, whose cells include the tap inputs' designed delay.
+Latency and skew are medians. Shift adds no endpoint.
 
 .. list-table::
    :header-rows: 1
 
-   * - Clock and region
-     - Worst pair (ps)
-     - Median pair (ps)
-   * - ``clk_core``, west strip
-     - 6.9
-     - 4.7
-   * - ``clk_core``, channels
-     - 31.2 (a tap gate of lane 0 against a committed-set clone)
-     - 8.7
-   * - ``clk_core``, east column
-     - 28.1 (a span gate against a committed-set clone)
-     - 1.5
-   * - ``clk_mgmt``, east column
-     - 1.1
-     - 0.4
+   * - Class
+     - Endpoints
+     - Shared latency (ps)
+     - Skew after CRPR (ps)
+     - Skew without OCV (ps)
+     - Inserted delay (ps)
+     - Cells
+   * - committed set into staging set
+     - 1,295 to 150
+     - 115.6 to 113.9
+     - 27.2 to 17.6
+     - 10.5 to 5.0
+     - 40.7 to 14.3
+     - 2,318 to 151
+   * - scan hops
+     - 2,313 to 90
+     - 115.6 to 186.1
+     - 23.1 to 10.1
+     - 8.3 to 4.2
+     - 36.2 to 16.6
+     - 3,697 to 106
+   * - staging set into committed set
+     - 1,140 to 287
+     - 115.6 to 113.9
+     - 21.9 to 21.2
+     - 5.6 to 8.5
+     - 16.0 to 14.9
+     - 1,420 to 389
+   * - committed set into the sequencer's tables
+     - 254 to 2
+     - 115.6 to 40.4
+     - 26.7 to 32.1
+     - 11.4 to 11.7
+     - 37.4 to 40.2
+     - 438 to 1
+   * - tap ports into the distributor
+     - 429 to 429
+     - 86.0 to 40.4
+     - 27.3 to 28.8
+     - 0.8 to 4.4
+     - 87.0 to 63.0
+     - 1,739 to 1,818 (1,223 of them the designed delay)
+   * - lane outputs into top registers
+     - 315 to 265
+     - 6.8 to 4.1
+     - 24.5 to 23.1
+     - 4.2 to 4.9
+     - 88.4 to 44.5
+     - 1,298 to 811
+   * - top registers into lane inputs
+     - 87 to 0
+     - 6.8 to none
+     - 26.4 to none
+     - 6.3 to none
+     - 25.3 to none
+     - 0 to 0
+   * - management ports
+     - 27 to 69
+     - 25.6 to 105.0
+     - 11.9 to 19.2
+     - 4.5 to 4.9
+     - 24.7 to 18.0
+     - 34 to 63
+   * - other top paths
+     - 32 to 168 (165 inside ``u_dist``)
+     - 154.3 to 40.4
+     - 16.0 to 27.2
+     - 4.0 to 7.1
+     - 15.6 to 26.4
+     - 35 to 307
+   * - cells shared by classes
+     - none
+     - none
+     - none
+     - none
+     - none
+     - 1,707 to 8
 
-The commit pairs have a median nominal skew of 4.2 ps and a median OCV skew of
-25.2 ps, no better than ``lpm_top_eco1``. The committed set's clones drive six
-leaves each over a strip up to 265 um tall, so their branches arrive later
-than the small gates' however the heads and leaves are sized.
+Of the 3,654 hold cells, 3,046 are ``BUFx2`` and ``BUFx4`` of hold repair
+(290.3 um2, 5.7% of the top's cell area, with the designed delay). The commit
+and refill classes fell from 2,435 endpoints to 437 and their cells from 3,738
+to 540, and the scan hops from 2,313 to 90 once the chains follow the heads.
+The tap class is now the largest: with no common clock path, 416 of its 429
+endpoints would miss hold without their cells, and its inserted delay (63 ps
+median) is what the reference register's early arrival against the port
+register's late one asks for. The lane outputs keep 811 cells, since the
+lanes' registers stand 3 ps after the top's at FF and their outputs reach
+the channel registers over short wires.
 
-Diagnosis
----------
+What each run showed
+--------------------
 
-The region delays that put the west strip and the channels level with the
-east column are cells, while the east column's latency is largely wire
-behind repeaters. They are chosen on placement estimates at FF and SS, but on
-the trial route the west strip came out 20 to 25 ps after the east column at
-FF, and further at SS (r2-1's worst setup path launches at 519 ps and captures
-at 382 ps at SS). This is the review's finding T9. It costs both targets at
-once: every tap input needs 4 to 9 delay cells instead of the 2 to 4 that the
-OCV alone asks for, and paths from the west strip and channels into the east
-column lose setup. Setup repair on global routes then split 8,330 nets by
-their drivers' slew for 269 failing endpoints in r2-2, the same pattern that
-the hold-buffer record found in the kit update's ECO, so most of those
-buffers sit on paths that were not failing.
+Region delays of cells against the east column's trunk, which is mostly wire
+behind repeaters, matched at FF on estimates but left the west strip 20 to
+30 ps late at FF and 50 to 70 ps late at SS on the trial route (r2-1 and
+r2-2: a setup path of r2-1 launched at 519 ps and captured at 382 ps at SS).
+That cost setup on every path out of the west strip and channels, and made
+every tap input need 4 to 9 delay cells. Resizing the region delays among
+threshold voltages on the trial route, for the smaller gap at both corners,
+brought the west strip to within 5 ps of the east column at both (r2-3 on).
 
-The worst endpoint on global routes in r2-2 was the enable of a clone of the
-committed set's gate (-132.4 ps at SS): the commit enable now fans out to
-every clone over the east column and the channels, and a clone checks its
-enable against the clock at the head, a leaf level earlier than the
-registers. Global routing ended with no overflow.
+Setup repair on global routes in r2-2 split 8,330 nets by their drivers' slew
+for 269 failing endpoints, the pattern that the hold-buffer record found in
+the kit update's ECO. Restricting it to one timed change at a time (r2-3) left
+1,461 endpoints failing and design repair then added 2,435 buffers after
+detailed routing. From r2-4 on, setup repair buffers again, after the tree on
+placement estimates and after global routing, with the clock tree kept as
+built, and the regions are level, so it adds 600 to 1,600 cells after the tree
+and under 30 on global routes.
 
-Sizing heads and leaves moves a branch by about 10 ps at most, so it does not
-reach the committed set's clones. Keeping each head within one region (r2-2)
-narrowed the spread of the head outputs after trunk sizing from 83 to 50 ps in
-the east column and from 158 to 43 ps in the channels, at FF on the trial
-route.
+Sizing heads and leaves on the trial route moves a branch by about 10 ps at
+most, and the final route reads the branches differently from the trial
+route. Levelling every branch on the routed wires by threshold voltage alone
+(trunk, head and leaves), which changes no footprint and no wire, brought the
+east column from 28 to 9 to 11 ps worst and under 1 ps median (r2-4). Judging
+it at SS as well (r2-5) traded FF skew for SS skew, so r2-6 and r2-7 level at
+FF alone. r2-5 and r2-6 took the west strip's heads as channel heads by their
+place, which r2-7 mends by taking each head's region from its trunk.
 
-Next attempt
-------------
+The tap inputs read 10 ps worse on the routed wires than on the placement's
+estimate (r2-4: median hold slack 2.0 ps against the 12 ps that the sizing
+aimed for), so hold repair padded 307 of them again. From r2-5 the delay is
+sized for 22 ps, and 67 tap inputs still fell under the hold stage's margin
+in r2-5.
 
-* Region delays chosen and sized on the trial route at both corners, or
-  built of wire and repeaters like the east column's trunk.
-* Committed-set clones with fewer leaves each, or a leaf level cut by the
-  clone's own span, so that their branches match the small gates'.
-* Setup repair on global routes only after the tree's regions are level, and
-  without the buffering move that splits nets by slew, or with each added
-  buffer checked against a failing path.
+Up to r2-7 the free branches of the horizontal channels, whose leaves ran
+along the channels, were late and spread up to 33 ps within one branch, and a
+leaf net in the east column reached 105 ps of slew at SS. Cutting leaves to
+30 um and heads to 60 um (r2-8 on) levelled the west strip to 0.4 ps and the
+channels' free branches with the rest, at the cost of 88 heads and 591 leaves
+against 49 and 488. The branch skew check still fails in the channels (13.3 ps
+between two clones of the committed set's gate) and, by 0.1 ps, in the east
+column (5.1 ps). The check's report gives every branch.
+
+Sizing the tap delay on the extracted wires in the hold stage (r2-9) showed
+what the tap inputs need: 4 or 5 cells each (53 to 66 ps at FF), because the
+port delays count from the register nearest the mean, whose early arrival
+stands against the port register's late one with no common path. Put in the
+hold stage, 1,996 such cells crowded the west pins and the router could not
+close, so the delay stays in the clock-tree stage, sized on estimates, and
+hold repair tops it up.
+
+Open
+----
+
+* Branch skew over 5 ps in the channels and the east column (r2-10).
+* Setup at SS of +30.3 ps against at least +46.7 ps: the worst paths run
+  inside the east column between branches whose nominal skew is level at FF
+  and not at SS.
+* 34,538 placed cells against at most 34,000, and 4,306 hold cells (868 tap
+  delay cells and 3,438 of the hold stage) against at most 3,000.
+* Hold at FF is met from r2-10 on (+11.5 ps against at least +9.9 ps, on the
+  layout's own extraction).
