@@ -309,6 +309,40 @@ register's late one asks for. The lane outputs keep 811 cells, since the
 lanes' registers stand 3 ps after the top's at FF and their outputs reach
 the channel registers over short wires.
 
+Sign-off runs
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Layout
+     - Result
+   * - signoff-r2-1
+     - r2-7
+     - stopped by hand; the netlist gave 621 clock-tree nets the names of
+       their driving cells, which the sign-off's netlist reader rejects, so
+       equivalence, the RTL and structure checks, power and IR ended in
+       errors and the timing read those nets without wires (hold -60 ps at
+       SS into the lanes)
+   * - signoff-r2-2
+     - r2-10, with the release bars
+     - SIGNOFF FAIL: 28 checks passed (bench, coverage, equivalence, RTL,
+       crossings, frozen, slack at every corner and mode with setup +43.0 ps
+       at SS and hold +11.0 ps at FF, power, IR, DRC, LVS, routing, mutants,
+       gatesim); clocks failed on the slew at TT (63.3 ps at
+       ``u_dist.port_symbol[61]``'s clock pin against 60, 46 of 7,697
+       pins), electrical on ``scan_out[3]``, which a lane drove with no
+       buffer, and record for want of a row in ``runs/signoff.csv``
+   * - signoff-r2-3
+     - r2-14, with ``--record``
+     - stopped by hand after its structure, equivalence and RTL checks
+       failed: the delay before ``tap_ready`` left the port's own net on the
+       register's side, where a netlist joins it to the port, so the
+       register and the delay chain both drove ``tap_ready`` (a loop
+       through ``ready_delay0`` and ``ready_delay1``, and 13 registers of
+       ``u_dist`` whose next state differs); electrical and slack passed
+
 What each run showed
 --------------------
 

@@ -72,18 +72,21 @@ proc insert_port_delay {port cell} {
     -buffer_name tap_delay -net_name tap_delay]
 }
 
-# a delay cell in front of an output pin alone, so that the register's other loads keep their timing
+# A delay cell in front of an output pin alone, so that the register's other loads keep their timing. The pin's
+# net keeps the port's name, which a netlist gives the port itself, so the driver and the other loads move to a
+# new net ahead of the cell.
 proc insert_output_delay {name cell} {
   set block [ord::get_db_block]
-  set bterm [$block findBTerm $name]
-  set net [$bterm getNet]
+  set net [[$block findBTerm $name] getNet]
   set index [llength [lsearch -all [lmap inst [$block getInsts] {$inst getName}] ready_delay*]]
+  set ahead [odb::dbNet_create $block ready_delay${index}_in]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $ahead
+  }
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] ready_delay$index]
-  set pin_net [odb::dbNet_create $block ready_delay${index}_net]
-  $bterm disconnect
-  $bterm connect $pin_net
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $pin_net
+  [$buffer findITerm A] connect $ahead
+  [$buffer findITerm Y] connect $net
   lassign [port_location [get_ports $name]] x y
   $buffer setLocation [to_dbu $x] [to_dbu $y]
   $buffer setPlacementStatus PLACED
