@@ -337,6 +337,55 @@ sign-off command's cell area for a routed run.
      - 0
      - 0 router markers
      - 42,362 placed cells
+   * - r2-3 to r2-9
+     - 2dbcc75 to c6f64f1 and trials in a second build folder
+     - release 1.2's top, one change a run (``r2.rst``)
+     - -203.9 to +28.0 (own extraction)
+     - not recorded
+     - +6.3 to +10.9
+     - 0
+     - 0 router markers, but r2-9 stopped with 5,150
+     - 34,077 to 34,283 placed cells
+   * - r2-10
+     - c6f64f1
+     - release 1.2's top to GDS
+     - +30.3 (own extraction)
+     - 0
+     - +11.5
+     - 0
+     - 0 router markers
+     - 34,538 placed cells
+   * - signoff-r2-2
+     - c6f64f1, layout r2-10
+     - sign-off with the release bars: SIGNOFF FAIL on clocks (slew 63.3 ps
+       at TT), electrical (an unbuffered scan output) and record; 28 checks
+       pass
+     - +43.0
+     - 0
+     - +11.0
+     - 0
+     - sign-off DRC passes
+     - 34,538 placed cells
+   * - r2-14, r2-16
+     - bd7609c, 9526d88
+     - release 1.2's top to GDS with chains restitched by head; r2-16 mends
+       the double driver on ``tap_ready`` that r2-14's sign-off found
+     - +7.0 (own extraction)
+     - 0
+     - +11.1
+     - 0
+     - 0 router markers
+     - 34,382 placed cells
+   * - signoff-r2-4
+     - 9526d88, layout r2-16
+     - sign-off with ``--record``: SIGNOFF PASS, 30 checks pass; the
+       release bars not run
+     - +21.8
+     - 0
+     - +8.3
+     - 0
+     - sign-off DRC passes
+     - 34,382 placed cells, 5,053 um2
 
 The records below give the cause and the fix behind each change.
 ``signoff.csv`` holds the figures of the last whole sign-off run of each

@@ -8,8 +8,8 @@ pins and grid rebuilt by the frozen floorplan commands, placement without
 setup buffering, register trees built by region, setup repair on failing
 endpoints after the tree and after global routing, and one hold repair on the
 routed top with the update's extraction. ``make r2-gds`` runs every stage and
-``make check-r2-skew`` checks the routed tree before the hold stage. Fourteen
-runs were made, and twelve reached a routed top. Figures are the layout's own extraction under the
+``make check-r2-skew`` checks the routed tree before the hold stage. Sixteen
+runs were made, and fourteen reached a routed top. Figures are the layout's own extraction under the
 update's rules, setup at SS and hold at FF, unless a row says otherwise.
 
 Runs
@@ -79,6 +79,13 @@ Runs
      - bd7609c
      - r2-13 with setup repaired once more on the extracted wires ahead of
        hold repair
+   * - r2-15
+     - bd7609c with leaves of BUFx6f and up in SLVT or LVT only, in the
+       second build folder (not committed)
+     - a trial against the clock slew at SS
+   * - r2-16
+     - 9526d88
+     - r2-14 with the ``tap_ready`` delay on the port's side of a new net
 
 .. list-table::
    :header-rows: 1
@@ -195,6 +202,20 @@ Runs
      - 1,223
      - 2,457 (513)
      - 2.0, 14.9, 4.7
+   * - r2-15
+     - +19.0
+     - +11.4
+     - 34,125
+     - 1,398
+     - 2,058 (390)
+     - 4.2, 17.5, 8.8
+   * - r2-16
+     - +7.0
+     - +11.1
+     - 34,382
+     - 1,223
+     - 2,457 (513)
+     - 2.0, 14.9, 4.7
 
 The placed cells of r2-10 by kind: 23,580 synthesized cells and gate clones,
 4,062 ``load_slew``, 1,362 ``rebuffer``, 113 ``max_length``, 43 ``max_cap``
@@ -210,11 +231,12 @@ Hold cells by class
 
 ``make record-hold-buffers-r2`` sorts the hold cells of release 1.2's top
 into the classes of the hold-buffer record, at FF in func, from the final
-database of run r2-14 and its hold stage's wires (tables in
+database of run r2-16 and its hold stage's wires, which give r2-14's figures
+to the cell (tables in
 ``build/holdbuf/r2/tables.rst``). Before is the frozen top as that record
 gives it (its cells include the delay cells that the kit update later
 replaced, and no record sorted ``lpm_top_eco1``'s 4,368 further hold
-buffers); after is r2-14, whose cells include the tap inputs' designed delay.
+buffers); after is r2-16, whose cells include the tap inputs' designed delay.
 Latency and skew are medians. Shift adds no endpoint.
 
 .. list-table::
@@ -298,8 +320,8 @@ Latency and skew are medians. Shift adds no endpoint.
      - none
      - 1,707 to 8
 
-Of the 3,654 hold cells, 3,046 are ``BUFx2`` and ``BUFx4`` of hold repair
-(290.3 um2, 5.7% of the top's cell area, with the designed delay). The commit
+The 3,654 hold cells, the designed delay included, are 2,835 ``BUFx2`` and
+819 ``BUFx4`` (290.3 um2, 5.7% of the top's cell area). The commit
 and refill classes fell from 2,435 endpoints to 437 and their cells from 3,738
 to 540, and the scan hops from 2,313 to 90 once the chains follow the heads.
 The tap class is now the largest: with no common clock path, 416 of its 429
@@ -342,6 +364,17 @@ Sign-off runs
        register and the delay chain both drove ``tap_ready`` (a loop
        through ``ready_delay0`` and ``ready_delay1``, and 13 registers of
        ``u_dist`` whose next state differs); electrical and slack passed
+   * - signoff-r2-4
+     - r2-16, with ``--record``
+     - SIGNOFF PASS, 30 checks passed (antenna, rebuilt and faults not
+       applicable; record written to ``runs/signoff.csv``): setup +21.8 ps
+       at SS (``u_span_fit.step[2]`` into ``u_span_fit.triple[36]``), hold
+       +8.3 ps at FF (``u_dist.port_symbol[59]`` into
+       ``u_dist.ing_symbol[59]``), clock slew 45.5 ps at TT, port register
+       skew 27.7 ps, IR 1.86%, block power 277.8 mW of which the top's own
+       9.7 mW and its clock network 4.8 mW, mutants 26 of 30 and 19 of 20 in
+       control logic, DRC 0; the release bars were not run
+
 
 What each run showed
 --------------------
@@ -396,14 +429,71 @@ hold stage, 1,996 such cells crowded the west pins and the router could not
 close, so the delay stays in the clock-tree stage, sized on estimates, and
 hold repair tops it up.
 
+Sizing the tap delay for 45 ps in the clock-tree stage (r2-11) moved cells
+from hold repair to the designed delay without cutting their sum (4,269
+against 4,306). Stitching the chains again head by head once the tree stands
+(r2-13) cut the scan hops that need hold cells from 580 endpoints to 90 and
+the hold cells from 4,306 to 3,680. r2-13 missed setup at SS by 14.3 ps on
+two paths inside ``u_span_fit``, which setup repair on the extracted wires
+ahead of hold repair (r2-14) mended by sizing alone. Leaves of BUFx6f and up
+in SLVT or LVT (r2-15) cut the cells to 34,125 but left the east column at
+8.8 ps and setup at +19.0 ps, so they were not committed. r2-16 differs from
+r2-14 only in the ``tap_ready`` delay's nets.
+
 Open
 ----
 
-* Branch skew over 5 ps in the channels and the east column (r2-10).
-* Setup at SS of +30.3 ps against at least +46.7 ps: the worst paths run
-  inside the east column between branches whose nominal skew is level at FF
-  and not at SS.
-* 34,538 placed cells against at most 34,000, and 4,306 hold cells (868 tap
-  delay cells and 3,438 of the hold stage) against at most 3,000.
-* Hold at FF is met from r2-10 on (+11.5 ps against at least +9.9 ps, on the
-  layout's own extraction).
+Against the targets, on run r2-16 and its sign-off run signoff-r2-4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``lpm_top_eco1`` (release-2)
+     - ``lpm_top_r2`` (r2-16)
+     - Target
+   * - top placed cells
+     - 54,185
+     - 34,382
+     - at most 34,000 (33,300 by the plan's budget), missed
+   * - hold cells at the top
+     - about 17,000
+     - 3,654 (1,226 of them the designed delay)
+     - at most 3,000, missed
+   * - setup-repair buffers on paths not failing when added
+     - about 6,650
+     - not measured: setup repair ran only where endpoints failed (1,697
+       after the tree on placement estimates, where it added 661 cells, and
+       2 on the extracted wires, mended by sizing); on global routes no
+       endpoint failed and the call still added 15 hold buffers; no script has
+       traced each of its buffers to a failing path
+     - none, open
+   * - nominal skew between branches of a region at FF
+     - commit against staging 10.5 ps median
+     - worst pair 2.0 ps west, 14.9 ps channels, 4.7 ps east, 0.8 ps on
+       ``clk_mgmt``; commit pairs 0.2 ps median
+     - at most 5 ps, missed in the channels
+   * - setup at SS, top
+     - +46.7 ps
+     - +21.8 ps
+     - at least +46.7 ps, missed
+   * - hold at FF, top
+     - +9.9 ps
+     - +8.3 ps
+     - at least +9.9 ps, missed
+   * - flat timing, setup and hold
+     - +16.3 and +9.1 ps
+     - +7.0 and +10.9 ps
+     - no worse, setup missed
+   * - the top's own power at the workload
+     - 8.5 mW (3.5 mW clock network)
+     - 9.7 mW (4.8 mW clock network)
+     - lower, missed
+   * - top cell area
+     - 6,744 um2
+     - 5,053 um2
+     - reported
+   * - whole block placed cells
+     - 273,057
+     - 253,254
+     - reported, against about 207,000
