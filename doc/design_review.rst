@@ -344,9 +344,10 @@ Top re-implementation
        to 1,696 more if the lanes sit 30 ps late.
      - medium
      - The lanes are balanced to the top's mean at both corners, and the
-       budget is counted by class from the hold stage's list of repaired
-       endpoints.
-     - the hold stage's repair list; open while the stage is tuned
+       hold cells are counted by class from the hold stage's list of
+       repaired endpoints.
+     - ``make record-hold-buffers-r2``; the target of 3,000 is still missed
+       (3,654 on run r2-16, 1,818 of them on the tap inputs)
    * - T3
      - The banned cells are named only at synthesis, while the tree,
        repairs and hold repair pick their own cells.
@@ -367,8 +368,11 @@ Top re-implementation
        below the tree rules' own lower bound of 933, and the setup line has
        no basis.
      - low
-     - The budget table is set from the first build's counts by step.
-     - ``make record-added-cells`` on the final top; open
+     - The budget table gives 1,200 cells to trees, port buffers and chain
+       buffers.
+     - the cell counts by kind in the runs' record (888 tree cells, 37 port
+       buffers and 5 chain buffers on run r2-16); ``make
+       record-added-cells`` does not read release 1.2's top
    * - T6
      - Leaf and head counts cannot come from halving, and a gate's head can
        drive leaves in two regions.
