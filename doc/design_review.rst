@@ -370,7 +370,8 @@ Top re-implementation
      - low
      - The budget table gives 1,200 cells to trees, port buffers and chain
        buffers.
-     - the cell counts by kind in the runs' record (888 tree cells, 37 port
+     - the cell counts by kind in the runs' record (822 tree cells with the
+       25 gate clones, 38 port
        buffers and 5 chain buffers on run r2-16); ``make
        record-added-cells`` does not read release 1.2's top
    * - T6
