@@ -217,14 +217,14 @@ Runs
      - 2,457 (513)
      - 2.0, 14.9, 4.7
 
-The placed cells of r2-10 by kind: 23,580 synthesized cells and gate clones,
-4,062 ``load_slew``, 1,362 ``rebuffer``, 113 ``max_length``, 43 ``max_cap``
-and 9 ``wire`` buffers of design and setup repair, 191 cells that setup
-repair rebuilt (``remap``), 3,468 hold buffers, 868 tap delay cells, 591 leaf
-buffers, 88 free branch heads, 70 trunk buffers, 12 repeaters, 18 region
-delay cells, 2 roots, 37 port buffers, 15 lane tree cells and 5 chain
-buffers. ``clk_mgmt`` is within 1.5 ps between branches in every run from
-r2-2 on.
+The placed cells of r2-16 by kind: 23,326 synthesized cells and gate clones,
+5,716 ``load_slew``, 128 ``max_length``, 44 ``max_cap`` and 24 ``wire``
+buffers of design and setup repair, 650 cells that setup repair rebuilt
+(``remap``), 2,428 hold buffers, 1,223 tap delay cells and 3 before
+``tap_ready``, 591 leaf buffers, 88 free branch heads, 70 trunk buffers, 12
+repeaters, 18 region and lane delay cells, 2 roots, 38 port buffers, 16 lane
+tree cells and 5 chain buffers. ``clk_mgmt`` is within 1.5 ps between
+branches in every run from r2-2 on.
 
 Hold cells by class
 -------------------
