@@ -386,6 +386,16 @@ sign-off command's cell area for a routed run.
      - 0
      - sign-off DRC passes
      - 34,382 placed cells, 5,053 um2
+   * - release-bars-r2
+     - 9526d88 to 372d8eb, checkout, layout r2-16
+     - ``signoff run --release`` of ``lpm_top_r2``: SIGNOFF PASS, 31 checks
+       pass
+     - +21.8
+     - 0
+     - +8.3
+     - 0
+     - sign-off DRC passes
+     - 34,382 placed cells, 5,053 um2
 
 The records below give the cause and the fix behind each change.
 ``signoff.csv`` holds the figures of the last whole sign-off run of each

@@ -374,6 +374,11 @@ Sign-off runs
        skew 27.7 ps, IR 1.86%, block power 277.8 mW of which the top's own
        9.7 mW and its clock network 4.8 mW, mutants 26 of 30 and 19 of 20 in
        control logic, DRC 0; the release bars were not run
+   * - release-bars-r2
+     - r2-16, with the release bars (``--release``)
+     - SIGNOFF PASS, 31 checks passed (antenna, rebuilt and faults not
+       applicable), the record check comparing 16 figures with
+       signoff-r2-4's rows; the same figures
 
 
 What each run showed
