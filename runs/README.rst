@@ -387,7 +387,8 @@ sign-off command's cell area for a routed run.
      - sign-off DRC passes
      - 34,382 placed cells, 5,053 um2
    * - release-bars-r2
-     - 9526d88 to 372d8eb, checkout, layout r2-16
+     - 372d8eb, checkout, layout r2-16 (later commits of the run's time
+       change documents only)
      - ``signoff run --release`` of ``lpm_top_r2``: SIGNOFF PASS, 31 checks
        pass
      - +21.8
