@@ -65,13 +65,13 @@ check-r2-flat:
 $(R2_FLAT)/flat_%.status: FORCE
 	$(call check_session,$(TOP_FLOW)/flat.tcl,$(R2_FLAT_ENV))
 
-# clock slew in both modes at every corner, by the top's clock script, held to the sign-off's clock slew limit at
-# every corner and not at typical alone, since the tree is built to meet it at the slow corner
-# the script reads the clock pins of registers, clock gates and lanes but not the pins of the tree's buffers, and a
-# session that fails on a port register's skew fails here too
+# clock slew in both modes at every corner, held to the sign-off's clock slew limit at every corner and not at typical
+# alone, since the tree is built to meet it at the slow corner: one session reads every pin of the clock trees, the
+# other the port registers' skew, and a session that fails on a port register's skew fails here too
 R2_SLEW = $(R2_CHECKS)/clock_slew
 R2_SLEW_MODES = func shift
-R2_SLEW_SESSIONS = $(foreach mode,$(R2_SLEW_MODES),$(foreach corner,$(TARGET_CORNERS),$(R2_SLEW)/$(mode)/clocks_$(corner).status))
+R2_SLEW_SESSIONS = $(foreach mode,$(R2_SLEW_MODES),$(foreach corner,$(TARGET_CORNERS),\
+	$(R2_SLEW)/$(mode)/clocks_$(corner).status $(R2_SLEW)/$(mode)/tree_$(corner).status))
 R2_SLEW_LIMIT = $(shell sed -n 's/^set clock_slew_limit \([0-9.]*\)$$/\1/p' $(TOP_FLOW)/route_settings.tcl)
 slew_mode = $(firstword $(subst /, ,$*))
 slew_corner = $(lastword $(subst _, ,$*))
@@ -85,16 +85,18 @@ check-r2-clock-slew:
 	@failed=0; \
 	for mode in $(R2_SLEW_MODES); do \
 		for corner in $(TARGET_CORNERS); do \
-			session=$(R2_SLEW)/$$mode/clocks_$$corner; \
-			status=$$(cat $$session.status 2>/dev/null); \
-			line=$$(grep -E '^clock pin slew at most [0-9.]+ at [^ ]+$$' $$session.rpt 2>/dev/null); \
+			for session in $(R2_SLEW)/$$mode/clocks_$$corner $(R2_SLEW)/$$mode/tree_$$corner; do \
+				status=$$(cat $$session.status 2>/dev/null); \
+				if [ "$$status" != 0 ]; then \
+					echo "FAIL $$mode $$corner session: exit $${status:-unknown}, $$(grep -i error $$session.log 2>/dev/null | tail -1)"; \
+					failed=1; \
+				fi; \
+			done; \
+			session=$(R2_SLEW)/$$mode/tree_$$corner; \
+			line=$$(grep -E '^clock tree slew at most [0-9.]+ at [^ ]+$$' $$session.rpt 2>/dev/null); \
 			slew=$$(echo "$$line" | cut -d' ' -f6); pin=$$(echo "$$line" | cut -d' ' -f8); \
-			if [ "$$status" != 0 ]; then \
-				echo "FAIL $$mode $$corner session: exit $${status:-unknown}, $$(grep -i error $$session.log 2>/dev/null | tail -1)"; \
-				failed=1; \
-			fi; \
 			if [ $$(echo "$$line" | grep -c .) -ne 1 ]; then \
-				echo "FAIL $$mode $$corner slew: no single clock pin slew line in $$session.rpt"; \
+				echo "FAIL $$mode $$corner slew: no single clock tree slew line in $$session.rpt"; \
 				failed=1; \
 			elif awk -v slew=$$slew -v limit=$(R2_SLEW_LIMIT) 'BEGIN { exit !(slew > limit) }'; then \
 				echo "FAIL $$mode $$corner slew: $$slew ps at $$pin, over $(R2_SLEW_LIMIT) ps"; \
@@ -108,7 +110,7 @@ check-r2-clock-slew:
 	echo "check-r2-clock-slew: PASS"
 
 $(R2_SLEW)/%.status: FORCE
-	$(call check_session,$(TOP_FLOW)/clocks.tcl,CORNER=$(slew_corner) DB=$(R2_TOP_DB) PARASITICS=$(R2_TOP_SPEF) \
+	$(call check_session,$(TOP_FLOW)/$(if $(findstring /tree_,/$(notdir $*)),tree_slew.tcl,clocks.tcl),CORNER=$(slew_corner) DB=$(R2_TOP_DB) PARASITICS=$(R2_TOP_SPEF) \
 		SDC=$(dir $(TOP_SDC))$(slew_mode).sdc $(ECO_TOP_LANE_ENV))
 
 # targets that sign-off does not measure, on the final top and the kit update's final lane
