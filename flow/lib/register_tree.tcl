@@ -251,6 +251,109 @@ proc build_register_tree {clock settings west east} {
   return [list $result $starts $root]
 }
 
+# A point at a share of the way along the path from one point to another, across first and then up or down, as a
+# channel trunk runs.
+proc path_point {from_x from_y to_x to_y share} {
+  set run_x [expr {abs($to_x - $from_x)}]
+  set along [expr {$share * ($run_x + abs($to_y - $from_y))}]
+  if {$along <= $run_x} {
+    return [list [expr {$from_x + ($to_x > $from_x ? $along : -$along)}] $from_y]
+  }
+  return [list $to_x [expr {$from_y + ($to_y > $from_y ? 1 : -1) * ($along - $run_x)}]]
+}
+
+# Splits the long nets of a region's upper trunk levels by repeaters. The upper levels join groups that lie far
+# apart in the channels, and a star net of 150 to 350 um from one buffer ends with a slew of 100 ps or more at every
+# corner. Every sink of a level gets the same number of repeaters, evenly spaced along its own path, so that the
+# heads keep one depth, and no driver is left farther than the repeater length from its sinks.
+proc repeat_trunk_levels {clock region repeater_cell repeater_length} {
+  set block [ord::get_db_block]
+  set levels {}
+  foreach inst [$block getInsts] {
+    if {[regexp "^clock_trunk_${clock}_${region}_(\\d+)_\\d+$" [$inst getName] -> level] && $level > 0} {
+      dict lappend levels $level $inst
+    }
+  }
+  set count 0
+  dict for {level insts} $levels {
+    set reach 0.0
+    foreach inst $insts {
+      lassign [instance_centre $inst] x y
+      foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+          lassign [instance_centre [$iterm getInst]] sink_x sink_y
+          set reach [expr {max($reach, abs($sink_x - $x) + abs($sink_y - $y))}]
+        }
+      }
+    }
+    set repeaters [expr {int(ceil(double($reach) / $repeater_length)) - 1}]
+    if {$repeaters < 1} {
+      continue
+    }
+    foreach inst $insts {
+      lassign [instance_centre $inst] x y
+      set trunk_net [[$inst findITerm Y] getNet]
+      set sinks {}
+      foreach iterm [$trunk_net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend sinks $iterm
+        }
+      }
+      foreach sink $sinks {
+        lassign [instance_centre [$sink getInst]] sink_x sink_y
+        set net $trunk_net
+        for {set step 1} {$step <= $repeaters} {incr step} {
+          lassign [path_point $x $y $sink_x $sink_y [expr {double($step) / ($repeaters + 1)}]] at_x at_y
+          set repeater [tree_cell clock_repeater_${clock}_${region}_level${level}_$count $repeater_cell $at_x $at_y]
+          incr count
+          [$repeater findITerm A] connect $net
+          set net [tree_net [$repeater getName]]
+          [$repeater findITerm Y] connect $net
+        }
+        move_pin $sink $net
+      }
+    }
+  }
+  return $count
+}
+
+# the worst slew, over every scene, at the loads of a cell's outputs
+proc output_slew {inst} {
+  set worst 0.0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal]} {
+        set pin [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+      }
+    }
+  }
+  return $worst
+}
+
+proc branch_slew {inst leaves} {
+  return [tcl::mathfunc::max [output_slew $inst] {*}[lmap leaf $leaves {output_slew $leaf}]]
+}
+
+# A choice of cells that keeps every slew of the branch within the tree's limit wins over one that does not, and
+# among those that do not, the smaller slew wins, so that a delay match never costs the slew limit at SS.
+proc slew_rank {slew limit} {
+  return [expr {$slew <= $limit ? 0.0 : $slew}]
+}
+
+# trials are {slew_rank gap ...}, the slew's rank first
+proc ranks_before {trial best} {
+  lassign $trial trial_slew trial_gap
+  lassign $best best_slew best_gap
+  if {$trial_slew != $best_slew} {
+    return [expr {$trial_slew < $best_slew}]
+  }
+  return [expr {$trial_gap < $best_gap}]
+}
+
 # mean arrival over a head's registers, midway between early and late
 proc head_arrival {head clock scene} {
   set sum 0.0
@@ -272,7 +375,7 @@ proc swap_cell {inst master_name} {
 
 # Sizes each head and its leaves, one pair of cells for the whole branch, so that its arrival comes closest to the
 # region's median, in rounds.
-proc balance_heads {heads clock scene gate_cells free_cells leaf_cells rounds} {
+proc balance_heads {heads clock scene gate_cells free_cells leaf_cells rounds slew_limit} {
   set report {}
   for {set round 0} {$round < $rounds} {incr round} {
     set arrivals [lmap head $heads {head_arrival $head $clock $scene}]
@@ -280,22 +383,24 @@ proc balance_heads {heads clock scene gate_cells free_cells leaf_cells rounds} {
     foreach head $heads arrival $arrivals {
       lassign $head inst leaves
       set cells [expr {[string match ICG* [[$inst getMaster] getName]] ? $gate_cells : $free_cells}]
-      set best [list [expr {abs($arrival - $target)}] [[$inst getMaster] getName] [[[lindex $leaves 0] getMaster] getName]]
+      set best [list [slew_rank [branch_slew $inst $leaves] $slew_limit] [expr {abs($arrival - $target)}] \
+        [[$inst getMaster] getName] [[[lindex $leaves 0] getMaster] getName]]
       foreach head_cell $cells {
         foreach leaf_cell $leaf_cells {
           swap_cell $inst $head_cell
           foreach leaf $leaves {
             swap_cell $leaf $leaf_cell
           }
-          set gap [expr {abs([head_arrival $head $clock $scene] - $target)}]
-          if {$gap < [lindex $best 0]} {
-            set best [list $gap $head_cell $leaf_cell]
+          set trial [list [slew_rank [branch_slew $inst $leaves] $slew_limit] \
+            [expr {abs([head_arrival $head $clock $scene] - $target)}] $head_cell $leaf_cell]
+          if {[ranks_before $trial $best]} {
+            set best $trial
           }
         }
       }
-      swap_cell $inst [lindex $best 1]
+      swap_cell $inst [lindex $best 2]
       foreach leaf $leaves {
-        swap_cell $leaf [lindex $best 2]
+        swap_cell $leaf [lindex $best 3]
       }
     }
     set arrivals [lmap head $heads {head_arrival $head $clock $scene}]
@@ -345,7 +450,7 @@ proc heads_below {inst head_names} {
 # Sizes the trunk buffers of a region from its start down, each so that the mean arrival at the leaf outputs
 # below it comes closest to the region's median, since the bisection leaves trunk wires of unequal length and a
 # large gate's clone is slower than a small gate.
-proc balance_trunk {clock region heads scene trunk_cells} {
+proc balance_trunk {clock region heads scene trunk_cells slew_limit} {
   set block [ord::get_db_block]
   set head_names {}
   foreach head $heads {
@@ -366,21 +471,19 @@ proc balance_trunk {clock region heads scene trunk_cells} {
   foreach level [lsort -integer -decreasing [dict keys $levels]] {
     foreach inst [dict get $levels $level] {
       set below [heads_below $inst $head_names]
-      set best_cell [[$inst getMaster] getName]
-      set best_gap ""
+      set best ""
       foreach cell $trunk_cells {
         swap_cell $inst $cell
         set sum 0.0
         foreach head $below {
           set sum [expr {$sum + [leaf_mean [dict get $leaves_of [$head getName]] $clock $scene]}]
         }
-        set gap [expr {abs($sum / [llength $below] - $target)}]
-        if {$best_gap eq "" || $gap < $best_gap} {
-          set best_gap $gap
-          set best_cell $cell
+        set trial [list [slew_rank [output_slew $inst] $slew_limit] [expr {abs($sum / [llength $below] - $target)}] $cell]
+        if {$best eq "" || [ranks_before $trial $best]} {
+          set best $trial
         }
       }
-      swap_cell $inst $best_cell
+      swap_cell $inst [lindex $best 2]
     }
   }
   set arrivals [lmap head $heads {leaf_mean [lindex $head 1] $clock $scene}]
@@ -517,7 +620,7 @@ proc branches_gap {heads clock targets} {
   return [tcl::mathfunc::max {*}$gaps]
 }
 
-proc level_branches_by_vt {clock region heads scenes vts} {
+proc level_branches_by_vt {clock region heads scenes vts slew_limit} {
   set block [ord::get_db_block]
   set targets {}
   set before {}
@@ -541,17 +644,15 @@ proc level_branches_by_vt {clock region heads scenes vts} {
   foreach level [lsort -integer -decreasing [dict keys $levels]] {
     foreach inst [dict get $levels $level] {
       set below [lmap head [heads_below $inst $head_of] {dict get $head_of [$head getName]}]
-      set best_cell [[$inst getMaster] getName]
-      set best_gap ""
-      foreach cell [vt_variants $best_cell $vts] {
+      set best ""
+      foreach cell [vt_variants [[$inst getMaster] getName] $vts] {
         swap_cell $inst $cell
-        set gap [branches_gap $below $clock $targets]
-        if {$best_gap eq "" || $gap < $best_gap} {
-          set best_gap $gap
-          set best_cell $cell
+        set trial [list [slew_rank [output_slew $inst] $slew_limit] [branches_gap $below $clock $targets] $cell]
+        if {$best eq "" || [ranks_before $trial $best]} {
+          set best $trial
         }
       }
-      swap_cell $inst $best_cell
+      swap_cell $inst [lindex $best 2]
     }
   }
 
@@ -560,22 +661,23 @@ proc level_branches_by_vt {clock region heads scenes vts} {
     lassign $head inst leaves
     set head_cell [[$inst getMaster] getName]
     set leaf_cell [[[lindex $leaves 0] getMaster] getName]
-    set best [list "" $head_cell $leaf_cell]
+    set best ""
     foreach trial_head [vt_variants $head_cell $vts] {
       foreach trial_leaf [vt_variants $leaf_cell $vts] {
         swap_cell $inst $trial_head
         foreach leaf $leaves {
           swap_cell $leaf $trial_leaf
         }
-        set gap [branch_gap $head $clock $targets]
-        if {[lindex $best 0] eq "" || $gap < [lindex $best 0]} {
-          set best [list $gap $trial_head $trial_leaf]
+        set trial [list [slew_rank [branch_slew $inst $leaves] $slew_limit] [branch_gap $head $clock $targets] \
+          $trial_head $trial_leaf]
+        if {$best eq "" || [ranks_before $trial $best]} {
+          set best $trial
         }
       }
     }
-    swap_cell $inst [lindex $best 1]
+    swap_cell $inst [lindex $best 2]
     foreach leaf $leaves {
-      swap_cell $leaf [lindex $best 2]
+      swap_cell $leaf [lindex $best 3]
     }
   }
   set after {}

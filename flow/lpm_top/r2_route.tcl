@@ -78,7 +78,7 @@ set east [tcl::mathfunc::max {*}$lane_edges]
 set level_report [open [file join $results level.rpt] w]
 dict for {clock regions} [routed_heads $west $east] {
   dict for {region heads} $regions {
-    puts $level_report "$clock $region [llength $heads] heads: [level_branches_by_vt $clock $region $heads {fast} $tree_vts]"
+    puts $level_report "$clock $region [llength $heads] heads: [level_branches_by_vt $clock $region $heads {fast} $tree_vts $tree_slew_limit]"
   }
 }
 close $level_report

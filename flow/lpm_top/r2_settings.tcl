@@ -23,10 +23,15 @@ set trunk_cells {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_A
 set tap_delay_cell BUFx2_ASAP7_75t_R
 set tap_hold_margin 22
 
-# hold repair aims 2 ps past the 10 ps margin, which the routing of its own buffers takes back
-set r2_hold_margin 12
+# hold repair aims 4 ps past the 10 ps margin: the routing of its own buffers takes back about 1 ps, and the
+# sign-off's extraction reads about 3 ps less hold than the layout's own on the worst port paths
+set r2_hold_margin 14
 # delay in front of a region in the tree's own threshold voltage, so that it scales as the tree does between corners
 set region_delay_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 # on the trial route the region delays are resized among threshold voltages, whose delays scale differently
 set region_delay_swap_cells {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_SL BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_R}
 set tree_vts {SL L R}
+
+# the tree's cells are chosen within this slew at every corner on the trial route, 10 ps under the clock slew limit
+# that the routed tree must meet at SS
+set tree_slew_limit 50

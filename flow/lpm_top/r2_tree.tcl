@@ -82,6 +82,18 @@ set orders [restitch_by_head [dict create clk_core [list $core_flops $core_chain
 write_chains [file join $results chains.txt] $orders
 detailed_placement
 
+# repeaters on the upper trunk levels, from the trunk buffers' legal places
+set repeater_report [open [file join $results trunk_repeaters.rpt] w]
+dict for {clock tree} $trees {
+  dict for {region heads} [lindex $tree 0] {
+    set count [repeat_trunk_levels $clock $region [dict get $register_tree repeater_cell] \
+      [expr {[dict get $register_tree repeater_length] * $dbu}]]
+    puts $repeater_report "$clock $region $count repeaters"
+  }
+}
+close $repeater_report
+detailed_placement
+
 # lane tree, from a root buffer at the clock pin
 set pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
 set lane_net [odb::dbNet_create $block lane_clock]
@@ -178,8 +190,9 @@ read_spef [file join $results trial.spef]
 dict for {clock tree} $trees {
   lassign $tree regions starts root
   dict for {region heads} $regions {
-    puts $balance "$clock $region [llength $heads] heads, [balance_trunk $clock $region $heads fast $trunk_cells]"
-    foreach line [balance_heads $heads $clock fast $gate_head_cells $free_head_cells $leaf_cells $balance_rounds] {
+    puts $balance "$clock $region [llength $heads] heads, [balance_trunk $clock $region $heads fast $trunk_cells $tree_slew_limit]"
+    foreach line [balance_heads $heads $clock fast $gate_head_cells $free_head_cells $leaf_cells $balance_rounds \
+      $tree_slew_limit] {
       puts $balance "$clock $region [llength $heads] heads, $line"
     }
     puts $balance [format "%s %s mean %.1f" $clock $region [region_mean $heads $clock]]
