@@ -347,7 +347,7 @@ Top re-implementation
        hold cells are counted by class from the hold stage's list of
        repaired endpoints.
      - ``make record-hold-buffers-r2``; the target of 3,000 is still missed
-       (3,654 on run r2-16, 1,818 of them on the tap inputs)
+       (4,651 on run r2-19, 2,271 of them on the tap inputs)
    * - T3
      - The banned cells are named only at synthesis, while the tree,
        repairs and hold repair pick their own cells.
@@ -370,10 +370,10 @@ Top re-implementation
      - low
      - The budget table gives 1,200 cells to trees, port buffers and chain
        buffers.
-     - the cell counts by kind in the runs' record (822 tree cells with the
-       25 gate clones, 38 port
-       buffers and 5 chain buffers on run r2-16); ``make
-       record-added-cells`` does not read release 1.2's top
+     - the cell counts by kind in the runs' record (897 tree cells with the
+       25 gate clones and 85 repeaters, 38 port buffers and 5 chain buffers
+       on run r2-19); ``make record-added-cells`` does not read release
+       1.2's top
    * - T6
      - Leaf and head counts cannot come from halving, and a gate's head can
        drive leaves in two regions.

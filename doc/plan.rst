@@ -564,14 +564,23 @@ lanes' own insertion delay of about 141 ps at FF.
 Within a region the branches differ only in their last levels. The trunk's
 last level drives the heads' clock pins, so its groups are cut until none
 spans more than 60 um, which keeps the slew at a gate's clock pin within the
-limit in the long channels. On a trial route with the update's extraction,
+limit in the long channels. The upper levels join groups that lie up to
+350 um apart along the channels and the west strip, and a star net of that
+size from one buffer ends at 100 to 155 ps of slew at every corner, since the
+wire sets it. Once the trunk buffers stand at legal places, every sink of an
+upper level whose farthest sink lies beyond 70 um therefore gets the same
+number of repeaters (BUFx12f), evenly spaced along its own path, so that no
+driver is more than 70 um from its loads and every head keeps one depth. Every
+trunk, head and leaf cell below is chosen among those that keep the slew at
+its loads within 50 ps at every corner, 10 ps under the limit that the routed
+tree must meet at SS, and only among those is the delay matched. On a trial route with the update's extraction,
 the region delays are resized among threshold voltages for the smaller gap at
 SS and FF, the trunk buffers are sized from the region's start down so that
 the leaves below each come to the region's median, and then each head and its
 leaves are sized together for the same. The trial route's wires are removed,
 and after the real routing every branch is levelled once more on the
 extracted wires by threshold voltage alone (trunk, head and leaves), judged
-at FF and at SS, which keeps every cell's footprint and every wire. The
+at FF, which keeps every cell's footprint and every wire. The
 nominal skew between any two branches of a region is budgeted at 5 ps at FF.
 
 .. list-table:: Register pairs at FF
@@ -647,7 +656,10 @@ on the extracted wires ahead of hold repair, on the endpoints that fail at
 that point, with the clock tree kept as built, and each stage lists those
 endpoints and the cells it adds. Hold is repaired once, as a scripted ECO stage on the
 routed top with wires extracted under the update's rules, with a margin of
-10 ps at FF, in plain buffers, since the update bans the delay cells.
+10 ps at FF, in plain buffers, since the update bans the delay cells. It aims
+at 14 ps on the layout's own extraction, because the routing of its own
+buffers takes back about 1 ps and the sign-off's extraction reads the worst
+port paths about 3 ps worse (run r2-16: +11.1 ps against +8.3 ps).
 
 Budgets
 ~~~~~~~

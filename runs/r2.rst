@@ -8,8 +8,8 @@ pins and grid rebuilt by the frozen floorplan commands, placement without
 setup buffering, register trees built by region, setup repair on failing
 endpoints after the tree and after global routing, and one hold repair on the
 routed top with the update's extraction. ``make r2-gds`` runs every stage and
-``make check-r2-skew`` checks the routed tree before the hold stage. Sixteen
-runs were made, and fourteen reached a routed top. Figures are the layout's own extraction under the
+``make check-r2-skew`` checks the routed tree before the hold stage. Twenty
+runs were made, and eighteen reached a routed top. Figures are the layout's own extraction under the
 update's rules, setup at SS and hold at FF, unless a row says otherwise.
 
 Runs
@@ -86,6 +86,22 @@ Runs
    * - r2-16
      - 9526d88
      - r2-14 with the ``tap_ready`` delay on the port's side of a new net
+   * - r2-17
+     - before 0dcb472
+     - repeaters on the upper trunk levels, placed when the trunk is built;
+       every tree cell chosen within 50 ps of slew at every corner; hold
+       repair aimed at 14 ps
+   * - r2-18
+     - before 0dcb472
+     - the repeaters placed once the trunk buffers stand at legal places
+   * - r2-19
+     - 0dcb472
+     - r2-18 with the count of repeaters taken from a real quotient (an
+       integer division had left most levels without them)
+   * - r2-20
+     - 0dcb472 with the routed branches levelled at FF and SS (not
+       committed)
+     - a trial of levelling at both corners with the tree of r2-19
 
 .. list-table::
    :header-rows: 1
@@ -216,6 +232,34 @@ Runs
      - 1,223
      - 2,457 (513)
      - 2.0, 14.9, 4.7
+   * - r2-17
+     - +33.3
+     - +16.0
+     - not counted
+     - not kept
+     - 3,705 (not kept)
+     - 0.9, 10.4, 14.6
+   * - r2-18
+     - +23.8
+     - +11.1
+     - not counted
+     - not kept
+     - not kept
+     - not measured
+   * - r2-19
+     - +13.0
+     - +14.2
+     - 35,489
+     - 1,318
+     - 3,347 (655)
+     - 1.5, 15.2, 8.4
+   * - r2-20
+     - +13.4
+     - +14.1
+     - 35,254
+     - 1,318
+     - 3,112 (647)
+     - 4.3, 15.2, 11.5
 
 The placed cells of r2-16 by kind: 23,326 synthesized cells and gate clones,
 5,716 ``load_slew``, 128 ``max_length``, 44 ``max_cap`` and 24 ``wire``
@@ -223,20 +267,25 @@ buffers of design and setup repair, 650 cells that setup repair rebuilt
 (``remap``), 2,428 hold buffers, 1,223 tap delay cells and 3 before
 ``tap_ready``, 591 leaf buffers, 88 free branch heads, 70 trunk buffers, 12
 repeaters, 18 region and lane delay cells, 2 roots, 38 port buffers, 16 lane
-tree cells and 5 chain buffers. ``clk_mgmt`` is within 1.5 ps between
-branches in every run from r2-2 on.
+tree cells and 5 chain buffers. The placed cells of r2-19 by kind: 23,345
+synthesized cells and gate clones, 5,735 ``load_slew``, 128 ``max_length``,
+44 ``max_cap`` and 22 ``wire`` buffers, 649 ``remap`` cells, 3,331 hold
+buffers, 1,318 tap delay cells and 2 before ``tap_ready``, 591 leaf buffers,
+88 free branch heads, 70 trunk buffers, 85 repeaters (73 of them on the upper
+trunk levels), 20 region and lane delay cells, 3 roots, 38 port buffers, 15
+lane tree cells and 5 chain buffers, 35,489 in all. ``clk_mgmt`` is within
+1.7 ps between branches in every run from r2-2 on.
 
 Hold cells by class
 -------------------
 
 ``make record-hold-buffers-r2`` sorts the hold cells of release 1.2's top
 into the classes of the hold-buffer record, at FF in func, from the final
-database of run r2-16 and its hold stage's wires, which give r2-14's figures
-to the cell (tables in
+database of run r2-19 and its hold stage's wires (tables in
 ``build/holdbuf/r2/tables.rst``). Before is the frozen top as that record
 gives it (its cells include the delay cells that the kit update later
 replaced, and no record sorted ``lpm_top_eco1``'s 4,368 further hold
-buffers); after is r2-16, whose cells include the tap inputs' designed delay.
+buffers); after is r2-19, whose cells include the tap inputs' designed delay.
 Latency and skew are medians. Shift adds no endpoint.
 
 .. list-table::
@@ -250,47 +299,47 @@ Latency and skew are medians. Shift adds no endpoint.
      - Inserted delay (ps)
      - Cells
    * - committed set into staging set
-     - 1,295 to 150
-     - 115.6 to 113.9
-     - 27.2 to 17.6
-     - 10.5 to 5.0
-     - 40.7 to 14.3
-     - 2,318 to 151
+     - 1,295 to 268
+     - 115.6 to 114.2
+     - 27.2 to 19.7
+     - 10.5 to 6.8
+     - 40.7 to 14.6
+     - 2,318 to 295
    * - scan hops
-     - 2,313 to 90
-     - 115.6 to 186.1
-     - 23.1 to 10.1
-     - 8.3 to 4.2
-     - 36.2 to 16.6
-     - 3,697 to 106
+     - 2,313 to 152
+     - 115.6 to 217.0
+     - 23.1 to 7.3
+     - 8.3 to 3.4
+     - 36.2 to 16.0
+     - 3,697 to 176
    * - staging set into committed set
-     - 1,140 to 287
-     - 115.6 to 113.9
-     - 21.9 to 21.2
-     - 5.6 to 8.5
-     - 16.0 to 14.9
-     - 1,420 to 389
+     - 1,140 to 304
+     - 115.6 to 114.2
+     - 21.9 to 18.6
+     - 5.6 to 5.9
+     - 16.0 to 15.6
+     - 1,420 to 414
    * - committed set into the sequencer's tables
-     - 254 to 2
-     - 115.6 to 40.4
-     - 26.7 to 32.1
-     - 11.4 to 11.7
-     - 37.4 to 40.2
-     - 438 to 1
+     - 254 to 28
+     - 115.6 to 144.1
+     - 26.7 to 17.4
+     - 11.4 to 7.2
+     - 37.4 to 14.8
+     - 438 to 18
    * - tap ports into the distributor
      - 429 to 429
-     - 86.0 to 40.4
-     - 27.3 to 28.8
-     - 0.8 to 4.4
-     - 87.0 to 63.0
-     - 1,739 to 1,818 (1,223 of them the designed delay)
+     - 86.0 to 30.0
+     - 27.3 to 33.5
+     - 0.8 to 8.7
+     - 87.0 to 76.8
+     - 1,739 to 2,271 (1,318 of them the designed delay)
    * - lane outputs into top registers
-     - 315 to 265
-     - 6.8 to 4.1
-     - 24.5 to 23.1
-     - 4.2 to 4.9
-     - 88.4 to 44.5
-     - 1,298 to 811
+     - 315 to 283
+     - 6.8 to 3.5
+     - 24.5 to 28.9
+     - 4.2 to 10.7
+     - 88.4 to 54.9
+     - 1,298 to 1,038
    * - top registers into lane inputs
      - 87 to 0
      - 6.8 to none
@@ -300,36 +349,39 @@ Latency and skew are medians. Shift adds no endpoint.
      - 0 to 0
    * - management ports
      - 27 to 69
-     - 25.6 to 105.0
-     - 11.9 to 19.2
-     - 4.5 to 4.9
-     - 24.7 to 18.0
-     - 34 to 63
+     - 25.6 to 106.1
+     - 11.9 to 19.9
+     - 4.5 to 5.4
+     - 24.7 to 16.9
+     - 34 to 56
    * - other top paths
-     - 32 to 168 (165 inside ``u_dist``)
-     - 154.3 to 40.4
-     - 16.0 to 27.2
-     - 4.0 to 7.1
-     - 15.6 to 26.4
-     - 35 to 307
+     - 32 to 179 (166 inside ``u_dist``)
+     - 154.3 to 30.0
+     - 16.0 to 27.4
+     - 4.0 to 6.0
+     - 15.6 to 27.4
+     - 35 to 364
    * - cells shared by classes
      - none
      - none
      - none
      - none
      - none
-     - 1,707 to 8
+     - 1,707 to 19
 
-The 3,654 hold cells, the designed delay included, are 2,835 ``BUFx2`` and
-819 ``BUFx4`` (290.3 um2, 5.7% of the top's cell area). The commit
-and refill classes fell from 2,435 endpoints to 437 and their cells from 3,738
-to 540, and the scan hops from 2,313 to 90 once the chains follow the heads.
-The tap class is now the largest: with no common clock path, 416 of its 429
-endpoints would miss hold without their cells, and its inserted delay (63 ps
+The 4,651 hold cells, the designed delay included, are 3,344 ``BUFx2`` and
+1,307 ``BUFx4`` (377.2 um2, 7.3% of the top's cell area). The commit
+and refill classes fell from 2,435 endpoints to 572 and their cells from 3,738
+to 709, and the scan hops from 2,313 to 152 once the chains follow the heads.
+The tap class is the largest: with no common clock path, 416 of its 429
+endpoints would miss hold without their cells, and its inserted delay (76.8 ps
 median) is what the reference register's early arrival against the port
-register's late one asks for. The lane outputs keep 811 cells, since the
-lanes' registers stand 3 ps after the top's at FF and their outputs reach
-the channel registers over short wires.
+register's late one asks for. The lane outputs keep 1,038 cells, since the
+lanes' registers stand a few ps after the top's at FF and their outputs reach
+the channel registers over short wires. Run r2-16, before the trunk repeaters
+and with hold repair aimed at 12 ps, held 3,654 hold cells (1,818 on the tap
+inputs, 811 on the lane outputs): the 2 ps of aim and the repeaters' few ps of
+latency, which the tap paths take whole as OCV, cost about 1,000 cells.
 
 Sign-off runs
 -------------
@@ -379,6 +431,17 @@ Sign-off runs
      - SIGNOFF PASS, 31 checks passed (antenna, rebuilt and faults not
        applicable), the record check comparing 16 figures with
        signoff-r2-4's rows; the same figures
+   * - signoff-r2-5
+     - r2-19, with ``--record``
+     - SIGNOFF PASS, 30 checks passed (antenna, rebuilt and faults not
+       applicable; record written to ``runs/signoff.csv``): setup +28.3 ps
+       at SS (``u_span_fit.end_span[3]`` into ``u_span_fit.acc[6]``), hold
+       +13.2 ps at FF (a scan hop, ``u_dist.ing_field[91]`` into
+       ``u_dist.port_field[94]``), clock slew 35.2 ps at TT, port register
+       skew 20.6 ps at SS, IR 1.87%, block power 278.3 mW of which the
+       top's own 10.2 mW and its clock network 5.2 mW, mutants 26 of 30 and
+       19 of 20 in control logic, DRC 0, in 51 minutes
+
 
 
 What each run showed
@@ -445,60 +508,91 @@ in SLVT or LVT (r2-15) cut the cells to 34,125 but left the east column at
 8.8 ps and setup at +19.0 ps, so they were not committed. r2-16 differs from
 r2-14 only in the ``tap_ready`` delay's nets.
 
+The clock slew check read only the clock pins of registers, gates and lanes
+up to r2-16. Read at every pin of the trees, r2-16 reaches 155.0 ps at SS,
+148.1 ps at TT and 146.6 ps at FF at the input of a channel trunk buffer, and
+83 input pins are over 60 ps at SS: eight upper trunk nets of 147 to 344 um,
+each a star from one buffer to five or six trunk buffers, a clone of the
+committed set's gate (``ICGx2``) driving six ``BUFx10`` leaves, and the R-Vt
+leaves that levelling at FF chose for two port register branches:
+
+.. code-block:: text
+
+   155.0 net clock_trunk_clk_core_channel_2_0_clock driver BUFx24_ASAP7_75t_L sinks 6 hpwl 344.4
+   134.0 net clock_trunk_clk_core_channel_1_2_clock driver BUFx8_ASAP7_75t_L sinks 5 hpwl 190.2
+   100.8 net clock_trunk_clk_core_west_1_0_clock driver BUFx8_ASAP7_75t_L sinks 4 hpwl 240.9
+    95.7 net u_cfg_dec.u_cg_commit.u_cell_clone20_clock driver ICGx2_ASAP7_75t_L sinks 6 hpwl 46.9
+    67.8 net clock_leaf_clk_core_342_clock driver BUFx4_ASAP7_75t_R sinks 16 hpwl 34.1
+
+The upper trunk levels now get repeaters, the same count for every sink of a
+level, and every trunk, head and leaf cell is chosen within 50 ps of slew at
+every corner before its delay is matched. r2-17 placed the repeaters as the
+trunk was built and r2-18 once the trunk buffers were legal, but both counted
+them by an integer division, which left the west strip, the east column and
+most channel levels without any (71.5 and 103.9 ps at SS). r2-19 counts them
+right (73 repeaters) and reads at most 51.0 ps at SS at every pin of the trees,
+with every port register within 28.5 ps of the mean at SS. Its branches are
+less level at FF in the east column (8.4 ps against 4.7), because the slew
+limit takes the R-Vt choices away from the heavier leaves, and the channels
+stay at 15.2 ps. Levelling at FF and SS on r2-19's tree (r2-20) cut the hold
+stage's cells by 235 and left setup at SS where it was (+13.4 against
++13.0 ps), but widened the east column to 11.5 ps and the west strip to
+4.3 ps, so it was not committed.
+
 Open
 ----
 
-Against the targets, on run r2-16 and its sign-off run signoff-r2-4:
+Against the targets, on run r2-19 and its sign-off run signoff-r2-5:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - ``lpm_top_eco1`` (release-2)
-     - ``lpm_top_r2`` (r2-16)
+     - ``lpm_top_r2`` (r2-19)
      - Target
    * - top placed cells
      - 54,185
-     - 34,382
+     - 35,489
      - at most 34,000 (33,300 by the plan's budget), missed
    * - hold cells at the top
      - about 17,000
-     - 3,654 (1,226 of them the designed delay)
+     - 4,651 (1,320 of them the designed delay)
      - at most 3,000, missed
    * - setup-repair buffers on paths not failing when added
      - about 6,650
-     - not measured: setup repair ran only where endpoints failed (1,697
-       after the tree on placement estimates, where it added 661 cells, and
-       2 on the extracted wires, mended by sizing); on global routes no
-       endpoint failed and the call still added 15 hold buffers; no script has
-       traced each of its buffers to a failing path
+     - not measured: setup repair ran only where endpoints failed (1,846
+       after the tree on placement estimates, where it added 669 cells, and
+       none on the extracted wires); on global routes no endpoint failed and
+       the call still added 19 hold buffers; no script has traced each of
+       its buffers to a failing path
      - none, open
    * - nominal skew between branches of a region at FF
      - commit against staging 10.5 ps median
-     - worst pair 2.0 ps west, 14.9 ps channels, 4.7 ps east, 0.8 ps on
-       ``clk_mgmt``; commit pairs 0.2 ps median
-     - at most 5 ps, missed in the channels
+     - worst pair 1.5 ps west, 15.2 ps channels, 8.4 ps east, 0.9 ps on
+       ``clk_mgmt``
+     - at most 5 ps, missed in the channels and the east column
    * - setup at SS, top
      - +46.7 ps
-     - +21.8 ps
+     - +28.3 ps
      - at least +46.7 ps, missed
    * - hold at FF, top
      - +9.9 ps
-     - +8.3 ps
-     - at least +9.9 ps, missed
+     - +13.2 ps
+     - at least +9.9 ps, met
    * - flat timing, setup and hold
      - +16.3 and +9.1 ps
-     - +7.0 and +10.9 ps
+     - +13.0 and +10.9 ps
      - no worse, setup missed
    * - the top's own power at the workload
      - 8.5 mW (3.5 mW clock network)
-     - 9.7 mW (4.8 mW clock network)
+     - 10.2 mW (5.2 mW clock network)
      - lower, missed
    * - top cell area
      - 6,744 um2
-     - 5,053 um2
+     - 5,154 um2
      - reported
    * - whole block placed cells
      - 273,057
-     - 253,254
+     - 254,361
      - reported, against about 207,000
