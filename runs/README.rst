@@ -398,7 +398,7 @@ sign-off command's cell area for a routed run.
      - sign-off DRC passes
      - 34,382 placed cells, 5,053 um2
    * - r2-17, r2-18, r2-20
-     - before 0dcb472; r2-20 0dcb472 levelled at FF and SS
+     - before 39a2071; r2-20 39a2071 levelled at FF and SS
      - release 1.2's top to GDS with repeaters on the upper trunk levels;
        r2-17 and r2-18 left most levels without them (clock tree slew 71.5
        and 103.9 ps at SS), r2-20 widened the branch skew at FF
@@ -409,7 +409,7 @@ sign-off command's cell area for a routed run.
      - 0 router markers
      - r2-20 35,254 placed cells
    * - r2-19
-     - 0dcb472
+     - 39a2071
      - release 1.2's top to GDS with repeaters on the upper trunk levels and
        every tree cell within 50 ps of slew: clock tree slew at most 51.0 ps
        at SS
@@ -420,7 +420,7 @@ sign-off command's cell area for a routed run.
      - 0 router markers
      - 35,489 placed cells
    * - signoff-r2-5
-     - 0dcb472, layout r2-19
+     - 39a2071, layout r2-19
      - sign-off with ``--record``: SIGNOFF PASS, 30 checks pass
      - +28.3
      - 0

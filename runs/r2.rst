@@ -87,19 +87,19 @@ Runs
      - 9526d88
      - r2-14 with the ``tap_ready`` delay on the port's side of a new net
    * - r2-17
-     - before 0dcb472
+     - before 39a2071
      - repeaters on the upper trunk levels, placed when the trunk is built;
        every tree cell chosen within 50 ps of slew at every corner; hold
        repair aimed at 14 ps
    * - r2-18
-     - before 0dcb472
+     - before 39a2071
      - the repeaters placed once the trunk buffers stand at legal places
    * - r2-19
-     - 0dcb472
+     - 39a2071
      - r2-18 with the count of repeaters taken from a real quotient (an
        integer division had left most levels without them)
    * - r2-20
-     - 0dcb472 with the routed branches levelled at FF and SS (not
+     - 39a2071 with the routed branches levelled at FF and SS (not
        committed)
      - a trial of levelling at both corners with the tree of r2-19
 
