@@ -1,5 +1,5 @@
 # the run records' tables that come from the layouts, written again from the databases in build/ as they stand
-.PHONY: record-hold-buffers record-hold-buffers-r2 record-added-cells
+.PHONY: record-hold-buffers record-hold-buffers-r2 record-setup-buffers-r2 record-added-cells
 
 HOLDBUF = build/holdbuf
 
@@ -70,6 +70,23 @@ record-hold-buffers-r2:
 		--before runs/hold-buffers.rst > $(R2_HOLDBUF)/tables.new || { rm -f $(R2_HOLDBUF)/tables.new; exit 1; }
 	@mv $(R2_HOLDBUF)/tables.new $(R2_HOLDBUF)/tables.rst
 	@echo "record-hold-buffers-r2: tables in $(R2_HOLDBUF)/tables.rst"
+
+# each cell of release 1.2's setup repairs, with the endpoints that failed before that repair and that its outputs reach
+R2_SETUPBUF = build/setupbuf/r2
+R2_SETUP_STAGES = cts route hold
+
+record-setup-buffers-r2: PNR_THREADS = 2
+
+record-setup-buffers-r2:
+	@rm -rf $(R2_SETUPBUF)
+	@mkdir -p $(R2_SETUPBUF)
+	@for stage in $(R2_SETUP_STAGES); do \
+		env THREADS=$(PNR_THREADS) STAGE=$$stage DB=$(R2_TOP)/$$stage/lpm_top.odb FAILING=$(R2_TOP)/$$stage/setup_failing.rpt \
+			REPAIR=$(R2_TOP)/$$stage/setup_repair.rpt LANE_VIEWS=$(R2_LANE_VIEWS) RESULTS_DIR=$(R2_SETUPBUF) \
+			$(PNR_RUN) scripts/setup_buffers.tcl > $(R2_SETUPBUF)/$$stage.log 2>&1 \
+			|| { tail -5 $(R2_SETUPBUF)/$$stage.log; exit 1; }; \
+		echo "$$stage: $$(tail -1 $(R2_SETUPBUF)/$$stage.rpt)"; \
+	done
 
 # the top's cells by the step that made them, from the stage DEFs and netlists
 ADDED_CELLS = build/added_cells

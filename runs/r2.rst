@@ -561,12 +561,13 @@ Against the targets, on run r2-19 and its sign-off run signoff-r2-5:
      - at most 3,000, missed
    * - setup-repair buffers on paths not failing when added
      - about 6,650
-     - not measured: setup repair ran only where endpoints failed (1,846
-       after the tree on placement estimates, where it added 669 cells, and
-       none on the extracted wires); on global routes no endpoint failed and
-       the call still added 19 hold buffers; no script has traced each of
-       its buffers to a failing path
-     - none, open
+     - 29 buffers: after the tree, on placement estimates with 1,846
+       endpoints failing, setup repair added 669 cells, of which 568 reach a
+       failing endpoint and 101 none (91 rebuilt gates, 5 ``load_slew`` and
+       5 hold buffers); on global routes no endpoint failed and the call
+       still added 19 hold buffers; on the extracted wires it added nothing
+       (``make record-setup-buffers-r2``)
+     - none, missed
    * - nominal skew between branches of a region at FF
      - commit against staging 10.5 ps median
      - worst pair 1.5 ps west, 15.2 ps channels, 8.4 ps east, 0.9 ps on
