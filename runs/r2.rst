@@ -12,6 +12,14 @@ routed top with the update's extraction. ``make r2-gds`` runs every stage and
 runs were made, and eighteen reached a routed top. Figures are the layout's own extraction under the
 update's rules, setup at SS and hold at FF, unless a row says otherwise.
 
+.. figure:: ../doc/images/lpm_top_r2.png
+   :width: 60%
+
+   The routed top of run r2-19 (commit 39a2071), drawn by ``make pictures``:
+   tap port registers and their delay cells at the west pins, channel
+   registers and the even lanes' coefficient sets in the channels, and the
+   rest of the top's logic in the east column beside the keep-out.
+
 Runs
 ----
 
