@@ -403,7 +403,99 @@ Top re-implementation
      - low
      - The region delays are chosen against both corners at once on
        estimates, then resized among threshold voltages on the trial route
-       for the smaller gap at SS and FF, and the routed branches are levelled
-       at both corners.
-     - the tree stage's balance report at SS and FF; flat timing at SS
+       for the smaller gap at SS and FF. The routed branches are levelled at
+       FF alone, since levelling at both corners widened the skew at FF
+       (runs r2-5 and r2-20), so a residue at SS stays and costs setup.
+     - the tree stage's balance report at SS and FF; flat timing at SS; the
+       setup row of the pending list
+
+Clock tree repeaters
+--------------------
+
+The upper trunk levels got repeaters and every tree cell a slew limit after
+the clock slew check, read at every pin of the trees, found 155 ps at SS on
+the upper trunk nets of run r2-16. The plan's section was reviewed again on
+that change. Figures from runs are those of r2-19 and its sign-off run
+signoff-r2-5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Every sink of a level gets the same number of repeaters, so a sink
+       29 um from its driver and one 146 um away pass two repeaters each
+       over very different wire, about 15 ps apart at FF and 19 ps at SS,
+       three times the 5 ps budget between branches.
+     - high
+     - Not fixed in release 1.2: the trunk sizing on the trial route and the
+       levelling by threshold voltage take up part of it, and the channels
+       end at 15.2 ps and the east column at 8.4 ps. A tree whose long
+       levels run as a centre-driven spine with short equal stubs would
+       share the repeaters.
+     - ``make check-r2-skew`` (fails); the pending row on the branch skew
+   * - R2
+     - A repeater chain per sink is unshared clock path, so two registers
+       under different sinks of a repeated level share less than the
+       section's table gave (the upper trunk), and their OCV skew grows.
+     - high
+     - The table counts the shared latency down to the level where a pair
+       splits: 114 ps median for the commit and refill pairs at FF, with
+       19.7 and 18.6 ps of skew after CRPR, against 27.2 and 21.9 ps in the
+       frozen top.
+     - ``make record-hold-buffers-r2``
+   * - R3
+     - Levelling by threshold voltage at FF alone has little range once the
+       slew limit takes R-Vt away from heavy leaves, and the corner steps
+       differ, so a branch level at FF stands about 10 ps off at SS, where
+       setup is signed off.
+     - medium
+     - Not fixed: levelling at both corners (r2-20) left setup where it was
+       and widened the skew at FF. Setup at SS is +28.3 ps against the
+       target of +46.7 ps.
+     - sign-off slack at SS; the pending row on setup
+   * - R4
+     - The lanes' 30 ps window to the top's registers costs a hold cell or
+       more on each of the lanes' 2,024 port endpoints at its edge, and in
+       shift the lanes' scan ports need their own delay.
+     - medium
+     - The lane branch is delayed to the top's mean: the lanes stand +6.8
+       to +13.9 ps at SS and -3.2 to +4.1 ps at FF. Shift is timed at both
+       corners and passes hold; the lane outputs take 1,038 hold cells.
+     - flat timing in both modes; sign-off hold in shift
+   * - R5
+     - The 3,000 hold cells hold only if few of the 4,658 endpoints within
+       one buffer of their need get one, beside 1,250 to 1,670 cells on the
+       tap inputs alone.
+     - medium
+     - Not met: 4,651 hold cells, 2,271 of them on the tap inputs.
+     - ``make record-hold-buffers-r2``; the pending row on hold cells
+   * - R6
+     - The section gives no tree for ``clk_mgmt``, so the management port
+       delays and chain 20's shift hold have no latency to count from.
+     - medium
+     - The section states the ``clk_mgmt`` tree, built by the same rules
+       from its own pin (about 145 ps at FF).
+     - sign-off port budgets and skew on ``clk_mgmt``
+   * - R7
+     - Leaves of equal counts can straddle registers at two lanes 200 um
+       apart, whose leaf net no cell drives within the slew limit.
+     - medium
+     - The section states the span cuts that the tree script makes (leaves
+       at most 30 um, heads' leaves at most 60 um).
+     - the project's clock slew check at every pin of the trees (51.0 ps at
+       SS)
+   * - R8
+     - The 1,200 cells for trees, port and chain buffers leave the
+       repeaters out, and their power is not stated.
+     - low
+     - 897 tree cells (85 repeaters among them), 38 port buffers and 5
+       chain buffers stay within the row; the top's clock network draws
+       5.2 mW at the workload against 4.8 mW before the repeaters.
+     - the cells by kind in the runs' record; sign-off power
 

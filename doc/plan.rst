@@ -535,14 +535,19 @@ last level of its region's trunk. A head is a clock gate, a clone of one, or a
 free branch buffer (``clock_branch_*``) for registers without a gate. Leaves
 are cut from the registers of one gate (or the free registers) in one region
 by recursive bisection along the wider side, with proportional cuts, so that
-n registers give ceil(n/16) leaves of equal counts. Leaves are grouped the
-same way into ceil(k/6) heads, so a head never drives two regions. A gate
+n registers give ceil(n/16) leaves of equal counts, and cut again until no
+leaf spans more than 30 um, so registers of one gate at two lanes never share
+a leaf. Leaves are grouped the same way into ceil(k/6) heads, cut again until
+no head's leaves span more than 60 um, so a head never drives two regions. A gate
 whose leaves need more than one head is cloned, one clone for each head,
 with the clones sharing the gate's enable and test enable. The committed
 set's gate (1,317 registers, 803 of them in the east column and 514 in the
 channels) becomes about 15 clones. Each
 region has one trunk of fanout six, so every head of a region is at the same
-depth. The regions are the west strip (the tap port registers), the channels between
+depth. ``clk_mgmt`` gets a tree of its own by the same rules from its own
+pin, with regions in the channels and the east column, and the management
+port delays count from its mean latency (about 145 ps at FF in run r2-19).
+The regions are the west strip (the tap port registers), the channels between
 the lanes (the channel registers of the tap bus, and the staging and
 committed coefficient sets of the even lanes, which placement puts beside
 the lanes they feed) and the east column (the odd lanes' sets and everything
@@ -591,9 +596,11 @@ nominal skew between any two branches of a region is budgeted at 5 ps at FF.
      - Unshared, each side
      - OCV skew (10% of unshared)
    * - commit and refill, same region
-     - root, repeaters, region delay and upper trunk, about 170 to 190 ps
-     - last trunk level, head and leaf, about 60 to 90 ps
-     - 6 to 9 ps
+     - root, repeaters, region delay and the trunk above the level where the
+       pair splits, about 110 to 180 ps (114 ps median in run r2-19)
+     - each side's repeaters below the split, the last trunk level, head and
+       leaf, about 70 to 140 ps
+     - 7 to 14 ps
    * - commit and refill, across regions
      - root, about 20 ps
      - 230 to 250 ps
