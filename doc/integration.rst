@@ -96,9 +96,9 @@ Hand-off views
 ``make handoff`` writes one folder of views for each database:
 ``build/handoff/frozen`` for the frozen database, ``build/handoff/kit_eco``
 for the database after the kit update's ECO, ``build/handoff/eco1`` for
-the database after the reset bridges' functional ECO, which is the one to
-integrate on the updated kit, and ``build/handoff/r2`` for release 1.2's top,
-implemented again from synthesis of the patched RTL on the updated kit. Only
+the database after the reset bridges' functional ECO, and
+``build/handoff/r2`` for release 1.2's top, implemented again from synthesis
+of the patched RTL on the updated kit, which is the one to integrate. Only
 ``eco1`` and ``r2`` keep the interface's rule for overlapping resets. Both
 change only the top of the kit update's database and keep its lanes, so the
 lane's files of ``eco1`` and ``r2`` are those of ``kit_eco``.
@@ -248,8 +248,9 @@ through the lanes' own Liberty views.
 says whether the working tree was clean. Where it was not, the paths that
 differed from the commit are listed, so that a folder built from a tree with
 local changes can be told from one built from a commit alone. The folders of
-release 1.0 are those that the release run built in a fresh clone of the
-release commit, as the run records give under Release 1.0.
+each release are those that its release run built in a fresh clone of the
+release commit, as the run records give under each release (release-3 for
+release 1.2).
 
 ``make handoff`` fails when a file, a sign-off report or an own check's log is
 missing or empty, when a log does not end in the check's exit status, when a

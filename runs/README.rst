@@ -428,6 +428,18 @@ sign-off command's cell area for a routed run.
      - 0
      - sign-off DRC passes
      - 35,489 placed cells, 5,154 um2
+   * - release-3
+     - ee5f4d3, fresh clone, layout r2-19
+     - ``make signoff`` with the release bars: SIGNOFF PASS at all six
+       configurations, 28 own checks and four hand-off folders pass, 173
+       minutes (a first release run of 061119e was stopped after its lanes'
+       round)
+     - +28.3 (``lpm_top_r2``)
+     - 0
+     - +13.2
+     - 0
+     - sign-off DRC passes
+     - 35,489 placed cells, 5,154 um2
 
 The records below give the cause and the fix behind each change.
 ``signoff.csv`` holds the figures of the last whole sign-off run of each

@@ -238,3 +238,90 @@ of ``eco1`` ends there too and starts at the core bridge's release register.
 Not run here: the landing checks, which ran in a fresh clone of commit
 e092d68 while release-2 ran (16 steps passed in 25 minutes), and ``make
 proofs`` and ``make proof-overlap``, which stay outside both.
+
+Release 1.2
+-----------
+
+Release 1.2 adds ``lpm_top_r2``, the top implemented again from synthesis on
+the updated kit (Top re-implementation in the design plan, ``runs/r2.rst``),
+as a sixth configuration beside the five of release 1.1, whose databases
+``make`` still builds as they were. Its layout is that of run r2-19, whose
+sign-off run signoff-r2-5 wrote the record rows that the release bars
+compare. The release bars of the other five configurations are those of
+release-bars-1 and release-bars-2, and they ran again at all six in the
+release run.
+
+A first release run, of commit 061119e with run r2-16's layout, was stopped by
+hand after its lanes' round (both lanes SIGNOFF PASS), once the clock slew
+check, reading every pin of the trees, had found 155 ps at SS on r2-16's
+upper trunk nets and run r2-19 had mended it.
+
+Run release-3
+~~~~~~~~~~~~~
+
+Run release-3 is ``make signoff`` alone in a fresh clone of the release
+commit ee5f4d3 beside the project's checkout, with ``build/`` a link to an
+empty folder. It took 173 minutes: 18 minutes to build both levels to GDS
+with both ECOs and release 1.2's top, 25 minutes for the lanes' round, 53
+minutes for the tops' round, 61 minutes for the round of ``lpm_top_eco1``
+and ``lpm_top_r2`` with the own checks beside it, and 17 for the hand-off
+and its timing. A trial of the landing checks in a fresh clone of the same
+commit ran on the machine during the first 30 minutes (18 steps passed in
+30 minutes), which slowed both.
+
+.. code-block:: text
+
+   == lpm_lane
+   SIGNOFF PASS lpm_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   == lpm_lane_kit
+   SIGNOFF PASS lpm_lane_kit: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   == lpm_top
+   SIGNOFF PASS lpm_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   == lpm_top_kit
+   SIGNOFF PASS lpm_top_kit: 31 passed; not applicable: antenna, rebuilt, faults
+   == lpm_top_eco1
+   SIGNOFF PASS lpm_top_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+   == lpm_top_r2
+   SIGNOFF PASS lpm_top_r2: 31 passed; not applicable: antenna, rebuilt, faults
+   check-reset-overlap  PASS (exit 0)
+   check-handoff: PASS
+   signoff: every level and every own check passed, both ECOs and release 1.2's top too, and the hand-off is complete
+
+All twenty-eight own checks passed: the seven of the frozen database, the
+five ``check-kit-*``, the six ``check-eco1-*``, ``check-reset-overlap`` and
+the nine ``check-r2-*``, among them the clock slew at every pin of release
+1.2's trees at every corner in both modes (at most 51.0 ps at SS). The four
+hand-off folders were built with ``commit ee5f4d332786``, ``tree clean``.
+Every figure of the six reports equals the record in ``runs/signoff.csv``
+to the digits that the reports print, so the five earlier databases were
+rebuilt with the figures of release-2 and ``lpm_top_r2`` with those of
+signoff-r2-5. The hand-off's timing of each folder alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Folder
+     - Worst setup, folder against sign-off
+     - Worst hold, folder against sign-off
+   * - frozen
+     - +75.8 ps against +86.9 ps
+     - +6.9 ps against +6.7 ps
+   * - kit_eco
+     - +40.5 ps against +49.2 ps
+     - +9.0 ps against +10.2 ps
+   * - eco1
+     - +40.5 ps against +46.7 ps
+     - +9.0 ps against +9.9 ps
+   * - r2
+     - +13.6 ps against +28.3 ps
+     - +14.7 ps against +13.2 ps
+
+The plain timer reads the setup of ``r2`` 14.7 ps worse than the sign-off,
+within the check's tolerance of 18.8 ps (2% of the core period), from the router's extraction of the top, whose
+wire capacitance stands 8.2% over the sign-off's (8.6 to 8.9% for the other
+folders' tops).
+
+Not run here: ``make proofs`` and ``make proof-overlap``, which stay outside
+both the landing checks and the release run, and ``make check-r2-skew``,
+which checks the routed tree before the hold stage and fails on r2-19 (15.2
+ps in the channels, 8.4 ps in the east column, against 5 ps).
