@@ -68,10 +68,13 @@ puts $delay_report [format "worst tap input hold slack at FF after the delay %.1
 close $delay_report
 
 # setup repair on failing endpoints only, each listed before the repair
-write_failing_endpoints [file join $results setup_failing.rpt] slow
+set failing [write_failing_endpoints [file join $results setup_failing.rpt] slow]
 set before [instance_names]
 # the clock tree is left as built
-repair_timing -setup -skip_last_gasp
+if {[dict size $failing] > 0} {
+  repair_timing -setup -skip_last_gasp
+  remove_idle_buffers $before $failing [file join $results setup_removed.rpt]
+}
 write_new_instances [file join $results setup_repair.rpt] $before
 detailed_placement
 global_connect

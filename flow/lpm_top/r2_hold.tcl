@@ -26,15 +26,20 @@ close $out
 
 # setup repair on the endpoints that the extracted wires show failing, each listed before the repair, since the
 # branches are levelled at FF and a few paths inside the east column can fall short at SS
-write_failing_endpoints [file join $results setup_failing.rpt] slow
+set failing [write_failing_endpoints [file join $results setup_failing.rpt] slow]
 set before [instance_names]
 global_route -start_incremental
-repair_timing -setup -skip_last_gasp
+if {[dict size $failing] > 0} {
+  repair_timing -setup -skip_last_gasp
+  remove_idle_buffers $before $failing [file join $results setup_removed.rpt]
+}
 write_new_instances [file join $results setup_repair.rpt] $before
 
 # one round of hold repair in plain buffers, then the touched nets are routed again
+# only the endpoints under the margin get cells: without -hold_missed_only the repair also pads endpoints that
+# meet it, which took 3,331 buffers for 655 endpoints in r2-19
 set before [instance_names]
-repair_timing -hold -hold_margin $r2_hold_margin
+repair_timing -hold -hold_margin $r2_hold_margin -hold_missed_only
 
 # hold buffers can load a net past its slew limit, so limits are repaired once more
 unset_case_analysis [get_ports {scan_en test_mode}]

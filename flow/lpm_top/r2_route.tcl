@@ -20,11 +20,14 @@ estimate_parasitics -global_routing
 report_scene_slacks [file join $results slack_global.rpt] [dict keys $timing_scenes]
 
 # setup repair on the endpoints that fail on global routes, each listed before the repair
-write_failing_endpoints [file join $results setup_failing.rpt] slow
+set failing [write_failing_endpoints [file join $results setup_failing.rpt] slow]
 set before [instance_names]
 global_route -start_incremental
 # the clock tree is left as built
-repair_timing -setup -skip_last_gasp
+if {[dict size $failing] > 0} {
+  repair_timing -setup -skip_last_gasp
+  remove_idle_buffers $before $failing [file join $results setup_removed.rpt]
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file [file join $results congestion_repaired.rpt]
 write_new_instances [file join $results setup_repair.rpt] $before

@@ -110,14 +110,46 @@ proc tap_unit_delay {cell scene} {
 
 proc write_failing_endpoints {path scene} {
   set out [open $path w]
-  set count 0
+  set failing {}
   foreach end [find_timing_paths -path_delay max -scenes $scene -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
-    puts $out [format "%s %s %.1f" [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]] \
-      [get_property $end slack]]
-    incr count
+    set endpoint [get_full_name [get_property $end endpoint]]
+    puts $out [format "%s %s %.1f" [get_full_name [get_property $end startpoint]] $endpoint [get_property $end slack]]
+    dict set failing $endpoint 1
   }
   close $out
-  puts "failing setup endpoints at $scene: $count"
+  puts "failing setup endpoints at $scene: [dict size $failing]"
+  return $failing
+}
+
+# Setup repair also pads hold and mends slew on nets that it passes. Hold is repaired once, in the hold stage,
+# and limits by design repair, so a buffer of a setup repair that reaches no endpoint failing before it comes
+# out again.
+proc remove_idle_buffers {before failing path} {
+  set out [open $path w]
+  set idle {}
+  dict for {name master} [instance_names] {
+    if {[dict exists $before $name] || ![regexp {^BUFx} $master]} {
+      continue
+    }
+    set reached 0
+    foreach pin [get_pins -quiet -of_objects [get_cells $name] -filter "direction == output"] {
+      foreach end [get_fanout -from $pin -endpoints_only -flat] {
+        if {[dict exists $failing [get_full_name $end]]} {
+          incr reached
+        }
+      }
+    }
+    if {$reached == 0} {
+      lappend idle $name
+      puts $out "$name $master"
+    }
+  }
+  close $out
+  # an empty list would take out every buffer of the design
+  if {[llength $idle] > 0} {
+    remove_buffers [get_cells $idle]
+  }
+  puts "buffers of setup repair that reach no failing endpoint, taken out: [llength $idle]"
 }
 
 proc instance_names {} {
