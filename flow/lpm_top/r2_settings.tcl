@@ -23,9 +23,10 @@ set trunk_cells {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_A
 set tap_delay_cell BUFx2_ASAP7_75t_R
 set tap_hold_margin 22
 
-# hold repair aims 4 ps past the 10 ps margin: the routing of its own buffers takes back about 1 ps, and the
-# sign-off's extraction reads about 3 ps less hold than the layout's own on the worst port paths
-set r2_hold_margin 14
+# hold repair aims 7 ps past the 10 ps margin: the routing of its own buffers takes back about 1 ps, and the
+# sign-off's extraction reads up to 6 ps less hold than the layout's own from the tap port registers into the
+# channel registers (r2-24: +7.8 ps against +13.7 ps)
+set r2_hold_margin 17
 # delay in front of a region in the tree's own threshold voltage, so that it scales as the tree does between corners
 set region_delay_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 # on the trial route the region delays are resized among threshold voltages, whose delays scale differently
