@@ -78,10 +78,13 @@ foreach lane [lane_instances [expr {$lane_columns * $lane_rows}]] {
 }
 set west [tcl::mathfunc::min {*}$lane_edges]
 set east [tcl::mathfunc::max {*}$lane_edges]
+# The west strip holds the tap port registers, which the port register skew limit holds at SS, so its
+# branches are levelled at both corners. The other regions are levelled at FF alone, where their hold is set.
 set level_report [open [file join $results level.rpt] w]
 dict for {clock regions} [routed_heads $west $east] {
   dict for {region heads} $regions {
-    puts $level_report "$clock $region [llength $heads] heads: [level_branches_by_vt $clock $region $heads {fast} $tree_vts $tree_slew_limit]"
+    set scenes [expr {$region eq "west" ? {fast slow} : {fast}}]
+    puts $level_report "$clock $region [llength $heads] heads: [level_branches_by_vt $clock $region $heads $scenes $tree_vts $tree_slew_limit]"
   }
 }
 close $level_report
