@@ -661,12 +661,18 @@ repair acts only on nets that break a slew, capacitance or fanout limit.
 Setup repair runs after the clock tree, after global routing and once more
 on the extracted wires ahead of hold repair, on the endpoints that fail at
 that point, with the clock tree kept as built, and each stage lists those
-endpoints and the cells it adds. Hold is repaired once, as a scripted ECO stage on the
+endpoints and the cells it adds. A stage where no endpoint fails runs no
+setup repair. The repair also pads hold and mends slew on nets that it
+passes, so each buffer that it adds and that reaches none of the endpoints
+failing before it is taken out again, and listed. Hold is repaired once, as a scripted ECO stage on the
 routed top with wires extracted under the update's rules, with a margin of
 10 ps at FF, in plain buffers, since the update bans the delay cells. It aims
-at 14 ps on the layout's own extraction, because the routing of its own
-buffers takes back about 1 ps and the sign-off's extraction reads the worst
-port paths about 3 ps worse (run r2-16: +11.1 ps against +8.3 ps).
+at 17 ps on the layout's own extraction, because the routing of its own
+buffers takes back about 1 ps and the sign-off's extraction reads the paths
+from the tap port registers into the channel registers up to 6 ps worse (run
+r2-24: +7.8 ps against +13.7 ps). Only the endpoints under that aim get
+cells: a hold repair that also keeps slack in hand at the endpoints that meet
+it put 3,331 buffers on 655 endpoints in run r2-19.
 
 Budgets
 ~~~~~~~

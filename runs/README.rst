@@ -440,6 +440,79 @@ sign-off command's cell area for a routed run.
      - 0
      - sign-off DRC passes
      - 35,489 placed cells, 5,154 um2
+   * - r2-21 to r2-23
+     - trials on 667a6b1 in second build folders
+     - release 1.2's top through the hold stage with the tap delay and hold
+       cells in the SRAM threshold voltage (r2-21), setup repair held to
+       failing paths (r2-22), and hold repair held to the endpoints under its
+       aim (r2-23); r2-21's first hold stage took banned cells and was not
+       kept
+     - +26.7 to +47.4 (own extraction)
+     - 0
+     - +13.3 to +14.5
+     - 0
+     - 0 router markers
+     - 33,320 to 35,369 placed cells
+   * - r2-24
+     - 61a3152
+     - release 1.2's top to GDS with setup repair held to failing paths and
+       hold repair to the endpoints under its aim
+     - +26.7 (own extraction)
+     - 0
+     - +13.6
+     - 0
+     - 0 router markers
+     - 32,987 placed cells
+   * - signoff-r2-6
+     - 61a3152, layout r2-24
+     - sign-off with ``--record``, stopped once its timing showed hold at FF
+       at +7.8 ps, under ``lpm_top_eco1``'s +9.9 ps
+     - +40.5
+     - 0
+     - +7.8
+     - 0
+     - not finished
+     - 32,987 placed cells
+   * - r2-25 to r2-27
+     - trials on 61a3152
+     - release 1.2's top to GDS with smaller repeaters, larger leaves or
+       smaller trunk cells, each timed for power alone (``--only power``):
+       the top's own 9.92, 9.93 and 10.14 mW
+     - +25.5 to +42.6 (own extraction)
+     - 0
+     - +13.5 to +14.1
+     - 0
+     - 0 router markers
+     - 32,925 to 33,193 placed cells
+   * - r2-28
+     - 89d8039
+     - release 1.2's top to GDS with hold repair aimed at 17 ps; the port
+       register skew check failed (+30.0 ps at SS against 30)
+     - +26.7 (own extraction)
+     - 0
+     - +16.9
+     - 0
+     - 0 router markers
+     - 33,271 placed cells
+   * - r2-29
+     - 93aa8a8
+     - release 1.2's top to GDS with the west strip levelled at FF and SS;
+       port registers within 22.3 ps of the mean at SS
+     - +26.7 (own extraction)
+     - 0
+     - +16.3
+     - 0
+     - 0 router markers
+     - 33,243 placed cells
+   * - signoff-r2-7
+     - 93aa8a8, layout r2-29
+     - sign-off with ``--record``: SIGNOFF PASS, 30 checks pass
+     - +40.5
+     - 0
+     - +10.7
+     - 0
+     - sign-off DRC passes
+     - 33,243 placed cells, 4,958 um2
 
 The records below give the cause and the fix behind each change.
 ``signoff.csv`` holds the figures of the last whole sign-off run of each

@@ -8,14 +8,14 @@ pins and grid rebuilt by the frozen floorplan commands, placement without
 setup buffering, register trees built by region, setup repair on failing
 endpoints after the tree and after global routing, and one hold repair on the
 routed top with the update's extraction. ``make r2-gds`` runs every stage and
-``make check-r2-skew`` checks the routed tree before the hold stage. Twenty
-runs were made, and eighteen reached a routed top. Figures are the layout's own extraction under the
+``make check-r2-skew`` checks the routed tree before the hold stage.
+Twenty-nine runs were made, and twenty-seven reached a routed top. Figures are the layout's own extraction under the
 update's rules, setup at SS and hold at FF, unless a row says otherwise.
 
 .. figure:: ../doc/images/lpm_top_r2.png
    :width: 60%
 
-   The routed top of run r2-19 (commit 39a2071), drawn by ``make pictures``:
+   The routed top of run r2-29 (commit 93aa8a8), drawn by ``make pictures``:
    tap port registers and their delay cells at the west pins, channel
    registers and the even lanes' coefficient sets in the channels, and the
    rest of the top's logic in the east column beside the keep-out.
@@ -110,6 +110,38 @@ Runs
      - 39a2071 with the routed branches levelled at FF and SS (not
        committed)
      - a trial of levelling at both corners with the tree of r2-19
+   * - r2-21
+     - 667a6b1 with the tap delay and hold repair in buffers of the SRAM
+       threshold voltage, in a second build folder (not committed)
+     - the slowest buffers that the update allows as delay cells
+   * - r2-22
+     - 667a6b1 with setup repair only where endpoints fail and its buffers
+       that reach none of them taken out, in a second build folder
+     - setup repair held to failing paths
+   * - r2-23
+     - r2-21 and r2-22, each with hold repair on the endpoints under its aim
+       alone (second build folders)
+     - hold repair held to the endpoints that need it
+   * - r2-24
+     - 61a3152
+     - r2-22 with hold repair on the endpoints under its aim alone
+   * - r2-25
+     - 61a3152 with repeaters of ``BUFx6f`` in place of ``BUFx12f`` (not
+       committed)
+     - a trial against the clock network's power
+   * - r2-26
+     - 61a3152 with leaves of up to 24 registers within 40 um (not
+       committed)
+     - a trial against the clock network's power
+   * - r2-27
+     - 61a3152 with trunk cells up to ``BUFx12f`` (not committed)
+     - a trial against the clock network's power
+   * - r2-28
+     - 89d8039
+     - r2-24 with hold repair aimed at 17 ps
+   * - r2-29
+     - 93aa8a8
+     - r2-28 with the west strip's branches levelled at FF and SS
 
 .. list-table::
    :header-rows: 1
@@ -268,6 +300,83 @@ Runs
      - 1,318
      - 3,112 (647)
      - 4.3, 15.2, 11.5
+   * - r2-21, first hold stage
+     - not kept
+     - not kept
+     - not kept
+     - 1,183
+     - 2,259 of them banned ``HB*xp67`` cells (362)
+     - not measured
+   * - r2-21, ``BUFx2`` and ``BUFx4`` of SRAM threshold voltage
+     - +45.5
+     - +14.5
+     - 33,585
+     - 1,183
+     - 2,392 (362)
+     - not measured
+   * - r2-21, ``BUFx4`` of SRAM threshold voltage alone
+     - +44.8
+     - +13.7
+     - 33,320
+     - 1,183
+     - 2,127 (362)
+     - not measured
+   * - r2-22
+     - +26.7
+     - +13.3
+     - 35,369
+     - 1,318
+     - 3,251 (616)
+     - not measured
+   * - r2-23 on r2-21
+     - +47.4
+     - +14.0
+     - not counted
+     - 1,183
+     - 365 (362)
+     - not measured
+   * - r2-24
+     - +26.7
+     - +13.6
+     - 32,987
+     - 1,318
+     - 869 (616)
+     - 0.8, 15.5, 9.5
+   * - r2-25
+     - +25.5
+     - +13.5
+     - 33,079
+     - 1,672
+     - 569 (473)
+     - 0.5, 13.6, 9.6
+   * - r2-26
+     - +42.6
+     - +14.1
+     - 33,193
+     - 1,423
+     - 1,090 (698)
+     - 2.2, 20.0, 4.9
+   * - r2-27
+     - +25.9
+     - +13.7
+     - 32,925
+     - 1,410
+     - 719 (550)
+     - 1.1, 16.0, 9.6
+   * - r2-28
+     - +26.7
+     - +16.9
+     - 33,271
+     - 1,318
+     - 1,153 (838)
+     - 0.8, 15.5, 9.5
+   * - r2-29
+     - +26.7
+     - +16.3
+     - 33,243
+     - 1,318
+     - 1,125 (842)
+     - 2.9, 15.5, 9.5
 
 The placed cells of r2-16 by kind: 23,326 synthesized cells and gate clones,
 5,716 ``load_slew``, 128 ``max_length``, 44 ``max_cap`` and 24 ``wire``
@@ -281,19 +390,26 @@ synthesized cells and gate clones, 5,735 ``load_slew``, 128 ``max_length``,
 buffers, 1,318 tap delay cells and 2 before ``tap_ready``, 591 leaf buffers,
 88 free branch heads, 70 trunk buffers, 85 repeaters (73 of them on the upper
 trunk levels), 20 region and lane delay cells, 3 roots, 38 port buffers, 15
-lane tree cells and 5 chain buffers, 35,489 in all. ``clk_mgmt`` is within
-1.7 ps between branches in every run from r2-2 on.
+lane tree cells and 5 chain buffers, 35,489 in all. The placed cells of r2-29
+by kind, from the names that each step gives its cells: 23,366 synthesized
+cells with the gate clones and the other cells that keep synthesis names,
+5,724 ``load_slew``, 130 ``max_length``, 44 ``max_cap`` and 20 ``wire``
+buffers, 649 ``remap`` cells, 1,096 hold buffers, 1,318 tap delay cells and 2
+before ``tap_ready``, 591 leaf buffers, 88 free branch heads, 70 trunk
+buffers, 85 repeaters, 20 region and lane delay cells, 2 roots and 38 port
+buffers, 33,243 in all. ``clk_mgmt`` is within 1.7 ps between branches in
+every run from r2-2 on.
 
 Hold cells by class
 -------------------
 
 ``make record-hold-buffers-r2`` sorts the hold cells of release 1.2's top
 into the classes of the hold-buffer record, at FF in func, from the final
-database of run r2-19 and its hold stage's wires (tables in
+database of run r2-29 and its hold stage's wires (tables in
 ``build/holdbuf/r2/tables.rst``). Before is the frozen top as that record
 gives it (its cells include the delay cells that the kit update later
 replaced, and no record sorted ``lpm_top_eco1``'s 4,368 further hold
-buffers); after is r2-19, whose cells include the tap inputs' designed delay.
+buffers); after is r2-29, whose cells include the tap inputs' designed delay.
 Latency and skew are medians. Shift adds no endpoint.
 
 .. list-table::
@@ -307,47 +423,47 @@ Latency and skew are medians. Shift adds no endpoint.
      - Inserted delay (ps)
      - Cells
    * - committed set into staging set
-     - 1,295 to 268
-     - 115.6 to 114.2
-     - 27.2 to 19.7
-     - 10.5 to 6.8
-     - 40.7 to 14.6
-     - 2,318 to 295
+     - 1,295 to 26
+     - 115.6 to 115.1
+     - 27.2 to 25.9
+     - 10.5 to 12.6
+     - 40.7 to 14.5
+     - 2,318 to 29
    * - scan hops
-     - 2,313 to 152
-     - 115.6 to 217.0
-     - 23.1 to 7.3
-     - 8.3 to 3.4
-     - 36.2 to 16.0
-     - 3,697 to 176
+     - 2,313 to 65
+     - 115.6 to 208.9
+     - 23.1 to 9.4
+     - 8.3 to 4.6
+     - 36.2 to 16.4
+     - 3,697 to 71
    * - staging set into committed set
-     - 1,140 to 304
-     - 115.6 to 114.2
-     - 21.9 to 18.6
-     - 5.6 to 5.9
-     - 16.0 to 15.6
-     - 1,420 to 414
+     - 1,140 to 99
+     - 115.6 to 115.1
+     - 21.9 to 28.6
+     - 5.6 to 15.2
+     - 16.0 to 14.6
+     - 1,420 to 102
    * - committed set into the sequencer's tables
-     - 254 to 28
-     - 115.6 to 144.1
-     - 26.7 to 17.4
-     - 11.4 to 7.2
-     - 37.4 to 14.8
-     - 438 to 18
+     - 254 to 2
+     - 115.6 to 31.4
+     - 26.7 to 32.5
+     - 11.4 to 10.8
+     - 37.4 to 18.0
+     - 438 to 0
    * - tap ports into the distributor
-     - 429 to 429
-     - 86.0 to 30.0
-     - 27.3 to 33.5
-     - 0.8 to 8.7
-     - 87.0 to 76.8
-     - 1,739 to 2,271 (1,318 of them the designed delay)
+     - 429 to 416
+     - 86.0 to 31.4
+     - 27.3 to 39.5
+     - 0.8 to 15.0
+     - 87.0 to 66.3
+     - 1,739 to 1,933 (1,318 of them the designed delay)
    * - lane outputs into top registers
-     - 315 to 283
-     - 6.8 to 3.5
-     - 24.5 to 28.9
-     - 4.2 to 10.7
-     - 88.4 to 54.9
-     - 1,298 to 1,038
+     - 315 to 149
+     - 6.8 to 4.1
+     - 24.5 to 28.8
+     - 4.2 to 10.5
+     - 88.4 to 12.0
+     - 1,298 to 163
    * - top registers into lane inputs
      - 87 to 0
      - 6.8 to none
@@ -356,40 +472,40 @@ Latency and skew are medians. Shift adds no endpoint.
      - 25.3 to none
      - 0 to 0
    * - management ports
-     - 27 to 69
-     - 25.6 to 106.1
-     - 11.9 to 19.9
+     - 27 to 66
+     - 25.6 to 105.6
+     - 11.9 to 19.8
      - 4.5 to 5.4
-     - 24.7 to 16.9
-     - 34 to 56
+     - 24.7 to 12.4
+     - 34 to 37
    * - other top paths
-     - 32 to 179 (166 inside ``u_dist``)
-     - 154.3 to 30.0
-     - 16.0 to 27.4
-     - 4.0 to 6.0
-     - 15.6 to 27.4
-     - 35 to 364
+     - 32 to 72 (69 inside ``u_dist``)
+     - 154.3 to 31.4
+     - 16.0 to 28.8
+     - 4.0 to 7.4
+     - 15.6 to 14.5
+     - 35 to 77 (2 of them before ``tap_ready``)
    * - cells shared by classes
      - none
      - none
      - none
      - none
      - none
-     - 1,707 to 19
+     - 1,707 to 4
 
-The 4,651 hold cells, the designed delay included, are 3,344 ``BUFx2`` and
-1,307 ``BUFx4`` (377.2 um2, 7.3% of the top's cell area). The commit
-and refill classes fell from 2,435 endpoints to 572 and their cells from 3,738
-to 709, and the scan hops from 2,313 to 152 once the chains follow the heads.
-The tap class is the largest: with no common clock path, 416 of its 429
-endpoints would miss hold without their cells, and its inserted delay (76.8 ps
-median) is what the reference register's early arrival against the port
-register's late one asks for. The lane outputs keep 1,038 cells, since the
-lanes' registers stand a few ps after the top's at FF and their outputs reach
-the channel registers over short wires. Run r2-16, before the trunk repeaters
-and with hold repair aimed at 12 ps, held 3,654 hold cells (1,818 on the tap
-inputs, 811 on the lane outputs): the 2 ps of aim and the repeaters' few ps of
-latency, which the tap paths take whole as OCV, cost about 1,000 cells.
+The 2,416 hold cells, the designed delay included, are 2,199 ``BUFx2`` and
+217 ``BUFx4`` (182.5 um2, 3.7% of the top's cell area). The commit and refill
+classes fall from 2,435 endpoints to 125 and their cells from 3,738 to 131,
+and the scan hops from 2,313 to 65. The endpoints here are those that hold a
+hold cell on their path: r2-19, whose hold repair also kept slack in hand at
+endpoints that met its aim, held 4,651 hold cells on the same tree, 709 of
+them on the commit and refill paths and 1,038 on the lane outputs. The tap
+class is the largest: with no common clock path, each of its 416 endpoints
+would miss hold without its cells, and its inserted delay (66.3 ps median)
+is what the reference register's early arrival against the port register's
+late one asks for. The commit and refill pairs keep 12.6 and 15.2 ps of
+nominal skew at the median, since the committed set's clones in the channels
+stand up to 15.5 ps apart (``make check-r2-skew``).
 
 Sign-off runs
 -------------
@@ -449,6 +565,24 @@ Sign-off runs
        skew 20.6 ps at SS, IR 1.87%, block power 278.3 mW of which the
        top's own 10.2 mW and its clock network 5.2 mW, mutants 26 of 30 and
        19 of 20 in control logic, DRC 0, in 51 minutes
+   * - signoff-r2-6
+     - r2-24, with ``--record``
+     - stopped by hand once its timing had been read: setup +40.5 ps at SS
+       (``u_span_fit.end_span[3]`` into ``u_span_fit.acc[30]``), hold +7.8 ps
+       at FF (``u_dist.port_field[273]`` into ``u_dist.ing_field[273]``),
+       under ``lpm_top_eco1``'s +9.9 ps, and +30.8 ps at SS; the top's own
+       power 10.2 mW
+   * - signoff-r2-7
+     - r2-29, with ``--record``
+     - SIGNOFF PASS, 30 checks passed (antenna, rebuilt and faults not
+       applicable; record written to ``runs/signoff.csv``): setup +40.5 ps
+       at SS (``u_span_fit.end_span[3]`` into ``u_span_fit.acc[30]``), hold
+       +10.7 ps at FF (``u_dist.port_field[240]`` into
+       ``u_dist.ing_field[240]``) and +30.9 ps at SS, clock slew 36.6 ps at
+       TT, port register skew 13.3 ps at SS, IR 1.87%, block power 278.3 mW
+       of which the top's own 10.2 mW and its clock network 5.2 mW, 4,958 um2
+       of cells, mutants 26 of 30 and 19 of 20 in control logic, DRC 0, in
+       48 minutes
 
 
 
@@ -547,61 +681,134 @@ stage's cells by 235 and left setup at SS where it was (+13.4 against
 +13.0 ps), but widened the east column to 11.5 ps and the west strip to
 4.3 ps, so it was not committed.
 
+
+The plan asks setup repair to act on failing endpoints only, yet r2-19's
+trace (``make record-setup-buffers-r2``) found 29 of its buffers off every
+failing path. The repair itself pads hold and mends slew on nets that it
+passes: after the tree it added 15 hold and 5 ``load_slew`` buffers, 10 of
+which reach no failing endpoint, and on global routes, where no endpoint
+failed, the call still ran and added 19 hold buffers. From r2-22 on a stage
+where no endpoint fails runs no setup repair, and each buffer of a repair
+that reaches none of the endpoints failing before it is taken out again and
+listed (``setup_removed.rpt`` of the stage). In r2-24 that took out 5
+``load_slew`` and 5 hold buffers after the tree, with setup on estimates at
++29.8 ps after the repair as before, and the setup repairs' 659 remaining
+cells are 568 on failing paths and 91 rebuilt gates and inverters.
+
+Hold repair added 3,331 buffers to r2-19 for 655 endpoints under its aim,
+about five an endpoint, though most of those endpoints were short by under
+14 ps. Tracing r2-21's buffers to their endpoints showed why: 798 of them
+stood before the 512 readout registers of the lanes' profile words, of which
+only 91 were under the aim. The repair also keeps slack in hand at endpoints
+that meet its aim. Limited to the endpoints under the aim (r2-23 on), it adds
+869 cells for 616 endpoints on r2-22's wires, against 3,251, and hold at FF
+stays at +13.6 ps on the layout's own extraction. The sign-off of that layout
+(signoff-r2-6, stopped once its timing had been read) then gave +7.8 ps at
+FF from ``u_dist.port_field[273]`` into ``u_dist.ing_field[273]``, a path
+that the layout's own extraction reads at +13.7 ps: the padding of r2-19 had
+hidden that gap, which is 6 ps here against the 3 ps that the aim of 14 ps
+allowed for. r2-28 aims at 17 ps and adds 1,153 cells for 838 endpoints,
+with hold at FF at +16.9 ps on its own extraction. Its routing then moved
+the tap port registers' clock by a few tenths of a ps, and the project's
+clock check found ``u_dist.port_field[210]`` clocked +30.0 ps from the mean
+of the top's registers at SS, over the 30 ps limit: the west strip had been
+levelled at FF alone, so its branches spread from 419.2 to 430.2 ps at SS,
+and the strip as a whole stands about 20 ps after the mean there. r2-29
+levels the west strip at both corners, which brings its branches to 420.8 to
+424.4 ps at SS and 247.3 to 250.2 ps at FF, and its port registers to within
+22.3 ps of the mean at SS. Its top holds 2,416 hold cells and places 33,243
+cells.
+
+Buffers of the SRAM threshold voltage are the slowest that the update
+allows: ``BUFx4_ASAP7_75t_SRAM`` adds 20.4 ps at FF behind a tap input,
+against 13.4 ps for ``BUFx2_ASAP7_75t_R``. As the tap delay and hold cells
+(r2-21) they cut the designed delay from 1,318 cells to 1,183 only, because
+most tap inputs still need three of either, and hold repair in them added
+2,392 and 2,127 cells where r2-22's plain buffers took 3,251. With hold repair
+held to the endpoints under its aim (r2-23) the hold stage added 365 cells.
+That run also read +47.4 ps of setup at SS on its own extraction, against
++26.7 ps with plain buffers, but its setup repair after the tree had met the
+slow tap chain on ``tap_valid`` (-255.0 ps on estimates) and took a different
+course through the rest of the top, so the gain is not the cells' own. Every
+step and check that reads the top would need the SRAM threshold voltage's
+libraries, views and models, and the committed flow meets the hold-cell
+target with plain buffers, so the trial went no further. The first hold stage
+of r2-21 took the banned ``HB*xp67`` cells of that threshold voltage: a
+settings file that the stage reads later gave the name of its cell list
+another value, and ``unset_dont_use`` then released the banned delay cells.
+That stage was not kept, and the project's banned-cell check would have
+failed it.
+
+The top's own power at the workload is 10.2 mW in r2-24 as in r2-19. The
+registers' own clock pins take 4.9 mW of it, about as in ``lpm_top_eco1``,
+and the clock network about 5 mW against 3.5 mW, so the gap is the register
+trees: branches of equal depth with region delays, repeaters on the upper
+trunk levels and compact leaves switch more capacitance than the stock tree
+of ``lpm_top_eco1``, whose branches stood up to 27 ps apart. Three trials on
+r2-24's flow, each with one change and timed by the sign-off command's power
+check alone (``--only power``), went after the tree's share. Repeaters of
+``BUFx6f`` in place of ``BUFx12f`` (r2-25) gave the top 9.92 mW and its clock
+network 4.95 mW, leaves of up to 24 registers within 40 um (r2-26: 471 leaves
+against 591) 9.93 and 4.97 mW, and trunk cells up to ``BUFx12f`` (r2-27)
+10.14 and 5.17 mW. None comes near 8.5 mW. r2-26 also brought the east column
+to 4.9 ps of branch skew, but the channels to 20.0 ps, and r2-25 needed 354
+more tap delay cells, since its tree's latency rose, so none was committed.
+
 Open
 ----
 
-Against the targets, on run r2-19 and its sign-off run signoff-r2-5:
+Against the targets, on run r2-29 and its sign-off run signoff-r2-7:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - ``lpm_top_eco1`` (release-2)
-     - ``lpm_top_r2`` (r2-19)
+     - ``lpm_top_r2`` (r2-29)
      - Target
    * - top placed cells
      - 54,185
-     - 35,489
-     - at most 34,000 (33,300 by the plan's budget), missed
+     - 33,243
+     - at most 34,000 (33,300 by the plan's budget), met
    * - hold cells at the top
      - about 17,000
-     - 4,651 (1,320 of them the designed delay)
-     - at most 3,000, missed
+     - 2,416 (1,320 of them the designed delay)
+     - at most 3,000, met
    * - setup-repair buffers on paths not failing when added
      - about 6,650
-     - 29 buffers: after the tree, on placement estimates with 1,846
-       endpoints failing, setup repair added 669 cells, of which 568 reach a
-       failing endpoint and 101 none (91 rebuilt gates, 5 ``load_slew`` and
-       5 hold buffers); on global routes no endpoint failed and the call
-       still added 19 hold buffers; on the extracted wires it added nothing
-       (``make record-setup-buffers-r2``)
-     - none, missed
+     - none: after the tree, on placement estimates with 1,846 endpoints
+       failing, setup repair left 659 cells, of which 568 reach a failing
+       endpoint and 91, rebuilt gates and inverters, none, once its 10
+       buffers off those paths were taken out; on global routes and on the
+       extracted wires no endpoint failed and no repair ran (``make
+       record-setup-buffers-r2``)
+     - none, met
    * - nominal skew between branches of a region at FF
      - commit against staging 10.5 ps median
-     - worst pair 1.5 ps west, 15.2 ps channels, 8.4 ps east, 0.9 ps on
+     - worst pair 2.9 ps west, 15.5 ps channels, 9.5 ps east, 0.9 ps on
        ``clk_mgmt``
      - at most 5 ps, missed in the channels and the east column
    * - setup at SS, top
      - +46.7 ps
-     - +28.3 ps
+     - +40.5 ps
      - at least +46.7 ps, missed
    * - hold at FF, top
      - +9.9 ps
-     - +13.2 ps
+     - +10.7 ps
      - at least +9.9 ps, met
    * - flat timing, setup and hold
      - +16.3 and +9.1 ps
-     - +13.0 and +10.9 ps
-     - no worse, setup missed
+     - +16.3 and +10.9 ps
+     - no worse, met
    * - the top's own power at the workload
      - 8.5 mW (3.5 mW clock network)
      - 10.2 mW (5.2 mW clock network)
      - lower, missed
    * - top cell area
      - 6,744 um2
-     - 5,154 um2
+     - 4,958 um2
      - reported
    * - whole block placed cells
      - 273,057
-     - 254,361
+     - 252,115
      - reported, against about 207,000
