@@ -36,10 +36,10 @@ if {[dict size $failing] > 0} {
 write_new_instances [file join $results setup_repair.rpt] $before
 
 # one round of hold repair in plain buffers, then the touched nets are routed again
-# only the endpoints under the margin get cells: without -hold_missed_only the repair also pads endpoints that
-# meet it, which took 3,331 buffers for 655 endpoints in r2-19
+# only the endpoints under the margin get cells, where the router can be told so: a repair that also keeps slack
+# in hand at endpoints that meet the margin took 3,331 buffers for 655 endpoints in r2-19
 set before [instance_names]
-repair_timing -hold -hold_margin $r2_hold_margin -hold_missed_only
+repair_timing -hold -hold_margin $r2_hold_margin {*}[hold_repair_options]
 
 # hold buffers can load a net past its slew limit, so limits are repaired once more
 unset_case_analysis [get_ports {scan_en test_mode}]

@@ -3,6 +3,13 @@ source [file join $flow_dir lib gate_scan.tcl]
 source [file join $flow_dir lib register_tree.tcl]
 source [file join $flow_dir lpm_top r2_settings.tcl]
 
+# options that only some routers take come from the tools' hook file, which setup.tcl has read
+if {[info procs hold_repair_options] eq ""} {
+  proc hold_repair_options {} {
+    return {}
+  }
+}
+
 # the kit update's banned cells join the flow's own dont-use list at every stage
 proc kit_dont_use {path} {
   set cells {}
