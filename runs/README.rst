@@ -513,6 +513,17 @@ sign-off command's cell area for a routed run.
      - 0
      - sign-off DRC passes
      - 33,243 placed cells, 4,958 um2
+   * - release-4
+     - ca6d58b, fresh clone, layout r2-29
+     - ``make signoff`` with the release bars: SIGNOFF PASS at all six
+       configurations, 28 own checks and four hand-off folders pass, 174
+       minutes (a first release run of ef0422c was stopped five minutes in)
+     - +40.5 (``lpm_top_r2``)
+     - 0
+     - +10.7
+     - 0
+     - sign-off DRC passes
+     - 33,243 placed cells, 4,958 um2
 
 The records below give the cause and the fix behind each change.
 ``signoff.csv`` holds the figures of the last whole sign-off run of each

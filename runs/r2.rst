@@ -583,6 +583,10 @@ Sign-off runs
        of which the top's own 10.2 mW and its clock network 5.2 mW, 4,958 um2
        of cells, mutants 26 of 30 and 19 of 20 in control logic, DRC 0, in
        48 minutes
+   * - release-4
+     - r2-29, in ``make signoff`` from a fresh clone of ca6d58b
+     - SIGNOFF PASS with the release bars, 31 checks passed, the record
+       check comparing 16 figures with signoff-r2-7's rows
 
 
 
@@ -736,12 +740,11 @@ target with plain buffers, so the trial went no further. The first hold stage
 of r2-21 took the banned ``HB*xp67`` cells of that threshold voltage: a
 settings file that the stage reads later gave the name of its cell list
 another value, and ``unset_dont_use`` then released the banned delay cells.
-That stage was not kept, and the project's banned-cell check would have
-failed it.
+That stage was not kept, and no check ran on it.
 
-The top's own power at the workload is 10.2 mW in r2-24 as in r2-19. The
-registers' own clock pins take 4.9 mW of it, about as in ``lpm_top_eco1``,
-and the clock network about 5 mW against 3.5 mW, so the gap is the register
+The top's own power at the workload is 10.2 mW in r2-29 (signoff-r2-7) as in
+r2-19. The registers take 4.9 mW of it, as in ``lpm_top_eco1`` (4.89 mW),
+and the clock network 5.2 mW against 3.5 mW, so the gap is the register
 trees: branches of equal depth with region delays, repeaters on the upper
 trunk levels and compact leaves switch more capacitance than the stock tree
 of ``lpm_top_eco1``, whose branches stood up to 27 ps apart. Three trials on

@@ -245,8 +245,9 @@ Release 1.2
 Release 1.2 adds ``lpm_top_r2``, the top implemented again from synthesis on
 the updated kit (Top re-implementation in the design plan, ``runs/r2.rst``),
 as a sixth configuration beside the five of release 1.1, whose databases
-``make`` still builds as they were. Its layout is that of run r2-19, whose
-sign-off run signoff-r2-5 wrote the record rows that the release bars
+``make`` still builds as they were. Its layout is that of run r2-19 in run
+release-3 and of run r2-29 in run release-4, whose sign-off runs
+signoff-r2-5 and signoff-r2-7 wrote the record rows that the release bars
 compare. The release bars of the other five configurations are those of
 release-bars-1 and release-bars-2, and they ran again at all six in the
 release run.
@@ -325,3 +326,72 @@ Not run here: ``make proofs`` and ``make proof-overlap``, which stay outside
 both the landing checks and the release run, and ``make check-r2-skew``,
 which checks the routed tree before the hold stage and fails on r2-19 (15.2
 ps in the channels, 8.4 ps in the east column, against 5 ps).
+
+Run release-4
+~~~~~~~~~~~~~
+
+Run release-4 is ``make signoff`` alone in a fresh clone of commit ca6d58b
+beside the project's checkout, with ``build/`` a link to an empty folder,
+after ``lpm_top_r2`` moved to the layout of run r2-29, whose sign-off run
+signoff-r2-7 wrote the record rows that the release bars compare (setup
+repair held to failing paths, hold repair to the endpoints under its aim of
+17 ps, the west strip levelled at both corners). A first release run of
+commit ef0422c was stopped by hand five minutes in, so that the hold stage's
+router-only option could move into the tools' hook file. Run release-4
+took 174 minutes: 19 minutes to build both levels to GDS with both
+ECOs and release 1.2's top, 29 minutes for the lanes' round, 53
+minutes for the tops' round, 59 minutes for the round of
+``lpm_top_eco1`` and ``lpm_top_r2`` with the own checks beside it, and
+14 for the hand-off and its timing.
+
+.. code-block:: text
+
+   == lpm_lane
+   SIGNOFF PASS lpm_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   == lpm_lane_kit
+   SIGNOFF PASS lpm_lane_kit: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   == lpm_top
+   SIGNOFF PASS lpm_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   == lpm_top_kit
+   SIGNOFF PASS lpm_top_kit: 31 passed; not applicable: antenna, rebuilt, faults
+   == lpm_top_eco1
+   SIGNOFF PASS lpm_top_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+   == lpm_top_r2
+   SIGNOFF PASS lpm_top_r2: 31 passed; not applicable: antenna, rebuilt, faults
+   check-handoff: PASS
+   signoff: every level and every own check passed, both ECOs and release 1.2's top too, and the hand-off is complete
+
+All twenty-eight own checks passed: the seven of the frozen database, the five
+``check-kit-*``, the six ``check-eco1-*``, ``check-reset-overlap`` and the
+nine ``check-r2-*``, among them the clock slew at every pin of release 1.2's
+trees at every corner in both modes (at most 50.0 ps at SS) and the port
+registers within 22.3 ps of the mean at SS. The four hand-off folders were
+built with ``commit ca6d58b1083d``, ``tree clean``. The record check of each
+of the six runs passed, comparing 15 or 16 of its figures with the rows in
+``runs/signoff.csv``, so the five earlier databases were rebuilt with the
+figures of release-2 and ``lpm_top_r2`` with those of signoff-r2-7. The
+hand-off's timing of each folder alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Folder
+     - Worst setup, folder against sign-off
+     - Worst hold, folder against sign-off
+   * - frozen
+     - +75.8 ps against +86.9 ps
+     - +6.9 ps against +6.7 ps
+   * - kit_eco
+     - +40.5 ps against +49.2 ps
+     - +9.0 ps against +10.2 ps
+   * - eco1
+     - +40.5 ps against +46.7 ps
+     - +9.0 ps against +9.9 ps
+   * - r2
+     - +27.3 ps against +40.5 ps
+     - +16.3 ps against +10.7 ps
+
+Not run here: ``make proofs`` and ``make proof-overlap``, which stay outside
+both the landing checks and the release run, and ``make check-r2-skew``,
+which checks the routed tree before the hold stage and fails on r2-29 (15.5
+ps in the channels, 9.5 ps in the east column, against 5 ps).
