@@ -46,6 +46,7 @@ include flow/r2.mk
 -include checks_overlap.mk
 -include checks_eco1.mk
 -include checks_r2.mk
+-include checks_egress.mk
 
 .PHONY: all synth-lane synth-top equiv-lane equiv-lane-placed FORCE
 

@@ -14,7 +14,7 @@ R2_LAYOUT_START ?= $(ECO_TOP_DEF)
 # the patched RTL's description, which a check of a faulty copy may replace
 R2_CHECK_DESIGN ?= $(R2_DESIGN)
 
-R2_RTL_CHECKS = check-r2-reset check-r2-sram check-r2-overlap
+R2_RTL_CHECKS = check-r2-reset check-r2-sram check-r2-overlap check-r2-egress
 R2_OWN_CHECKS = check-r2-layout check-r2-cells check-r2-scan-top check-r2-flat check-r2-clock-slew check-r2-targets \
 	$(R2_RTL_CHECKS)
 
@@ -136,18 +136,18 @@ $(R2_TARGETS)/top/clocks_%.status: FORCE
 	$(call check_session,$(TOP_FLOW)/clocks.tcl,CORNER=$* DB=$(R2_TOP_DB) PARASITICS=$(R2_TOP_SPEF) SDC=$(TOP_SDC) $(ECO_TOP_LANE_ENV))
 
 # the four-state reset check, the SRAM and fit checks and the overlapping-reset check on the patched RTL, which
-# make eco1-rtl writes; the overlapping-reset check also needs the release 1.0 RTL to fail, or it cannot tell
-check-r2-reset: $(ECO1_RTL)/patched.sha
+# make r2-rtl writes; the overlapping-reset check also needs the release 1.0 RTL to fail, or it cannot tell
+check-r2-reset: $(R2_RTL)/patched.sha
 	@$(MAKE) --no-print-directory check-reset CHECKS=$(R2_CHECKS) RESET_DESIGN=$(R2_CHECK_DESIGN)
 
-check-r2-sram: $(ECO1_RTL)/patched.sha
+check-r2-sram: $(R2_RTL)/patched.sha
 	$(if $(SIM_CELL_RUN),,$(error SIM_CELL_RUN is not defined: the tools give no command for runs with cell models))
 	@$(MAKE) --no-print-directory $(R2_MODELS) CHECKS=$(R2_CHECKS)
 	python3 scripts/sram_check.py --design $(R2_CHECK_DESIGN) --models $(R2_MODELS) --macros $(SCAN_MACROS) \
 		--checker tb/lpm_sram_check.sv tb/lpm_fit_check.sv --extra "+test=core_reset +scan_window" \
 		--simulator "$(SIM_CELL_RUN)" --work $(R2_CHECKS)/sram --timeout $(CHECK_TIMEOUT)
 
-# the patched copy is made once here, so the check's own call does not make it again
-check-r2-overlap: $(ECO1_RTL)/patched.sha
+# the check's own call reads this copy, not the reset bridges' one that its rule names
+check-r2-overlap: $(R2_RTL)/patched.sha
 	@$(MAKE) --no-print-directory -o $(ECO1_RTL)/patched.sha check-reset-overlap CHECKS=$(R2_CHECKS) OVERLAP=$(R2_CHECKS)/overlap \
 		OVERLAP_RUNS="patched:$(R2_CHECK_DESIGN):pass release:designs/lpm_top.json:fail"

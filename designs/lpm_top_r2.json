@@ -1,37 +1,37 @@
 {
   "top": "lpm_top",
   "files": [
-    "build/eco1/rtl/pkg/lpm_pkg.sv",
-    "build/eco1/rtl/lib/clock_gate.sv",
-    "build/eco1/rtl/lib/reset_sync.sv",
-    "build/eco1/rtl/lib/sram_128x64.sv",
-    "build/eco1/rtl/lib/sram_256x64.sv",
-    "build/eco1/rtl/lib/sync_cell.sv",
-    "build/eco1/rtl/lane/lpm_booth_recode.sv",
-    "build/eco1/rtl/lane/lpm_csa_tree.sv",
-    "build/eco1/rtl/lane/lpm_ingest.sv",
-    "build/eco1/rtl/lane/lpm_product_cs.sv",
-    "build/eco1/rtl/lane/lpm_correlator.sv",
-    "build/eco1/rtl/lane/lpm_manakov.sv",
-    "build/eco1/rtl/lane/lpm_profile_port.sv",
-    "build/eco1/rtl/lane/lpm_step_engine.sv",
-    "build/eco1/rtl/lane/lpm_step_fir.sv",
-    "build/eco1/rtl/lane/lpm_lane.sv",
-    "build/eco1/rtl/top/lpm_amp_fit.sv",
-    "build/eco1/rtl/top/lpm_cfg_dec.sv",
-    "build/eco1/rtl/top/lpm_cfg_ingress.sv",
-    "build/eco1/rtl/top/lpm_dist.sv",
-    "build/eco1/rtl/top/lpm_fifo_flush.sv",
-    "build/eco1/rtl/top/lpm_async_fifo.sv",
-    "build/eco1/rtl/top/lpm_log2db.sv",
-    "build/eco1/rtl/top/lpm_readout.sv",
-    "build/eco1/rtl/top/lpm_res_drop.sv",
-    "build/eco1/rtl/top/lpm_res_egress.sv",
-    "build/eco1/rtl/top/lpm_res_fmt.sv",
-    "build/eco1/rtl/top/lpm_rst_bridge.sv",
-    "build/eco1/rtl/top/lpm_seq.sv",
-    "build/eco1/rtl/top/lpm_span_fit.sv",
-    "build/eco1/rtl/top/lpm_top.sv"
+    "build/r2/rtl/pkg/lpm_pkg.sv",
+    "build/r2/rtl/lib/clock_gate.sv",
+    "build/r2/rtl/lib/reset_sync.sv",
+    "build/r2/rtl/lib/sram_128x64.sv",
+    "build/r2/rtl/lib/sram_256x64.sv",
+    "build/r2/rtl/lib/sync_cell.sv",
+    "build/r2/rtl/lane/lpm_booth_recode.sv",
+    "build/r2/rtl/lane/lpm_csa_tree.sv",
+    "build/r2/rtl/lane/lpm_ingest.sv",
+    "build/r2/rtl/lane/lpm_product_cs.sv",
+    "build/r2/rtl/lane/lpm_correlator.sv",
+    "build/r2/rtl/lane/lpm_manakov.sv",
+    "build/r2/rtl/lane/lpm_profile_port.sv",
+    "build/r2/rtl/lane/lpm_step_engine.sv",
+    "build/r2/rtl/lane/lpm_step_fir.sv",
+    "build/r2/rtl/lane/lpm_lane.sv",
+    "build/r2/rtl/top/lpm_amp_fit.sv",
+    "build/r2/rtl/top/lpm_cfg_dec.sv",
+    "build/r2/rtl/top/lpm_cfg_ingress.sv",
+    "build/r2/rtl/top/lpm_dist.sv",
+    "build/r2/rtl/top/lpm_fifo_flush.sv",
+    "build/r2/rtl/top/lpm_async_fifo.sv",
+    "build/r2/rtl/top/lpm_log2db.sv",
+    "build/r2/rtl/top/lpm_readout.sv",
+    "build/r2/rtl/top/lpm_res_drop.sv",
+    "build/r2/rtl/top/lpm_res_egress.sv",
+    "build/r2/rtl/top/lpm_res_fmt.sv",
+    "build/r2/rtl/top/lpm_rst_bridge.sv",
+    "build/r2/rtl/top/lpm_seq.sv",
+    "build/r2/rtl/top/lpm_span_fit.sv",
+    "build/r2/rtl/top/lpm_top.sv"
   ],
   "inc": [],
   "clocks": [
@@ -61,7 +61,7 @@
   "bench": {
     "top": "lpm_tb",
     "files": [
-      "build/eco1/tb/lpm_tb.sv"
+      "build/r2/tb/lpm_tb.sv"
     ],
     "inc": [],
     "data": [

@@ -16,25 +16,30 @@ ECO1_FINAL = $(TOP)/eco1_final
 # the patched copy of the RTL, and of the bench that the sign-off command runs on it
 eco1-rtl: $(ECO1_RTL)/patched.sha
 
+# a patched copy: $(call patched_copy,RTL FOLDER,PATCHES,BENCH FOLDER,BENCH PATCHES,DESIGN)
+define patched_copy
+@rm -rf $(1)/rtl.tmp && mkdir -p $(1)/rtl.tmp
+@cp -r rtl/. $(1)/rtl.tmp/
+@for patch in $(2); do \
+	(cd $(1)/rtl.tmp && patch -s -p2 --no-backup-if-mismatch) < $$patch || { echo "$$patch does not apply"; exit 1; }; \
+done
+@for folder in $$(ls $(1)/rtl.tmp); do rm -rf $(1)/$$folder; mv $(1)/rtl.tmp/$$folder $(1)/; done
+@rmdir $(1)/rtl.tmp
+@rm -rf $(3) && mkdir -p $(3)
+@cp $(ECO1_BENCH_FILES) $(3)/
+@for patch in $(4); do \
+	(cd $(3) && patch -s -p2 --no-backup-if-mismatch) < $$patch || { echo "$$patch does not apply"; exit 1; }; \
+done
+@$(STAMP) $@ --design $(5)
+@echo "patched RTL in $(1)"
+endef
+
 $(ECO1_RTL)/inputs.sha: FORCE
 	@mkdir -p $(@D)
 	@$(STAMP) $@ --file rtl $(addprefix --file ,$(ECO1_PATCHES) $(ECO1_BENCH_FILES) $(ECO1_BENCH_PATCHES))
 
 $(ECO1_RTL)/patched.sha: $(ECO1_RTL)/inputs.sha
-	@rm -rf $(ECO1_RTL)/rtl.tmp && mkdir -p $(ECO1_RTL)/rtl.tmp
-	@cp -r rtl/. $(ECO1_RTL)/rtl.tmp/
-	@for patch in $(ECO1_PATCHES); do \
-		(cd $(ECO1_RTL)/rtl.tmp && patch -s -p2 --no-backup-if-mismatch) < $$patch || { echo "$$patch does not apply"; exit 1; }; \
-	done
-	@for folder in $$(ls $(ECO1_RTL)/rtl.tmp); do rm -rf $(ECO1_RTL)/$$folder; mv $(ECO1_RTL)/rtl.tmp/$$folder $(ECO1_RTL)/; done
-	@rmdir $(ECO1_RTL)/rtl.tmp
-	@rm -rf $(ECO1_BENCH) && mkdir -p $(ECO1_BENCH)
-	@cp $(ECO1_BENCH_FILES) $(ECO1_BENCH)/
-	@for patch in $(ECO1_BENCH_PATCHES); do \
-		(cd $(ECO1_BENCH) && patch -s -p2 --no-backup-if-mismatch) < $$patch || { echo "$$patch does not apply"; exit 1; }; \
-	done
-	@$(STAMP) $@ --design $(ECO1_DESIGN)
-	@echo "patched RTL in $(ECO1_RTL)"
+	$(call patched_copy,$(ECO1_RTL),$(ECO1_PATCHES),$(ECO1_BENCH),$(ECO1_BENCH_PATCHES),$(ECO1_DESIGN))
 
 # synthesis of the patched top, with the same script, constraints and settings as the frozen top
 eco1-synth: $(ECO1_SYNTH)/lpm_top.v

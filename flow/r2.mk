@@ -1,10 +1,25 @@
-# release 1.2: the top implemented again from synthesis on the updated kit, with the patched RTL of the reset
-# bridges' ECO, the kit update's lanes, and the kit update's final top for the die, pins, lanes and power grid
+# release 1.2: the top implemented again from synthesis on the updated kit, with the RTL of the reset bridges'
+# ECO and the result egress's reset patch, the kit update's lanes, and the kit update's final top for the die,
+# pins, lanes and power grid
 R2 = build/r2
 R2_DESIGN = designs/lpm_top_r2.json
+R2_RTL = $(R2)/rtl
+R2_PATCHES = $(ECO1_PATCHES) eco/egress_reset.patch
+R2_BENCH = $(R2)/tb
+R2_BENCH_PATCHES = $(ECO1_BENCH_PATCHES) eco/egress_reset_bench.patch
 R2_SYNTH = $(R2)/synth
 
-.PHONY: r2-synth
+.PHONY: r2-rtl r2-synth
+
+# the patched copy of the RTL and of the bench
+r2-rtl: $(R2_RTL)/patched.sha
+
+$(R2_RTL)/inputs.sha: FORCE
+	@mkdir -p $(@D)
+	@$(STAMP) $@ --file rtl $(addprefix --file ,$(R2_PATCHES) $(ECO1_BENCH_FILES) $(R2_BENCH_PATCHES))
+
+$(R2_RTL)/patched.sha: $(R2_RTL)/inputs.sha
+	$(call patched_copy,$(R2_RTL),$(R2_PATCHES),$(R2_BENCH),$(R2_BENCH_PATCHES),$(R2_DESIGN))
 
 # synthesis of the patched top with the update's dont-use list, so that no banned cell appears at any stage
 r2-synth: $(R2_SYNTH)/lpm_top.v
@@ -12,7 +27,7 @@ r2-synth: $(R2_SYNTH)/lpm_top.v
 # private, so that the kit update, which reads the frozen list, does not inherit it
 $(R2_SYNTH)/lpm_top.v: private SYNTH_DONT_USE = $(KIT_UPDATE)/dont_use.txt
 
-$(R2_SYNTH)/inputs.sha: $(ECO1_RTL)/patched.sha $(KIT_UPDATE)/dont_use.txt FORCE
+$(R2_SYNTH)/inputs.sha: $(R2_RTL)/patched.sha $(KIT_UPDATE)/dont_use.txt FORCE
 	@mkdir -p $(@D)
 	@$(STAMP) $@ --design $(R2_DESIGN) --file constraints/lpm_top $(addprefix --file ,$(SYNTH_INPUTS) $(KIT_UPDATE)/dont_use.txt) \
 		--setting "$(SYNTH_VERSION)" --setting "slvt $(SLVT_MAX_PERCENT)" --setting "blackbox lpm_lane"
