@@ -47,13 +47,19 @@ Either reset may be applied alone while the other domain keeps running.
 After the resets, the block accepts configuration packets at once and admits
 snapshots with the default configuration until a COMMIT changes it.
 
+After a core reset the configuration sets are at their defaults. A host
+finishes any packet that the reset cut, whose rest is dropped up to its
+``cfg_last``, and then sends its whole configuration again with a COMMIT. A
+new header sent in place of the cut packet's rest is dropped with it.
+
 Bring-up sequence
 -----------------
 
 1. Release both resets.
 2. Send the COEF, SCALE, ACQ and SPANS packets, then COMMIT.
-3. Offer snapshots on the tap. ``tap_ready`` opens once the committed set has
-   been loaded into the lanes.
+3. Offer snapshots once the COMMIT has landed. ``tap_ready`` is open with the
+   default set from the end of the resets, and an accumulation whose first beat
+   is taken before the COMMIT lands runs with the defaults.
 4. Read one result packet after each accumulation. A result packet whose
    trailer is 32'hE0AB_0000 was cut by a core reset and is discarded.
 

@@ -110,7 +110,10 @@ field samples are signed 10-bit values, and each symbol index ``i`` (0 to 7)
 names the 64-QAM amplitude level ``2i - 7`` on its rail.
 
 ``tap_ready`` is low while the core is in reset and until every lane holds a
-free buffer pair and the sequencer admits a snapshot. Once the first beat of a
+free buffer pair and the sequencer admits a snapshot. After a reset it rises
+12 core cycles after the core's internal reset ends, so within 30.1 ns and 13
+core cycles of the later pin's rise, and later by a reload for each COMMIT that
+lands meanwhile. Once the first beat of a
 snapshot has been taken, ``tap_ready`` stays high until its 256th beat has
 been taken, so a snapshot is never left half taken. Between snapshots
 ``tap_ready`` is high only while a new snapshot may start.
@@ -128,9 +131,12 @@ Latency: a beat taken at edge T is registered at T (port register), T+1
 (channel register), T+2 (lane ingest register) and T+3 (mapping register), and
 written into its buffer SRAM at T+4.
 
-Snapshot time: from a snapshot's first accepted beat, its last lane writes the
-profile word of its last bin within 132,500 cycles at 128 bins. The header of
-the accumulation's result packet is queued within 5 cycles of that write.
+Snapshot time: when a snapshot's 256 beats are taken in consecutive cycles,
+its last lane writes the profile word of its last bin within
+1,032 x ``bins`` + 404 cycles of its first beat (132,500 at 128 bins). The
+header of the accumulation's result packet is queued within 5 cycles of that
+write. It is offered on ``res_data`` within 1 core and 5 management cycles
+more when no earlier word waits and ``res_ready`` is high.
 
 Configuration packets
 ---------------------
@@ -258,7 +264,8 @@ The status holds the newest error code until it has been reported in a result
 packet, and then clears. A packet that passes leaves it unchanged.
 ``commit_count`` counts successful commits, modulo 256. Both are read into the
 result packet's info word in the cycle its header is formed, and a core reset
-clears them.
+clears them. An error or a COMMIT that lands in that cycle is counted in the
+next packet, so each is reported exactly once.
 
 Configuration activation
 ------------------------
@@ -268,14 +275,15 @@ after a core reset and after each accumulation's readout and fits. The
 sequencer then pulses ``ctl_load`` to every lane, copies the span table, the
 bin count and the accumulation count, and opens admission once the load has
 taken effect. A COMMIT lands in the first cycle in which the committed set
-holds the new values. If a COMMIT lands after the load and before the first
+holds the new values, within 2 management and 8 core cycles of the edge that
+takes its ``cfg_last``. If a COMMIT lands after the load and before the first
 beat of the accumulation has been taken, ``tap_ready`` is low from the second
 clock edge after the COMMIT lands, the new set is loaded in the same way, and
 admission reopens. A first beat taken before ``tap_ready`` falls, in the cycle
 in which the COMMIT lands or in the cycle after it, wins: that accumulation
 keeps the set it was loaded with, and the new one waits for the next
-accumulation. Configuration packets never stall on the datapath and
-never lower ``tap_ready`` during a snapshot.
+accumulation. ``cfg_ready`` is high at all times outside a reset, and
+configuration packets never lower ``tap_ready`` during a snapshot.
 
 Lane datapath
 -------------
@@ -342,10 +350,10 @@ Readout and fits
 
 When the last snapshot of an accumulation has been stepped in every lane, the
 readout reads each span in order, and within a span each lane 0 to 7 in order,
-over the span's bins in order. It reads a word a cycle, except that the ends of
-two span-lanes are at least 27 cycles apart, because one multiplier computes
-every slope. The default single span of 128 bins is read out in about 1,100
-cycles.
+over the span's bins in order. With ``res_ready`` high, a span of ``n`` bins is
+read out in at most 8 x (max(``n``, 27) + 12) core cycles, and each amplifier
+adds at most 32, counted from the header to the trailer at the port (1,120
+for the default single span of 128 bins).
 
 Log conversion
 ~~~~~~~~~~~~~~
@@ -407,10 +415,13 @@ One result packet leaves after each accumulation.
      - 32'hE000_0000
 
 ``acc_number`` counts accumulations from 0 after a core reset, modulo
-65,536, and advances when the trailer is queued. ``status`` is
-the last configuration error code. A result packet cut by a core reset ends
-with the abort trailer 32'hE0AB_0000 and ``res_last``, which no complete
-packet carries, so the host can always tell a cut packet from a whole one.
+65,536. It advances once for every accumulation whose readout ends, also when
+a management reset cuts or loses its packet. ``status`` is the last
+configuration error code. ``commit_count`` can count a COMMIT that lands after
+the accumulation's first beat, which applies only to the next accumulation. A
+result packet cut by a core reset ends with the abort trailer 32'hE0AB_0000
+and ``res_last``, which no complete packet carries, so the host can always tell
+a cut packet from a whole one.
 
 Resets
 ------
@@ -428,17 +439,30 @@ Every lane and top state machine clears, the configuration sets return to
 their defaults, ``tap_ready`` and ``cfg_ready`` go low, and the crossing FIFOs
 are flushed by the handshake below. The profile SRAM contents survive and are
 overwritten by the first snapshot of the next accumulation. The management
-side stays up. It drops the rest of a configuration packet that the reset cut,
-up to its ``cfg_last``, accepting its words with ``cfg_ready`` high. A result
-word already offered on ``res_data`` stays offered until taken. If a result
-packet was cut, the abort trailer follows it.
+side stays up.
+
+``cfg_ready`` falls within 3 core and 4 management cycles of the pin's fall (5
+when a synchronizer resolves late), and words taken between the pin's fall and
+that fall of ``cfg_ready`` are lost. If a configuration packet is open at the
+port, ``cfg_ready`` is high again a cycle later and takes the rest of that
+packet up to its ``cfg_last``, which is dropped, also while the core is still
+in reset. After that ``cfg_last``, or at once when no packet is open,
+``cfg_ready`` stays low until the flush has ended, and it is high again within
+30.1 ns of the pin's rise.
+
+A result word already offered on ``res_data`` stays offered until taken. If a
+result packet was cut, the abort trailer follows it. It is offered within 3
+core and 6 management cycles of the pin's fall, or in the cycle after the word
+already on ``res_data`` is taken, whichever is later.
 
 Management reset alone
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The management side clears, ``cfg_ready`` and ``res_valid`` go low, and the
 FIFOs are flushed. The core side keeps running. The decoder drops a packet
-that the flush cut, marks the staging set broken and waits for a new header.
+that the flush cut and waits for a new header. A packet that the decoder is
+still reading or dropping counts as cut, also one already rejected with 0x01,
+0x02 or 0x03: the status becomes 0x03 and the staging set is marked broken.
 The formatter drops the rest of a result packet that the flush cut, so the
 next packet that leaves is whole. A result packet that had not started is
 kept.
@@ -530,7 +554,7 @@ reset of its own domain ends:
      - After
    * - ``tap_ready``
      - low
-     - rises once the sequencer admits a snapshot, as after a core reset
+     - rises as `Snapshot tap`_ gives for the end of a reset
    * - ``cfg_ready``
      - low
      - high in the first cycle after the management side's reset ends
@@ -558,12 +582,10 @@ that reset as a management reset alone.
 Port closing
 ~~~~~~~~~~~~
 
-A configuration word is taken at the port for about 3 cycles of each clock
-after the core reset pin falls, before the block reaches the port. Such words
-are lost. A packet still open when the port closes is dropped up to its
-``cfg_last``, and whole packets among them are lost without a status.
-Likewise, whole result packets still in the crossing FIFO at a management
-reset are lost. A result packet that the formatter had not started is kept.
+Configuration words that a core reset loses before ``cfg_ready`` falls (see
+`Core reset alone`_) are lost without a status, whole packets among them.
+Whole result packets still in the crossing FIFO at a management reset are
+lost. A result packet that the formatter had not started is kept.
 
 Lane partition ports
 --------------------
