@@ -26,11 +26,14 @@ close $out
 
 # setup repair on the endpoints that the extracted wires show failing, each listed before the repair, since the
 # branches are levelled at FF and a few paths inside the east column can fall short at SS
-set failing [write_failing_endpoints [file join $results setup_failing.rpt] slow]
+# It keeps 10 ps in hand. Routing the hold cells and the sign-off's own extraction took 1.4 and 3.2 ps from the
+# core reset's path into lane 6 in r2-30, which a repair to zero had left at +1.2 ps.
+set r2_setup_margin 10
+set failing [write_failing_endpoints [file join $results setup_failing.rpt] slow $r2_setup_margin]
 set before [instance_names]
 global_route -start_incremental
 if {[dict size $failing] > 0} {
-  repair_timing -setup -skip_last_gasp
+  repair_timing -setup -setup_margin $r2_setup_margin -skip_last_gasp
   remove_idle_buffers $before $failing [file join $results setup_removed.rpt]
 }
 write_new_instances [file join $results setup_repair.rpt] $before

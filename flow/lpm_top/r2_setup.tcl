@@ -115,10 +115,10 @@ proc tap_unit_delay {cell scene} {
   return [expr {$after - $before}]
 }
 
-proc write_failing_endpoints {path scene} {
+proc write_failing_endpoints {path scene {margin 0}} {
   set out [open $path w]
   set failing {}
-  foreach end [find_timing_paths -path_delay max -scenes $scene -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+  foreach end [find_timing_paths -path_delay max -scenes $scene -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin] {
     set endpoint [get_full_name [get_property $end endpoint]]
     puts $out [format "%s %s %.1f" [get_full_name [get_property $end startpoint]] $endpoint [get_property $end slack]]
     dict set failing $endpoint 1
