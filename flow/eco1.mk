@@ -31,6 +31,7 @@ done
 	(cd $(3) && patch -s -p2 --no-backup-if-mismatch) < $$patch || { echo "$$patch does not apply"; exit 1; }; \
 done
 @$(STAMP) $@ --design $(5)
+@touch $@
 @echo "patched RTL in $(1)"
 endef
 
