@@ -303,6 +303,16 @@ module overlap_rule
     mgmt_since <= both_high ? mgmt_since_now : 6'd0;
   end
 
+  // result FIFO reads, taken on a management edge with the values of the step before
+  logic result_read;
+  logic result_read_was = 1'b0;
+
+  assign result_read = u_top.res_rd_valid && u_top.res_rd_ready;
+
+  always_ff @(posedge step) begin
+    result_read_was <= result_read;
+  end
+
   always_comb begin
     assume (!core_pin_next || rst_core_n || core_low >= 3'd3);
     assume (!mgmt_pin_next || rst_mgmt_n || mgmt_low >= 3'd3);
@@ -351,6 +361,12 @@ module overlap_rule
     // no word is taken at the tap while the core's own flush of the result FIFO has not ended
     if (core_edges == 2'd3) begin
       assert (!u_top.tap_ready || result_done_seen || u_top.res_wr_flush_done);
+    end
+`endif
+`ifdef CHECK_RESULT_READ
+    // a word popped while the management side's internal reset holds is lost
+    if (mgmt_edges == 2'd3 && mgmt_edge) begin
+      assert (!result_read_was || mgmt_running_was);
     end
 `endif
 `ifdef CHECK_BOUND
