@@ -7,7 +7,8 @@ that fails. The plan was corrected for each, and the specification (the
 Barrhead-LPM design plan and interface documents) carries the fix. A second
 reading of the plan against the requirements added findings S1 to S6. The
 reset bridges' change of release 1.1 was reviewed on its own, by a reviewer
-who read only the interface and the patch (findings E1 to E7). The top's
+who read only the interface and the patch (findings E1 to E7), and so was the
+result egress's change of release 1.3 (G1 to G5). The top's
 re-implementation of release 1.2 was reviewed in two parts: faults P1 to P5,
 shown against the hold-buffer record before the plan's section was written,
 and T1 to T9 from a reviewer who read only the requirements, the interface
@@ -267,6 +268,75 @@ interface text, each corrected there.
        pin resets either domain.
      - scan shift check of the ECO's netlist (every chain, ``test_mode``
        high)
+
+Result egress change
+--------------------
+
+Release 1.3 holds the result egress's FIFO ready in the management domain's
+internal reset (``eco/egress_reset.patch``). The reviewer read only the
+interface, the patch and the blocks that its reason names, and worked cases
+edge by edge at the specification's clocks with each synchronizer resolving
+in 2 or 3 edges: a management reset alone in each cycle of a transfer with
+``res_ready`` high, low and toggling, a core reset alone, overlapping and
+window pairs, an abort trailer owed at a management reset, the first cycle
+after each reset, power-up and shift. A model of the bridges, the FIFOs, the
+drop unit and the egress with random late synchronizers, written for the
+review and not kept, lost a header in 117 of 3,000 runs before the patch and
+in none after it. No fault of the patch's
+logic was shown, and the claim that the other three FIFO users already hold
+off in their domain's reset held. The findings below are faults of the
+interface text, each corrected there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The crossing FIFO holds 16 words and a result packet at least 19, so
+       no whole packet can be in it at a management reset. What is lost is
+       the part of a packet still in the FIFO, and the host gets that packet
+       without ``res_last`` or a trailer.
+     - low
+     - Port closing says so.
+     - the review's model only, which is not kept
+   * - G2
+     - "A result packet that had not started is kept" named no instant. A
+       packet whose first word left the formatter 4 ns after the pin fell,
+       before the flush request reached the core, was dropped.
+     - low
+     - The packet is kept if its first word had not left the formatter when
+       the request reached the core side, at most 4 management and 3 core
+       cycles after the pin falls.
+     - ``make check-r2-egress`` for a kept packet; the dropped case in the
+       review's model only
+   * - G3
+     - An abort trailer owed when a management reset begins is dropped, so
+       the packet that the core reset cut ends without ``res_last``, while
+       the text promised the trailer.
+     - low
+     - The trailer sentence names the exception, and Management reset alone
+       states it.
+     - the review's model only
+   * - G4
+     - The management port can take a word on the 4th edge after its pin
+       falls, against "at most 3 cycles".
+     - low
+     - The port closes on the 3rd or 4th edge, and a word offered before
+       then can still be taken.
+     - the review's model only
+   * - G5
+     - "No port moves a word while any FIFO side is flushing" misses the
+       first cycle of the domain's own reset, where the side is already
+       blocked and the port register still holds its earlier value.
+     - low
+     - The exception is stated, and a configuration word taken there is
+       lost.
+     - the review's model only
 
 Top re-implementation
 ---------------------

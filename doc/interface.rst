@@ -420,8 +420,9 @@ a management reset cuts or loses its packet. ``status`` is the last
 configuration error code. ``commit_count`` can count a COMMIT that lands after
 the accumulation's first beat, which applies only to the next accumulation. A
 result packet cut by a core reset ends with the abort trailer 32'hE0AB_0000
-and ``res_last``, which no complete packet carries, so the host can always tell
-a cut packet from a whole one.
+and ``res_last``, unless a management reset follows before the trailer is
+taken. No complete packet carries that trailer, so the host can always tell a
+cut packet from a whole one.
 
 Resets
 ------
@@ -464,8 +465,19 @@ that the flush cut and waits for a new header. A packet that the decoder is
 still reading or dropping counts as cut, also one already rejected with 0x01,
 0x02 or 0x03: the status becomes 0x03 and the staging set is marked broken.
 The formatter drops the rest of a result packet that the flush cut, so the
-next packet that leaves is whole. A result packet that had not started is
-kept.
+next packet that leaves is whole. A result packet is kept whole if the
+formatter had not passed on its first word when the flush request reached the
+core side, at most 4 management and 3 core cycles after the pin falls. It
+waits in the crossing FIFO until the management side's reset ends and then
+leaves whole. An abort trailer not yet taken when a management reset begins
+is dropped, and the packet that the core reset cut then ends without
+``res_last``.
+
+The frozen database and those of the kit update's ECO and the reset bridges'
+ECO do not keep the rule that a kept packet leaves whole. Their result egress
+can take a word from the crossing FIFO while the management side's internal
+reset is still asserted, and the packet's header is then lost. Release 1.3's
+top keeps the rule.
 
 Flush handshake
 ~~~~~~~~~~~~~~~
@@ -485,7 +497,9 @@ of the domain's own clock. For the core
 these are the configuration FIFO's read side and the result FIFO's write side,
 for the management side the configuration FIFO's write side and the result
 FIFO's read side. No port of a domain therefore moves a word while any FIFO
-side of that domain is flushing.
+side of that domain is flushing, except on the edge that closes the port,
+where a word offered in the first cycle of the domain's own reset is still
+taken. A configuration word taken there is lost.
 
 A synchronizer passes a level in 2 or 3 edges of its clock after the change
 (3 when its first register resolves late), and the reset synchronizer releases
@@ -542,9 +556,10 @@ that pin has risen and both flushes have ended, so the pair is one reset of
 both. Both domains always take the same outcome.
 
 In one reset of both domains, each side behaves as for a reset of the other
-domain alone until its own pin falls and its port closes, at most 3 cycles of
-its own clock later. From then on each port stays closed until the internal
-reset of its own domain ends:
+domain alone until its own pin falls and its port closes, on the 3rd or 4th
+edge of its own clock after the pin falls. A word offered before then can
+still be taken on that edge. From then on each port stays closed until the
+internal reset of its own domain ends:
 
 .. list-table:: Ports in one reset of both domains
    :header-rows: 1
@@ -584,8 +599,9 @@ Port closing
 
 Configuration words that a core reset loses before ``cfg_ready`` falls (see
 `Core reset alone`_) are lost without a status, whole packets among them.
-Whole result packets still in the crossing FIFO at a management reset are
-lost. A result packet that the formatter had not started is kept.
+The part of a result packet still in the crossing FIFO at a management reset
+is lost, and the host receives that packet without ``res_last`` or an abort
+trailer.
 
 Lane partition ports
 --------------------

@@ -20,8 +20,8 @@ clears. In the first cycle of a reset, before those registers clear, the FIFO si
    assign load_abort = abort_pending & out_free;
  
 -  assign fifo_ready = out_free & ~abort_pending;
-+  // The result FIFO's read side can end its flush a management cycle or more before the configuration FIFO's
-+  // write side, while the internal reset still holds. A word popped then would be lost, so the reset blocks it.
++  // the reset blocks pops too, since the result fifo's read side can end its flush a cycle or more before the
++  // configuration fifo's write side while the internal reset holds, and a word popped then would be lost
 +  assign fifo_ready = rst_n & out_free & ~abort_pending;
    assign pop = fifo_valid & fifo_ready;
    assign in_packet_next = pop ? ~fifo_data[32] : in_packet;
