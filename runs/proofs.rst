@@ -528,6 +528,59 @@ synchronizers of the plain tasks resolve in 2 and 4 edges only, and metastable
 values other than a late edge are outside the model. The clock bounds allow
 ratios other than 941 ps to 2.5 ns.
 
+Result FIFO reads during the management reset
+---------------------------------------------
+
+The management domain's internal reset ends only in the cycle after both of
+its FIFO sides have ended their flushes. The two handshakes cross through
+synchronizers of their own, so with a late synchronizer the result FIFO's
+read side can end its flush before the configuration FIFO's write side. In
+release 1.1 the result egress took its FIFO ready from its output register
+alone, so it could pop a word in that gap, and the reset then threw the word
+away. The egress's reset patch (``eco/egress_reset.patch``) holds the ready
+in the internal reset.
+
+``CHECK_RESULT_READ`` in ``proofs/overlap_rule.sv`` asserts at every
+management edge after the first two that the result FIFO was not read
+(``res_rd_valid`` and ``res_rd_ready`` of the step before) while
+``mgmt_rst_n`` was low. Both tasks use the late-resolving synchronizers and
+keep the result egress, the reset bridges and both FIFOs as real logic.
+``result_read_mended`` reads the RTL with the patch and leaves the result
+drop unit as a free black box, so any word that the core side could write is
+covered. ``result_read_patched`` reads release 1.1's RTL and also keeps the
+formatter and the drop unit, so that only the core's own words are written.
+
+.. list-table:: Result FIFO reads, run on commit a51eeae
+   :header-rows: 1
+
+   * - Task
+     - RTL
+     - Expected
+     - Result
+     - Time
+   * - ``result_read_mended``
+     - release 1.1 with the egress's reset patch
+     - pass
+     - pass (abc pdr)
+     - 1 s
+   * - ``result_read_patched``
+     - release 1.1
+     - fail
+     - fail at step 102
+     - 166 s
+
+The mended task passes at once, because the read needs ``mgmt_rst_n``
+itself, so the proof adds nothing beyond the patch's own logic. It is kept
+so that a later change to the egress or the FIFO is checked. The failing
+trace applies short resets of both domains from power-on, and the core's
+internal reset ends at step 61. The management pin falls again at steps 58,
+77 and 97. While the reset that fell at step 77 holds the management side,
+the formatter offers a result word, which is written into the result FIFO at
+about step 90. At step 99 the result FIFO's read side has
+ended its flush while the configuration FIFO's write side is still blocked,
+so ``mgmt_rst_n`` is low, and the egress pops the word at the management edge
+of step 102. The bench's test of the same case is ``make check-r2-egress``.
+
 Not checked
 -----------
 
