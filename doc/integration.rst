@@ -103,11 +103,13 @@ Hand-off views
 ``build/handoff/frozen`` for the frozen database, ``build/handoff/kit_eco``
 for the database after the kit update's ECO, ``build/handoff/eco1`` for
 the database after the reset bridges' functional ECO, and
-``build/handoff/r2`` for release 1.2's top, implemented again from synthesis
+``build/handoff/r2`` for release 1.3's top, implemented again from synthesis
 of the patched RTL on the updated kit, which is the one to integrate. Only
-``eco1`` and ``r2`` keep the interface's rule for overlapping resets. Both
-change only the top of the kit update's database and keep its lanes, so the
-lane's files of ``eco1`` and ``r2`` are those of ``kit_eco``.
+``eco1`` and ``r2`` keep the interface's rule for overlapping resets, and only
+``r2`` carries the result egress's reset patch, without which a result packet
+kept through a management reset can lose its header. Both change only the top
+of the kit update's database and keep its lanes, so the lane's files of
+``eco1`` and ``r2`` are those of ``kit_eco``.
 All four folders hold the same files, each taken from its own database as the
 table shows. The folder is written anew on every run, and a run that fails
 leaves no folder behind.
@@ -120,7 +122,7 @@ leaves no folder behind.
      - Frozen database, from
      - Kit update's ECO, from
      - Reset bridges' ECO, from
-     - Release 1.2's top, from
+     - Release 1.3's top, from
    * - ``lpm_top.gds``
      - merged GDS of the block, the lanes' GDS included
      - ``make gds-top``

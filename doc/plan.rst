@@ -505,7 +505,8 @@ abstract, with a new netlist, placement, clock tree and repair.
 
    * - Kept from the kit update's final top
      - Redesigned
-   * - RTL of release 1.1 and its testbench
+   * - RTL of release 1.1 and its testbench, with the result egress's reset
+       patch from release 1.3 on
      - synthesis, with the update's dont-use list from the start
    * - the kit update's lanes, views and GDS
      - placement of the top's cells
@@ -662,7 +663,9 @@ Setup repair runs after the clock tree, after global routing and once more
 on the extracted wires ahead of hold repair, on the endpoints that fail at
 that point, with the clock tree kept as built, and each stage lists those
 endpoints and the cells it adds. A stage where no endpoint fails runs no
-setup repair. The repair also pads hold and mends slew on nets that it
+setup repair. The last repair takes the endpoints under 10 ps and keeps that
+much in hand, because the routing of the hold cells and the sign-off's
+extraction took 4.6 ps from the core reset's path into lane 6 in run r2-30. The repair also pads hold and mends slew on nets that it
 passes, so each buffer that it adds and that reaches none of the endpoints
 failing before it is taken out again, and listed. Hold is repaired once, as a scripted ECO stage on the
 routed top with wires extracted under the update's rules, with a margin of

@@ -524,6 +524,63 @@ sign-off command's cell area for a routed run.
      - 0
      - sign-off DRC passes
      - 33,243 placed cells, 4,958 um2
+   * - r2-30
+     - 0837dc2
+     - release 1.3's top to GDS, the RTL with the result egress's reset patch
+     - -0.2 (own extraction)
+     - -0.2
+     - +15.8
+     - 0
+     - 0 router markers
+     - not counted
+   * - timing-r2-30
+     - 0837dc2, layout r2-30
+     - sign-off's timing group alone: setup missed on the core reset's path
+       into lane 6
+     - -3.4
+     - -3.4
+     - +10.0
+     - 0
+     - not run
+     - not counted
+   * - r2-31
+     - 9d5f03e
+     - release 1.3's top to GDS, the hold stage's setup repair keeping 10 ps
+       in hand
+     - +10.4 (own extraction)
+     - 0
+     - +16.7
+     - 0
+     - 0 router markers
+     - 32,854 placed cells
+   * - signoff-r2-8
+     - 9d5f03e, layout r2-31
+     - sign-off with ``--record``: SIGNOFF FAIL on structure, two undriven
+       buffers left by the scan stitch after the tree
+     - +8.5
+     - 0
+     - +10.0
+     - 0
+     - sign-off DRC passes
+     - 32,854 placed cells, 4,911 um2
+   * - r2-32
+     - e498550
+     - release 1.3's top to GDS, the old chain ends removed back to the port
+     - +23.9 (own extraction)
+     - 0
+     - +16.3
+     - 0
+     - 0 router markers
+     - 32,629 placed cells
+   * - signoff-r2-9
+     - e498550, layout r2-32
+     - sign-off with ``--record``: SIGNOFF PASS, 30 checks pass
+     - +42.9
+     - 0
+     - +10.0
+     - 0
+     - sign-off DRC passes
+     - 32,629 placed cells, 4,912 um2
 
 The records below give the cause and the fix behind each change.
 ``signoff.csv`` holds the figures of the last whole sign-off run of each

@@ -279,3 +279,51 @@ sessions at every corner and the inputs item. ``check-kit-flat`` with the
 lane's wires doctored to put 20,000 ohm on the clock input failed all four
 sessions, the lanes clocked 180 to 187 ps late. ``check-kit-scan-lane`` with
 a chain file one flop short failed that chain on its length and its bits.
+
+Result egress check
+-------------------
+
+``make check-r2-egress`` runs the testbench's ``mgmt_reset_packet`` test, which
+the bench patch ``eco/egress_reset_bench.patch`` adds: after a reset of both
+domains and a configuration of one span of 2 bins, one snapshot is taken and
+the management pin is held low from 500 ns after its last beat for 20 us,
+across the formation of the result packet, with its release stepped over 81
+phases of the management cycle. Each phase must deliver the whole packet of
+19 words, header first, as the bench's model gives it. The simulator runs the
+top with ``tb/sync_cell_late.sv`` in place of the synchronizer wrapper, in
+which the configuration FIFO's management-side flush synchronizer
+(``u_cfg_fifo.u_rd_flush_sync``) passes every change in 3 edges and every
+other synchronizer in 2. The check passes only if release 1.3's RTL keeps
+every packet whole and release 1.1's RTL loses a header.
+
+.. list-table:: Run on commit e498550
+   :header-rows: 1
+
+   * - RTL
+     - Phases whole
+     - Header lost
+     - Time
+     - Verdict
+   * - release 1.3 (mended)
+     - 81
+     - 0
+     - 14 s
+     - pass, as required
+   * - release 1.1
+     - 17
+     - 64
+     - 14 s
+     - fail, as required
+
+On release 1.1's RTL the lost phases deliver 18 words starting with the info
+word 0x00000001. The phases split at one ``clk_mgmt`` edge: phases 0 to 16
+release the pin before it and keep the packet, phases 17 to 80 after it, so
+the count of lost phases follows where the release falls against the clocks.
+With every synchronizer at 2 edges both RTLs deliver all 81 packets whole,
+and the twelve runs of the sign-off bench give the same output with and
+without the bench patch on release 1.1's RTL. The check failed, as it must,
+with release 1.1's RTL given as the mended one, with no late synchronizer,
+with a misspelt synchronizer name, with the bench missing, with the release
+bench without the test, with a time-out of 3 s and with a hold of 1,000 ns,
+which ends before the packet forms. The model resolves late at every edge,
+not by a free choice at each edge as the formal model does.

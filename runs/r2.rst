@@ -1,5 +1,5 @@
-Top re-implementation (release 1.2)
-===================================
+Top re-implementation (releases 1.2 and 1.3)
+============================================
 
 The top is implemented again from synthesis on the updated kit, as the design
 plan's section on the top re-implementation describes: the patched RTL
@@ -9,13 +9,14 @@ setup buffering, register trees built by region, setup repair on failing
 endpoints after the tree and after global routing, and one hold repair on the
 routed top with the update's extraction. ``make r2-gds`` runs every stage and
 ``make check-r2-skew`` checks the routed tree before the hold stage.
-Twenty-nine runs were made, and twenty-seven reached a routed top. Figures are the layout's own extraction under the
+Release 1.3 runs the same stages on the RTL with the result egress's reset
+patch. Thirty-two runs were made, and thirty reached a routed top. Figures are the layout's own extraction under the
 update's rules, setup at SS and hold at FF, unless a row says otherwise.
 
 .. figure:: ../doc/images/lpm_top_r2.png
    :width: 60%
 
-   The routed top of run r2-29 (commit 93aa8a8), drawn by ``make pictures``:
+   The routed top of run r2-32 (commit e498550), drawn by ``make pictures``:
    tap port registers and their delay cells at the west pins, channel
    registers and the even lanes' coefficient sets in the channels, and the
    rest of the top's logic in the east column beside the keep-out.
@@ -142,6 +143,16 @@ Runs
    * - r2-29
      - 93aa8a8
      - r2-28 with the west strip's branches levelled at FF and SS
+   * - r2-30
+     - 0837dc2
+     - r2-29's flow on the RTL with the result egress's reset patch
+       (release 1.3)
+   * - r2-31
+     - 9d5f03e
+     - the hold stage's setup repair keeps 10 ps in hand
+   * - r2-32
+     - e498550
+     - the tree stage removes the old end of each chain back to its port
 
 .. list-table::
    :header-rows: 1
@@ -377,6 +388,27 @@ Runs
      - 1,318
      - 1,125 (842)
      - 2.9, 15.5, 9.5
+   * - r2-30
+     - -0.2
+     - +15.8
+     - not counted
+     - 1,556
+     - 784 (685)
+     - 6.0, 21.9, 5.4
+   * - r2-31
+     - +10.4
+     - +16.7
+     - 32,854
+     - 1,556
+     - 784 (685)
+     - 6.0, 21.9, 5.4
+   * - r2-32
+     - +23.9
+     - +16.3
+     - 32,629
+     - 1,562
+     - 807 (712)
+     - 18.9, 16.5, 5.8
 
 The placed cells of r2-16 by kind: 23,326 synthesized cells and gate clones,
 5,716 ``load_slew``, 128 ``max_length``, 44 ``max_cap`` and 24 ``wire``
@@ -403,13 +435,13 @@ every run from r2-2 on.
 Hold cells by class
 -------------------
 
-``make record-hold-buffers-r2`` sorts the hold cells of release 1.2's top
+``make record-hold-buffers-r2`` sorts the hold cells of release 1.3's top
 into the classes of the hold-buffer record, at FF in func, from the final
-database of run r2-29 and its hold stage's wires (tables in
+database of run r2-32 and its hold stage's wires (tables in
 ``build/holdbuf/r2/tables.rst``). Before is the frozen top as that record
 gives it (its cells include the delay cells that the kit update later
 replaced, and no record sorted ``lpm_top_eco1``'s 4,368 further hold
-buffers); after is r2-29, whose cells include the tap inputs' designed delay.
+buffers); after is r2-32, whose cells include the tap inputs' designed delay.
 Latency and skew are medians. Shift adds no endpoint.
 
 .. list-table::
@@ -423,47 +455,47 @@ Latency and skew are medians. Shift adds no endpoint.
      - Inserted delay (ps)
      - Cells
    * - committed set into staging set
-     - 1,295 to 26
-     - 115.6 to 115.1
-     - 27.2 to 25.9
-     - 10.5 to 12.6
-     - 40.7 to 14.5
-     - 2,318 to 29
+     - 1,295 to 7
+     - 115.6 to 92.2
+     - 27.2 to 28.8
+     - 10.5 to 12.5
+     - 40.7 to 14.3
+     - 2,318 to 7
    * - scan hops
-     - 2,313 to 65
-     - 115.6 to 208.9
-     - 23.1 to 9.4
-     - 8.3 to 4.6
-     - 36.2 to 16.4
-     - 3,697 to 71
+     - 2,313 to 72
+     - 115.6 to 177.3
+     - 23.1 to 12.1
+     - 8.3 to 4.0
+     - 36.2 to 15.9
+     - 3,697 to 83
    * - staging set into committed set
-     - 1,140 to 99
-     - 115.6 to 115.1
-     - 21.9 to 28.6
-     - 5.6 to 15.2
-     - 16.0 to 14.6
-     - 1,420 to 102
+     - 1,140 to 78
+     - 115.6 to 92.2
+     - 21.9 to 28.2
+     - 5.6 to 12.1
+     - 16.0 to 14.8
+     - 1,420 to 90
    * - committed set into the sequencer's tables
-     - 254 to 2
-     - 115.6 to 31.4
-     - 26.7 to 32.5
-     - 11.4 to 10.8
-     - 37.4 to 18.0
+     - 254 to 0
+     - 115.6 to none
+     - 26.7 to none
+     - 11.4 to none
+     - 37.4 to none
      - 438 to 0
    * - tap ports into the distributor
      - 429 to 416
-     - 86.0 to 31.4
-     - 27.3 to 39.5
-     - 0.8 to 15.0
-     - 87.0 to 66.3
-     - 1,739 to 1,933 (1,318 of them the designed delay)
+     - 86.0 to 30.2
+     - 27.3 to 29.6
+     - 0.8 to 4.7
+     - 87.0 to 58.0
+     - 1,739 to 1,815 (1,562 of them the designed delay)
    * - lane outputs into top registers
-     - 315 to 149
-     - 6.8 to 4.1
-     - 24.5 to 28.8
-     - 4.2 to 10.5
+     - 315 to 132
+     - 6.8 to 4.2
+     - 24.5 to 28.0
+     - 4.2 to 9.8
      - 88.4 to 12.0
-     - 1,298 to 163
+     - 1,298 to 143
    * - top registers into lane inputs
      - 87 to 0
      - 6.8 to none
@@ -472,40 +504,41 @@ Latency and skew are medians. Shift adds no endpoint.
      - 25.3 to none
      - 0 to 0
    * - management ports
-     - 27 to 66
-     - 25.6 to 105.6
-     - 11.9 to 19.8
-     - 4.5 to 5.4
-     - 24.7 to 12.4
-     - 34 to 37
+     - 27 to 67
+     - 25.6 to 103.5
+     - 11.9 to 19.0
+     - 4.5 to 4.9
+     - 24.7 to 16.7
+     - 34 to 46
    * - other top paths
-     - 32 to 72 (69 inside ``u_dist``)
-     - 154.3 to 31.4
-     - 16.0 to 28.8
-     - 4.0 to 7.4
-     - 15.6 to 14.5
-     - 35 to 77 (2 of them before ``tap_ready``)
+     - 32 to 134 (130 inside ``u_dist``)
+     - 154.3 to 30.2
+     - 16.0 to 34.8
+     - 4.0 to 12.7
+     - 15.6 to 15.8
+     - 35 to 154
    * - cells shared by classes
      - none
      - none
      - none
      - none
      - none
-     - 1,707 to 4
+     - 1,707 to 3
 
-The 2,416 hold cells, the designed delay included, are 2,199 ``BUFx2`` and
-217 ``BUFx4`` (182.5 um2, 3.7% of the top's cell area). The commit and refill
-classes fall from 2,435 endpoints to 125 and their cells from 3,738 to 131,
-and the scan hops from 2,313 to 65. The endpoints here are those that hold a
+The 2,341 hold cells, the designed delay included, are 2,158 ``BUFx2`` and
+183 ``BUFx4`` (176.0 um2, 3.6% of the top's cell area). The commit and refill
+classes fall from 2,435 endpoints to 85 and their cells from 3,738 to 97,
+and the scan hops from 2,313 to 72. The endpoints here are those that hold a
 hold cell on their path: r2-19, whose hold repair also kept slack in hand at
 endpoints that met its aim, held 4,651 hold cells on the same tree, 709 of
 them on the commit and refill paths and 1,038 on the lane outputs. The tap
 class is the largest: with no common clock path, each of its 416 endpoints
-would miss hold without its cells, and its inserted delay (66.3 ps median)
+would miss hold without its cells, and its inserted delay (58.0 ps median)
 is what the reference register's early arrival against the port register's
-late one asks for. The commit and refill pairs keep 12.6 and 15.2 ps of
+late one asks for. The commit and refill pairs keep 12.5 and 12.1 ps of
 nominal skew at the median, since the committed set's clones in the channels
-stand up to 15.5 ps apart (``make check-r2-skew``).
+stand up to 16.5 ps apart (``make check-r2-skew``). Run r2-29 of release 1.2
+held 2,416 hold cells, 1,318 of them the designed delay.
 
 Sign-off runs
 -------------
@@ -587,6 +620,34 @@ Sign-off runs
      - r2-29, in ``make signoff`` from a fresh clone of ca6d58b
      - SIGNOFF PASS with the release bars, 31 checks passed, the record
        check comparing 16 figures with signoff-r2-7's rows
+   * - timing-r2-30
+     - r2-30, the timing group alone
+     - setup -3.4 ps at SS on one endpoint, ``u_rst_core.u_sync.hold_stage[1]``
+       into ``u_lane6/rst_sync_n``, the core reset's path from the east
+       column into lane 6, which the hold stage's setup repair had left at
+       +1.2 ps and the layout's own extraction read at -0.2 ps; hold +10.0 ps
+       at FF
+   * - signoff-r2-8
+     - r2-31, with ``--record``
+     - SIGNOFF FAIL on structure alone: two buffers of design repair
+       (``max_length48675`` and ``max_length48676``) that had stood between
+       chain 16's end buffer and ``scan_out[16]`` stayed behind with no
+       driver when the tree stage stitched the chains again; 29 checks
+       passed, setup +8.5 ps at SS on the same reset path, hold +10.0 ps at
+       FF, port register skew 22.2 ps at SS, the top's own power 10.6 mW,
+       32,854 placed cells
+   * - signoff-r2-9
+     - r2-32, with ``--record``
+     - SIGNOFF PASS, 30 checks passed (antenna, rebuilt and faults not
+       applicable; record written to ``runs/signoff.csv``): setup +42.9 ps
+       at SS (``u_amp_fit.weighted_lane[0]`` into
+       ``u_amp_fit.tilt_sum[21]``), hold +10.0 ps at FF
+       (``u_dist.port_symbol[54]`` into ``u_dist.ing_symbol[54]``) and
+       +29.6 ps at SS, clock slew 31.8 ps at TT, port register skew 20.2 ps
+       at SS, IR 1.87%, block power 278.7 mW of which the top's own 10.6 mW
+       and its clock network 5.7 mW, 32,629 placed cells and 4,912 um2 of
+       cells, mutants 26 of 30 and 19 of 20 in control logic, DRC 0, in 23
+       minutes
 
 
 
@@ -757,61 +818,115 @@ against 591) 9.93 and 4.97 mW, and trunk cells up to ``BUFx12f`` (r2-27)
 to 4.9 ps of branch skew, but the channels to 20.0 ps, and r2-25 needed 354
 more tap delay cells, since its tree's latency rose, so none was committed.
 
+Release 1.3 synthesizes the RTL with the result egress's reset patch to
+23,675 cells, 12 more than release 1.1's RTL, and r2-30 ran release 1.2's
+flow on it unchanged. Its placement differs from r2-29's throughout, and the
+core reset's path from the reset bridge in the east column into lane 6
+(``u_rst_core.u_sync.hold_stage[1]`` into ``u_lane6/rst_sync_n``), about
+650 ps of buffered wire, failed by 22.4 ps on the extracted wires ahead of
+the hold stage. The hold stage's setup repair met it at +1.2 ps by sizing,
+the routing of the hold cells took 1.4 ps back, and the sign-off's timing
+group read -3.4 ps (timing-r2-30):
+
+::
+
+  u_rst_core.u_sync.hold_stage[1]$_DFF_P_/QN to u_lane6/rst_sync_n
+  setup/func/SS: -0.003382 ns (at least 0); 1 of 17214 endpoints miss
+
+r2-31 has that repair take the endpoints under 10 ps and keep 10 ps in hand.
+It resized ten cells, and the path ended at +10.4 ps on the layout's own
+extraction and +8.5 ps at sign-off. Its sign-off (signoff-r2-8) failed on
+structure alone:
+
+::
+
+  fail undriven: 1 undriven nets and pins not listed under [[allow]]
+  what = "undriven": max_length48675.A
+
+Design repair at placement had put two buffers between chain 16's end buffer
+and ``scan_out[16]``. When the tree stage stitched the chains again it
+destroyed the end buffer and disconnected the buffer that drove the port,
+but kept it, since its input was still connected, and kept the buffer before
+it. r2-29 had no buffer there. From r2-32 the stitch removes the old end buffer by
+buffer back from the port. That changes the tree stage's netlist, so the
+layout moved again: r2-32 meets every endpoint by more than 10 ps on the
+extracted wires, so the hold stage repairs no setup, and its sign-off
+(signoff-r2-9) passed with setup +42.9 ps at SS and hold +10.0 ps at FF. Its
+west strip levels less well than r2-29's: one branch of 31 registers
+(``clock_branch_clk_core_74``) stands 15 ps after the other seven at FF, and
+levelling by threshold voltage took the strip from 27.7 to 19.0 ps only. The
+port registers stay within 20.2 ps of the mean at SS at sign-off (26.3 ps by
+the project's own check), and the tap inputs take 1,562 designed delay cells
+against 1,318.
+
 Open
 ----
 
-Against the targets, on run r2-29 and its sign-off run signoff-r2-7:
+Against the targets, on run r2-32 and its sign-off run signoff-r2-9 (release
+1.3), with release 1.2's run r2-29 beside it:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - ``lpm_top_eco1`` (release-2)
-     - ``lpm_top_r2`` (r2-29)
+     - ``lpm_top_r2``, r2-29
+     - ``lpm_top_r2``, r2-32
      - Target
    * - top placed cells
      - 54,185
      - 33,243
+     - 32,629
      - at most 34,000 (33,300 by the plan's budget), met
    * - hold cells at the top
      - about 17,000
      - 2,416 (1,320 of them the designed delay)
+     - 2,341 (1,562 of them the designed delay)
      - at most 3,000, met
    * - setup-repair buffers on paths not failing when added
      - about 6,650
-     - none: after the tree, on placement estimates with 1,846 endpoints
-       failing, setup repair left 659 cells, of which 568 reach a failing
-       endpoint and 91, rebuilt gates and inverters, none, once its 10
-       buffers off those paths were taken out; on global routes and on the
-       extracted wires no endpoint failed and no repair ran (``make
+     - none
+     - none: after the tree, on placement estimates with 1,398 endpoints
+       failing, setup repair left 596 cells, every one reaching a failing
+       endpoint, once its 862 buffers off those paths were taken out; on
+       global routes no endpoint failed, and on the extracted wires none was
+       under the hold stage's margin of 10 ps, so no repair ran (``make
        record-setup-buffers-r2``)
      - none, met
    * - nominal skew between branches of a region at FF
      - commit against staging 10.5 ps median
      - worst pair 2.9 ps west, 15.5 ps channels, 9.5 ps east, 0.9 ps on
        ``clk_mgmt``
-     - at most 5 ps, missed in the channels and the east column
+     - worst pair 18.9 ps west, 16.5 ps channels, 5.8 ps east, 0.9 ps on
+       ``clk_mgmt``
+     - at most 5 ps, missed in every region of ``clk_core``
    * - setup at SS, top
      - +46.7 ps
      - +40.5 ps
+     - +42.9 ps
      - at least +46.7 ps, missed
    * - hold at FF, top
      - +9.9 ps
      - +10.7 ps
+     - +10.0 ps
      - at least +9.9 ps, met
    * - flat timing, setup and hold
      - +16.3 and +9.1 ps
+     - +16.3 and +10.9 ps
      - +16.3 and +10.9 ps
      - no worse, met
    * - the top's own power at the workload
      - 8.5 mW (3.5 mW clock network)
      - 10.2 mW (5.2 mW clock network)
+     - 10.6 mW (5.7 mW clock network)
      - lower, missed
    * - top cell area
      - 6,744 um2
      - 4,958 um2
+     - 4,912 um2
      - reported
    * - whole block placed cells
      - 273,057
      - 252,115
+     - 251,501
      - reported, against about 207,000
