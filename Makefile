@@ -108,12 +108,12 @@ $(LANE)/equiv/placed.pass: $(LANE)/equiv/placed.sha
 FORCE:
 
 # whole sign-off: every level from the committed files to GDS, the kit update's ECO on the frozen levels, the
-# reset bridges' functional ECO on the kit update's top, release 1.2's top built again from synthesis, the sign-off
+# reset bridges' functional ECO on the kit update's top, the re-implemented top built again from synthesis, the sign-off
 # command's release bars at each level, the project's own checks, and last the hand-off folders, each timed alone;
 # every step runs, and the target fails unless each level says SIGNOFF PASS, every own check passes and the
 # hand-off is complete, since a level that is open on listed misses exits 0
 # the lanes run first, because each top's run reads its lane's verdict; the frozen and the kit update's level of
-# each kind run side by side, then the functional ECO's top and release 1.2's top with the own checks beside them;
+# each kind run side by side, then the functional ECO's top and the re-implemented top with the own checks beside them;
 # a round shares the cores among its levels
 SIGNOFF_CORE_TOTAL = 14
 SIGNOFF_CORE_MAX = 7
@@ -152,4 +152,4 @@ signoff: all gds-top
 	$(MAKE) --no-print-directory handoff check-handoff HANDOFF_SIGNOFF=build/signoff HANDOFF_CHECK_LOGS=$(SIGNOFF_LOGS) \
 		|| failed="$$failed handoff"; \
 	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi; \
-	echo "signoff: every level and every own check passed, both ECOs and release 1.2's top too, and the hand-off is complete"
+	echo "signoff: every level and every own check passed, both ECOs and the re-implemented top too, and the hand-off is complete"

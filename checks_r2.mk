@@ -1,4 +1,4 @@
-# own checks of release 1.2's top, on the stages that flow/r2.mk builds and the kit update's lanes, which it keeps
+# own checks of the re-implemented top, on the stages that flow/r2.mk builds and the kit update's lanes, which it keeps
 R2_CHECKS = build/checks_r2
 R2_TOP ?= $(TOP)/r2
 R2_FINAL ?= $(TOP)/r2_final

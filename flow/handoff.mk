@@ -1,5 +1,5 @@
 # the views that chip integration takes of the block, for the frozen database, the kit update's ECO, the reset
-# bridges' ECO and release 1.2's top
+# bridges' ECO and the re-implemented top
 .PHONY: views-top kit-views-top eco1-views-top r2-views-top handoff check-handoff own-check-logs
 
 TOP_VIEW_CORNERS = SS TT FF
@@ -54,7 +54,7 @@ $(ECO1_TOP_VIEWS)/lpm_top_%.lib: $(ECO1_TOP_VIEWS)/inputs.sha
 
 $(ECO1_TOP_VIEWS)/lpm_top.lef: $(ECO1_TOP_VIEWS)/lpm_top_SS.lib
 
-# release 1.2's top, with the kit update's lanes and rules; its final folder is named here too, as for the ECO
+# the re-implemented top, with the kit update's lanes and rules; its final folder is named here too, as for the ECO
 R2_TOP_VIEWS = $(TOP)/views_r2
 R2_VIEWS_FINAL = $(TOP)/r2_final
 
@@ -109,7 +109,7 @@ $(HANDOFF_WORK)/r2/%.sdc: $(R2_VIEWS_FINAL)/lpm_top.odb $(R2_TOP_VIEWS)/lpm_top_
 	$(call handoff_sdc,$(R2_VIEWS_FINAL)/lpm_top.def,$(R2_TOP_VIEWS)/lpm_top.spef,$(KIT_LANE_VIEWS))
 
 # the frozen lane's wires, extracted from its final layout as for the flat timing; the kit update's lane, which the
-# reset bridges' ECO and release 1.2's top keep, carries the wires that its ECO step extracted by the update's rules
+# reset bridges' ECO and the re-implemented top keep, carries the wires that its ECO step extracted by the update's rules
 HANDOFF_LANE_SPEF = $(HANDOFF_WORK)/frozen/lane/lpm_lane.spef
 
 $(HANDOFF_LANE_SPEF): PNR_THREADS = 4

@@ -1,6 +1,6 @@
-# release 1.2: the top implemented again from synthesis on the updated kit, with the RTL of the reset bridges'
-# ECO and the result egress's reset patch, the kit update's lanes, and the kit update's final top for the die,
-# pins, lanes and power grid
+# the top implemented again from synthesis on the updated kit (release 1.2 on), with the RTL of the reset bridges'
+# ECO and, from release 1.3, the result egress's reset patch, the kit update's lanes, and the kit update's final
+# top for the die, pins, lanes and power grid
 R2 = build/r2
 R2_DESIGN = designs/lpm_top_r2.json
 R2_RTL = $(R2)/rtl
@@ -162,7 +162,7 @@ $(R2_FINAL)/lpm_top.png: $(R2_FINAL)/lpm_top.odb $(TOP_FLOW)/routed_picture.tcl
 	@env QT_QPA_PLATFORM=offscreen $(KIT_TOP_LANE_ENV) DEF=$(@D)/lpm_top.def IMAGE=$@ RESOLUTION=0.12 \
 		$(VIEWER_RUN) $(TOP_FLOW)/routed_picture.tcl > $(@D)/picture.log 2>&1 || { tail -20 $(@D)/picture.log; exit 1; }
 
-# picture of release 1.2's top, for the documents
+# picture of the re-implemented top, for the documents
 pictures: doc/images/lpm_top_r2.png
 
 doc/images/lpm_top_r2.png: $(R2_FINAL)/lpm_top.odb $(TOP_FLOW)/routed_picture.tcl

@@ -34,7 +34,7 @@ record-hold-buffers:
 		--routed-spef $(KIT_TOP)/routed.spef --slew 60 > $(HOLDBUF)/eco/tables.rst
 	@echo "record-hold-buffers: tables in $(HOLDBUF)/frozen/tables.rst and $(HOLDBUF)/eco/tables.rst"
 
-# release 1.2's hold cells in the same classes, beside the frozen top's figures as its record gives them
+# the re-implemented top's hold cells in the same classes, beside the frozen top's figures as its record gives them
 # its stages are rebuilt in place, so their files are first copied together, each stage checked against the
 # database that the next one was built from, and the sessions read the copies
 R2_HOLDBUF = $(HOLDBUF)/r2
@@ -71,7 +71,7 @@ record-hold-buffers-r2:
 	@mv $(R2_HOLDBUF)/tables.new $(R2_HOLDBUF)/tables.rst
 	@echo "record-hold-buffers-r2: tables in $(R2_HOLDBUF)/tables.rst"
 
-# each cell of release 1.2's setup repairs, with the endpoints that failed before that repair and that its outputs reach
+# each cell of the re-implemented top's setup repairs, with the endpoints that failed before that repair and that its outputs reach
 R2_SETUPBUF = build/setupbuf/r2
 R2_SETUP_STAGES = cts route hold
 

@@ -405,7 +405,7 @@ def main():
     compare.add_argument("--eco1", help="the reset bridges' ECO folder, timed and held to the frozen one as the other is")
     compare.add_argument("--eco1-top", default="lpm_top_eco1")
     compare.add_argument("--eco1-lane", default="lpm_lane_kit")
-    compare.add_argument("--r2", help="release 1.2's folder, timed and held to the frozen one as the others are")
+    compare.add_argument("--r2", help="the re-implemented top's folder, timed and held to the frozen one as the others are")
     compare.add_argument("--r2-top", default="lpm_top_r2")
     compare.add_argument("--r2-lane", default="lpm_lane_kit")
     compare.add_argument("--spef-drift", type=float, default=0.02)

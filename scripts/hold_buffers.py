@@ -627,7 +627,7 @@ def main():
             area_row = ["Their area (um2)", before[key]["area"], f"{sum(area[buffer] for buffer in owned):.1f}"]
             if key == "shared":
                 out.append(table(f"Hold cells shared by classes, {mode} at {args.corner}, before and after",
-                                 ["Figure", "Frozen top", "Release 1.2"], [cells_row, area_row]))
+                                 ["Figure", "Frozen top", "Re-implemented top"], [cells_row, area_row]))
                 continue
             group = by_class.get(key, [])
             rows = [
@@ -644,7 +644,7 @@ def main():
                 area_row,
             ]
             out.append(table(f"{label[0].upper()}{label[1:]}, {mode} at {args.corner}, before and after (ps, min / median / max)",
-                             ["Figure", "Frozen top", "Release 1.2"], rows))
+                             ["Figure", "Frozen top", "Re-implemented top"], rows))
     sys.stdout.write("\n".join(out))
 
 
