@@ -581,6 +581,34 @@ ended its flush while the configuration FIFO's write side is still blocked,
 so ``mgmt_rst_n`` is low, and the egress pops the word at the management edge
 of step 102. The bench's test of the same case is ``make check-r2-egress``.
 
+Repeated core resets
+--------------------
+
+A search for words read from a FIFO slot after the write side's flush had
+cleared it found one on the configuration FIFO. It ran in scratch files that
+are not kept: a monitor that marks each slot written since the write side's
+last clear and asserts that no cleared slot is read, on the model of the
+overlap tasks (the bridges, both FIFOs and the result egress real, late
+synchronizers, the other blocks cut), with two assumptions, that the writers
+are quiet and the decoder not ready while their domain is in reset. A
+bounded run (abc bmc3) failed on release 1.3's RTL at step 101 and on the
+frozen RTL at step 79. In the shorter trace of release 1.3 the core pin
+rises, falls again 5 core cycles later while the management side's
+acknowledge of the earlier flush is still high, and rises after 4 low cycles.
+The core's new request rises while that acknowledge is still seen, so the
+core counts it as acknowledged at once, clears its pointer, drops the request
+and leaves its reset before the management side has seen the new request. A
+word taken at the configuration port 7.5 ns after the pin's second fall is
+written into slot 0, the management side then sees the request and clears
+its write pointer, and the core side reads slot 0 after its reset has ended.
+The run with release 1.1's RTL, whose configuration path is the same, was
+stopped at step 94 without a failure. What the decoder does with the word,
+and whether the configuration path stalls until the next reset, was not
+run. On the result FIFO the same search failed only with a writer that writes
+one core cycle after the core's reset ends, which the formatter cannot, and a
+proof with the writer quiet for 63 core cycles after each release had no
+answer in about 5 minutes. The fault is listed and not mended.
+
 Not checked
 -----------
 
