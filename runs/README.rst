@@ -581,6 +581,17 @@ sign-off command's cell area for a routed run.
      - 0
      - sign-off DRC passes
      - 32,629 placed cells, 4,912 um2
+   * - release-5
+     - 646f07a, fresh clone, layout r2-32
+     - ``make signoff`` with the release bars: SIGNOFF PASS at all six
+       configurations, 29 own checks and four hand-off folders pass, 109
+       minutes
+     - +42.9 (``lpm_top_r2``)
+     - 0
+     - +10.0
+     - 0
+     - sign-off DRC passes
+     - 32,629 placed cells, 4,912 um2
 
 The records below give the cause and the fix behind each change.
 ``signoff.csv`` holds the figures of the last whole sign-off run of each

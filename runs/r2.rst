@@ -648,6 +648,10 @@ Sign-off runs
        and its clock network 5.7 mW, 32,629 placed cells and 4,912 um2 of
        cells, mutants 26 of 30 and 19 of 20 in control logic, DRC 0, in 23
        minutes
+   * - release-5
+     - r2-32, in ``make signoff`` from a fresh clone of 646f07a
+     - SIGNOFF PASS with the release bars, 31 checks passed, the record
+       check comparing 16 figures with signoff-r2-9's rows
 
 
 

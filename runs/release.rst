@@ -395,3 +395,72 @@ Not run here: ``make proofs`` and ``make proof-overlap``, which stay outside
 both the landing checks and the release run, and ``make check-r2-skew``,
 which checks the routed tree before the hold stage and fails on r2-29 (15.5
 ps in the channels, 9.5 ps in the east column, against 5 ps).
+
+Run release-5
+~~~~~~~~~~~~~
+
+Run release-5 is ``make signoff`` alone in a fresh clone of commit 646f07a
+beside the project's checkout, with ``build/`` a link to an empty folder,
+after ``lpm_top_r2`` was built again from the RTL with the result egress's
+reset patch (release 1.3, layout r2-32, whose sign-off run signoff-r2-9
+wrote the record rows that the release bars compare). The landing checks of
+the same commit ran beside it in a clone of their own (18 steps passed in
+19.5 minutes). It took 109 minutes: 10 minutes to build both levels to GDS
+with both ECOs and the re-implemented top, 16 minutes for the lanes' round,
+34 minutes for the tops' round, 40 minutes for the round of ``lpm_top_eco1``
+and ``lpm_top_r2`` with the own checks beside it (20 minutes), and 9 for the
+hand-off and its timing.
+
+.. code-block:: text
+
+   == lpm_lane
+   SIGNOFF PASS lpm_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   == lpm_lane_kit
+   SIGNOFF PASS lpm_lane_kit: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   == lpm_top
+   SIGNOFF PASS lpm_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   == lpm_top_kit
+   SIGNOFF PASS lpm_top_kit: 31 passed; not applicable: antenna, rebuilt, faults
+   == lpm_top_eco1
+   SIGNOFF PASS lpm_top_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+   == lpm_top_r2
+   SIGNOFF PASS lpm_top_r2: 31 passed; not applicable: antenna, rebuilt, faults
+   check-handoff: PASS
+   signoff: every level and every own check passed, both ECOs and release 1.2's top too, and the hand-off is complete
+
+The last line is the target's message as that commit had it; later commits
+call ``lpm_top_r2`` the re-implemented top. All twenty-nine own checks
+passed: the seven of the frozen database, the five ``check-kit-*``, the six
+``check-eco1-*``, ``check-reset-overlap`` and the ten ``check-r2-*``, among
+them ``check-r2-egress`` (all 81 packets whole on release 1.3's RTL, the
+header lost on release 1.1's), the clock slew at every pin of the
+re-implemented top's trees at every corner in both modes (at most 51.4 ps at
+SS) and the port registers within 26.3 ps of the mean at SS. The four
+hand-off folders were built with ``commit 646f07acc12a``, ``tree clean``.
+The record check of each of the six runs passed, comparing 15 or 16 of its
+figures with the rows in ``runs/signoff.csv``, so the five earlier databases
+were rebuilt with the figures of release-2 and ``lpm_top_r2`` with those of
+signoff-r2-9. The hand-off's timing of each folder alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Folder
+     - Worst setup, folder against sign-off
+     - Worst hold, folder against sign-off
+   * - eco1
+     - +40.5 ps against +46.7 ps
+     - +9.0 ps against +9.9 ps
+   * - r2
+     - +27.3 ps against +42.9 ps
+     - +13.5 ps against +10.0 ps
+
+The frozen and ``kit_eco`` folders read as in release-4. The plain timer reads
+the setup of ``r2`` 15.7 ps worse than the sign-off, within the check's
+tolerance of 18.8 ps (2% of the core period).
+
+Not run here: ``make proofs`` and ``make proof-overlap``, which stay outside
+both the landing checks and the release run, and ``make check-r2-skew``,
+which checks the routed tree before the hold stage and fails on r2-32 (18.9
+ps in the west strip, 16.5 ps in the channels, 5.8 ps in the east column,
+against 5 ps).
