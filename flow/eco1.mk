@@ -70,7 +70,7 @@ $(ECO1_TOP)/inputs.sha: $(ECO1_START_DB) $(KIT_TOP_LANE_VIEW_FILES) FORCE
 	@mkdir -p $(@D)
 	@$(STAMP) $@ --file $(ECO1_START_DB) --file $(ECO1_START_CHAINS) --file constraints/lpm_top \
 		$(addprefix --file ,$(KIT_TOP_LANE_VIEW_FILES) $(TOP_LATE_COMMON) $(KIT_COMMON)) \
-		--file $(TOP_FLOW)/eco1.tcl --setting "$(PNR_VERSION)"
+		--file flow/lib/functional_eco.tcl --file $(TOP_FLOW)/eco1.tcl --setting "$(PNR_VERSION)"
 
 $(ECO1_TOP)/lpm_top.odb: $(ECO1_TOP)/inputs.sha
 	$(call top_step,eco1.tcl,$(@D),eco1.log,START_DB=$(ECO1_START_DB) START_CHAINS=$(ECO1_START_CHAINS) $(KIT_TOP_LANE_ENV) $(KIT_ENV))
