@@ -5,8 +5,8 @@ R2_FINAL ?= $(TOP)/r2_final
 R2_TOP_DB = $(R2_FINAL)/lpm_top.odb
 R2_TOP_DEF = $(R2_FINAL)/lpm_top.def
 R2_TOP_NETLIST = $(R2_FINAL)/lpm_top.v
-# the hold stage's wires, extracted by the update's rules, are the ones the final reads
-R2_STAGE ?= $(R2_TOP)/hold
+# the result egress's ECO stage, whose wires, extracted by the update's rules, are the ones the final reads
+R2_STAGE ?= $(R2_TOP)/egress
 R2_TOP_STAGE_NETLIST = $(R2_STAGE)/lpm_top.v
 R2_TOP_SPEF = $(R2_STAGE)/lpm_top.spef
 R2_TOP_CHAINS ?= $(firstword $(wildcard $(R2_STAGE)/chains.txt) $(R2_TOP)/place/chains.txt)

@@ -1,6 +1,6 @@
 # the top implemented again from synthesis on the updated kit (release 1.2 on), with the RTL of the reset bridges'
-# ECO and, from release 1.3, the result egress's reset patch, the kit update's lanes, and the kit update's final
-# top for the die, pins, lanes and power grid
+# ECO, the kit update's lanes, and the kit update's final top for the die, pins, lanes and power grid; from
+# release 1.4 the result egress's reset patch enters as a functional ECO on the routed top
 R2 = build/r2
 R2_DESIGN = designs/lpm_top_r2.json
 R2_RTL = $(R2)/rtl
@@ -8,10 +8,11 @@ R2_PATCHES = $(ECO1_PATCHES) eco/egress_reset.patch
 R2_BENCH = $(R2)/tb
 R2_BENCH_PATCHES = $(ECO1_BENCH_PATCHES) eco/egress_reset_bench.patch
 R2_SYNTH = $(R2)/synth
+R2_BASE_SYNTH = $(R2)/base_synth
 
 .PHONY: r2-rtl r2-synth
 
-# the patched copy of the RTL and of the bench
+# the patched copy of the RTL and of the bench, with the result egress's mend
 r2-rtl: $(R2_RTL)/patched.sha
 
 $(R2_RTL)/inputs.sha: FORCE
@@ -21,20 +22,31 @@ $(R2_RTL)/inputs.sha: FORCE
 $(R2_RTL)/patched.sha: $(R2_RTL)/inputs.sha
 	$(call patched_copy,$(R2_RTL),$(R2_PATCHES),$(R2_BENCH),$(R2_BENCH_PATCHES),$(R2_DESIGN))
 
-# synthesis of the patched top with the update's dont-use list, so that no banned cell appears at any stage
+# synthesis with the update's dont-use list, so that no banned cell appears at any stage: of the mended RTL, the
+# reference of the functional ECO and of the sign-off, and of release 1.2's RTL (the reset bridges' copy),
+# which the layout stages place
 r2-synth: $(R2_SYNTH)/lpm_top.v
 
 # private, so that the kit update, which reads the frozen list, does not inherit it
-$(R2_SYNTH)/lpm_top.v: private SYNTH_DONT_USE = $(KIT_UPDATE)/dont_use.txt
+$(R2_SYNTH)/lpm_top.v $(R2_BASE_SYNTH)/lpm_top.v: private SYNTH_DONT_USE = $(KIT_UPDATE)/dont_use.txt
+$(R2_SYNTH)/inputs.sha $(R2_SYNTH)/lpm_top.v: R2_SYNTH_DESIGN = $(R2_DESIGN)
+$(R2_BASE_SYNTH)/inputs.sha $(R2_BASE_SYNTH)/lpm_top.v: R2_SYNTH_DESIGN = $(ECO1_DESIGN)
 
-$(R2_SYNTH)/inputs.sha: $(R2_RTL)/patched.sha $(KIT_UPDATE)/dont_use.txt FORCE
+$(R2_SYNTH)/inputs.sha: $(R2_RTL)/patched.sha
+$(R2_BASE_SYNTH)/inputs.sha: $(ECO1_RTL)/patched.sha
+
+$(R2_SYNTH)/inputs.sha $(R2_BASE_SYNTH)/inputs.sha: $(KIT_UPDATE)/dont_use.txt FORCE
 	@mkdir -p $(@D)
-	@$(STAMP) $@ --design $(R2_DESIGN) --file constraints/lpm_top $(addprefix --file ,$(SYNTH_INPUTS) $(KIT_UPDATE)/dont_use.txt) \
+	@$(STAMP) $@ --design $(R2_SYNTH_DESIGN) --file constraints/lpm_top \
+		$(addprefix --file ,$(SYNTH_INPUTS) $(KIT_UPDATE)/dont_use.txt) \
 		--setting "$(SYNTH_VERSION)" --setting "slvt $(SLVT_MAX_PERCENT)" --setting "blackbox lpm_lane"
 
 $(R2_SYNTH)/lpm_top.v: $(R2_SYNTH)/inputs.sha
-	$(DESIGN_FILES) $(R2_DESIGN) > $(@D)/files.f
-	$(DESIGN_FILES) --include $(R2_DESIGN) > $(@D)/include.f
+$(R2_BASE_SYNTH)/lpm_top.v: $(R2_BASE_SYNTH)/inputs.sha
+
+$(R2_SYNTH)/lpm_top.v $(R2_BASE_SYNTH)/lpm_top.v:
+	$(DESIGN_FILES) $(R2_SYNTH_DESIGN) > $(@D)/files.f
+	$(DESIGN_FILES) --include $(R2_SYNTH_DESIGN) > $(@D)/include.f
 	$(call synthesize,lpm_top,$(@D),constraints/lpm_top/func.sdc,lpm_lane,$(SYNTH_LIBERTY))
 	$(CELL_COUNTS) $@ > $(@D)/counts.txt
 	@sed -n "1,/^$$/p" $(@D)/counts.txt
@@ -63,14 +75,14 @@ $(R2_TOP)/floorplan/lpm_top.odb $(R2_TOP)/place/lpm_top.odb: PNR_THREADS = 4
 
 r2-floorplan: $(R2_TOP)/floorplan/lpm_top.odb
 
-$(R2_TOP)/floorplan/inputs.sha: $(R2_SYNTH)/lpm_top.v $(R2_START_DEF) FORCE
+$(R2_TOP)/floorplan/inputs.sha: $(R2_BASE_SYNTH)/lpm_top.v $(R2_START_DEF) FORCE
 	@mkdir -p $(@D)
-	@$(STAMP) $@ --file $(R2_SYNTH)/lpm_top.v --file $(R2_START_DEF) --file constraints/lpm_top \
+	@$(STAMP) $@ --file $(R2_BASE_SYNTH)/lpm_top.v --file $(R2_START_DEF) --file constraints/lpm_top \
 		$(addprefix --file ,$(R2_COMMON) $(TOP_CHECKS)) --file $(TOP_FLOW)/r2_floorplan.tcl --file $(TOP_FLOW)/pdn.tcl \
 		--setting "$(PNR_VERSION)"
 
 $(R2_TOP)/floorplan/lpm_top.odb: $(R2_TOP)/floorplan/inputs.sha
-	$(call r2_step,r2_floorplan.tcl,$(@D),floorplan.log,NETLIST=$(R2_SYNTH)/lpm_top.v START_DEF=$(R2_START_DEF))
+	$(call r2_step,r2_floorplan.tcl,$(@D),floorplan.log,NETLIST=$(R2_BASE_SYNTH)/lpm_top.v START_DEF=$(R2_START_DEF))
 	@cat $(@D)/outline.rpt
 	python3 scripts/check_floorplan_top.py $(@D)/lpm_top.def $(R2_LANE_VIEWS)/lpm_lane.lef
 
@@ -139,18 +151,37 @@ $(R2_TOP)/hold/lpm_top.odb: $(R2_TOP)/hold/inputs.sha
 	@cp $(R2_TOP)/tree/chains.txt $(@D)/chains.txt
 	python3 scripts/check_floorplan_top.py $(@D)/lpm_top.def $(R2_LANE_VIEWS)/lpm_lane.lef
 
+# the result egress's mend, as a functional ECO on the routed top that keeps its tree and wires
+.PHONY: r2-egress
+
+$(R2_TOP)/egress/lpm_top.odb: PNR_THREADS = 8
+
+r2-egress: $(R2_TOP)/egress/lpm_top.odb
+
+$(R2_TOP)/egress/inputs.sha: $(R2_TOP)/hold/lpm_top.odb FORCE
+	@mkdir -p $(@D)
+	@$(STAMP) $@ --file $(R2_TOP)/hold/lpm_top.odb --file $(R2_TOP)/hold/lpm_top.spef --file $(R2_TOP)/hold/chains.txt \
+		--file constraints/lpm_top $(addprefix --file ,$(R2_COMMON) $(TOP_LATE_COMMON) $(TOP_CHECKS)) --file flow/lib/kit_eco.tcl \
+		--file flow/lib/functional_eco.tcl --file $(TOP_FLOW)/r2_egress.tcl --setting "$(PNR_VERSION)"
+
+$(R2_TOP)/egress/lpm_top.odb: $(R2_TOP)/egress/inputs.sha
+	$(call r2_step,r2_egress.tcl,$(@D),egress.log,HOLD_DB=$(R2_TOP)/hold/lpm_top.odb HOLD_SPEF=$(R2_TOP)/hold/lpm_top.spef)
+	@cat $(@D)/egress.rpt $(@D)/slack_before.rpt $(@D)/slack.rpt
+	@cp $(R2_TOP)/hold/chains.txt $(@D)/chains.txt
+	python3 scripts/check_floorplan_top.py $(@D)/lpm_top.def $(R2_LANE_VIEWS)/lpm_lane.lef
+
 # fill check, GDS and picture
 r2-gds: $(R2_FINAL)/lpm_top.gds $(R2_FINAL)/lpm_top.png
 
 R2_STREAM_LEFS = $(KIT_TOP_STREAM_LEFS)
 
-$(R2_FINAL)/inputs.sha: $(R2_TOP)/hold/lpm_top.odb $(KIT_LANE_FINAL)/lpm_lane.gds FORCE
-	@$(STAMP) $@ --file $(R2_TOP)/hold/lpm_top.odb --file $(KIT_LANE_FINAL)/lpm_lane.gds \
+$(R2_FINAL)/inputs.sha: $(R2_TOP)/egress/lpm_top.odb $(KIT_LANE_FINAL)/lpm_lane.gds FORCE
+	@$(STAMP) $@ --file $(R2_TOP)/egress/lpm_top.odb --file $(KIT_LANE_FINAL)/lpm_lane.gds \
 		$(addprefix --file ,$(TOP_LATE_COMMON) $(TOP_CELL_GDS) $(R2_STREAM_LEFS)) \
 		--file $(TOP_FLOW)/finish.tcl --file $(TOP_FLOW)/stream.py --setting "$(PNR_VERSION)" --setting "$$($(STREAM_RUN) -v)"
 
 $(R2_FINAL)/lpm_top.odb: $(R2_FINAL)/inputs.sha
-	$(call top_step,finish.tcl,$(@D),finish.log,ROUTE_DB=$(R2_TOP)/hold/lpm_top.odb $(KIT_TOP_LANE_ENV))
+	$(call top_step,finish.tcl,$(@D),finish.log,ROUTE_DB=$(R2_TOP)/egress/lpm_top.odb $(KIT_TOP_LANE_ENV))
 
 $(R2_FINAL)/lpm_top.gds: $(R2_FINAL)/lpm_top.odb
 	@$(STREAM_RUN) -r $(TOP_FLOW)/stream.py -rd technology=$(TOP_PLATFORM)/KLayout/asap7.lyt -rd def=$(@D)/lpm_top.def \

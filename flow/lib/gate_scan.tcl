@@ -107,7 +107,9 @@ proc stitch_ordered_chains {order chains buffer_cell {avoid_last {}}} {
       foreach iterm [$out_net getITerms] {
         set driver [$iterm getInst]
         $iterm disconnect
-        remove_unloaded_buffers $driver
+        if {[connected_pins $driver] == 0} {
+          odb::dbInst_destroy $driver
+        }
       }
     }
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_cell] "scan_out_buffer_[regsub -all {\D} $out_port {}]"]
@@ -119,48 +121,6 @@ proc stitch_ordered_chains {order chains buffer_cell {avoid_last {}}} {
     lappend orders [list $in_port $out_port $part]
   }
   return $orders
-}
-
-# The old end of a chain goes once nothing reads it, buffer by buffer back from the port. Design repair can
-# have put buffers between the end buffer and the port, which would otherwise stay behind with no driver.
-proc remove_unloaded_buffers {inst} {
-  if {[connected_pins $inst] == 0} {
-    odb::dbInst_destroy $inst
-    return
-  }
-  while {[string match BUF* [[$inst getMaster] getName]] && [net_loads [$inst findITerm Y]] == 0} {
-    set input [[$inst findITerm A] getNet]
-    odb::dbInst_destroy $inst
-    if {$input eq "NULL" || [net_loads_of $input] > 0} {
-      return
-    }
-    set inst NULL
-    foreach iterm [$input getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set inst [$iterm getInst]
-      }
-    }
-    if {$inst eq "NULL" || ![string match BUF* [[$inst getMaster] getName]]} {
-      return
-    }
-  }
-}
-
-proc net_loads {output} {
-  if {[$output getNet] eq "NULL"} {
-    return 0
-  }
-  return [net_loads_of [$output getNet]]
-}
-
-proc net_loads_of {net} {
-  set loads [llength [$net getBTerms]]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      incr loads
-    }
-  }
-  return $loads
 }
 
 # the branch head above a flop once the register tree stands: the cell that drives its leaf buffer
