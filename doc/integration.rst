@@ -103,8 +103,9 @@ Hand-off views
 ``build/handoff/frozen`` for the frozen database, ``build/handoff/kit_eco``
 for the database after the kit update's ECO, ``build/handoff/eco1`` for
 the database after the reset bridges' functional ECO, and
-``build/handoff/r2`` for release 1.3's top, implemented again from synthesis
-of the patched RTL on the updated kit, which is the one to integrate. Only
+``build/handoff/r2`` for the re-implemented top, implemented again from
+synthesis on the updated kit with the result egress's mend brought in by a
+functional ECO, which is the one to integrate. Only
 ``eco1`` and ``r2`` keep the interface's rule for overlapping resets, and only
 ``r2`` carries the result egress's reset patch, without which a result packet
 kept through a management reset can lose its header. Both change only the top
@@ -122,7 +123,7 @@ leaves no folder behind.
      - Frozen database, from
      - Kit update's ECO, from
      - Reset bridges' ECO, from
-     - Release 1.3's top, from
+     - The re-implemented top, from
    * - ``lpm_top.gds``
      - merged GDS of the block, the lanes' GDS included
      - ``make gds-top``

@@ -476,8 +476,8 @@ is dropped, and the packet that the core reset cut then ends without
 The frozen database and those of the kit update's ECO and the reset bridges'
 ECO do not keep the rule that a kept packet leaves whole. Their result egress
 can take a word from the crossing FIFO while the management side's internal
-reset is still asserted, and the packet's header is then lost. Release 1.3's
-top keeps the rule.
+reset is still asserted, and the packet's header is then lost. The
+re-implemented top (``lpm_top_r2``) keeps the rule from release 1.3 on.
 
 Flush handshake
 ~~~~~~~~~~~~~~~

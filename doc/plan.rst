@@ -506,7 +506,7 @@ abstract, with a new netlist, placement, clock tree and repair.
    * - Kept from the kit update's final top
      - Redesigned
    * - RTL of release 1.1 and its testbench, with the result egress's reset
-       patch from release 1.3 on
+       patch brought in by a functional ECO from release 1.4 on
      - synthesis, with the update's dont-use list from the start
    * - the kit update's lanes, views and GDS
      - placement of the top's cells
@@ -676,6 +676,20 @@ from the tap port registers into the channel registers up to 6 ps worse (run
 r2-24: +7.8 ps against +13.7 ps). Only the endpoints under that aim get
 cells: a hold repair that also keeps slack in hand at the endpoints that meet
 it put 3,331 buffers on 655 endpoints in run r2-19.
+
+Result egress ECO
+~~~~~~~~~~~~~~~~~
+
+The result egress's reset patch changes one term, so from release 1.4 it
+enters as a functional ECO on the routed top after the hold stage, which
+keeps the clock trees, the placement and the wires. The layout stages place
+the synthesized netlist of release 1.1's RTL. There the egress's pop term is
+one NAND, which the result FIFO's read pointer and empty flag and the result
+word's load all read. The stage drives the NAND's input from the abort
+register through a NOR2 of abort pending and the management side's internal
+reset, placed beside the NAND, and routes the touched nets again. The
+synthesized netlist of the mended RTL (23,675 cells) is the reference
+against which the sign-off proves the final netlist.
 
 Budgets
 ~~~~~~~

@@ -592,6 +592,35 @@ sign-off command's cell area for a routed run.
      - 0
      - sign-off DRC passes
      - 32,629 placed cells, 4,912 um2
+   * - r2-33
+     - 646f07a's flow on release 1.2's RTL (working tree)
+     - release 1.3's flow to the hold stage, to see whether it gives r2-29
+       back; it does not
+     - +52.2 (own extraction)
+     - 0
+     - +15.5
+     - 0
+     - 0 router markers
+     - 92,971 um2 design area, 71%
+   * - r2-34
+     - 10a602d
+     - release 1.2's flow and RTL to the hold stage (r2-29's figures), then
+       the result egress's functional ECO (1 cell, 4 nets) and GDS
+     - +26.7 (own extraction)
+     - 0
+     - +16.3
+     - 0
+     - 0 router markers
+     - 33,244 placed cells
+   * - signoff-r2-10
+     - 10a602d, layout r2-34
+     - sign-off with ``--record``: SIGNOFF PASS, 30 checks pass
+     - +40.5
+     - 0
+     - +10.7
+     - 0
+     - sign-off DRC passes
+     - 33,244 placed cells, 4,958 um2
 
 The records below give the cause and the fix behind each change.
 ``signoff.csv`` holds the figures of the last whole sign-off run of each

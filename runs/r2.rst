@@ -1,5 +1,5 @@
-Top re-implementation (releases 1.2 and 1.3)
-============================================
+Top re-implementation (releases 1.2 to 1.4)
+===========================================
 
 The top is implemented again from synthesis on the updated kit, as the design
 plan's section on the top re-implementation describes: the patched RTL
@@ -9,14 +9,17 @@ setup buffering, register trees built by region, setup repair on failing
 endpoints after the tree and after global routing, and one hold repair on the
 routed top with the update's extraction. ``make r2-gds`` runs every stage and
 ``make check-r2-skew`` checks the routed tree before the hold stage.
-Release 1.3 runs the same stages on the RTL with the result egress's reset
-patch. Thirty-two runs were made, and thirty reached a routed top. Figures are the layout's own extraction under the
-update's rules, setup at SS and hold at FF, unless a row says otherwise.
+Release 1.3 ran the same stages on the RTL with the result egress's reset
+patch. Release 1.4 places release 1.2's RTL with release 1.2's flow again and
+brings the mend in by a functional ECO stage after the hold stage (``make
+r2-egress``). Thirty-four runs were made, and thirty-two reached a routed top.
+Figures are the layout's own extraction under the update's rules, setup at
+SS and hold at FF, unless a row says otherwise.
 
 .. figure:: ../doc/images/lpm_top_r2.png
    :width: 60%
 
-   The routed top of run r2-32 (commit e498550), drawn by ``make pictures``:
+   The routed top of run r2-34 (commit 10a602d), drawn by ``make pictures``:
    tap port registers and their delay cells at the west pins, channel
    registers and the even lanes' coefficient sets in the channels, and the
    rest of the top's logic in the east column beside the keep-out.
@@ -153,6 +156,14 @@ Runs
    * - r2-32
      - e498550
      - the tree stage removes the old end of each chain back to its port
+   * - r2-33
+     - 646f07a's flow on release 1.2's RTL, in the working tree (not
+       committed)
+     - whether release 1.3's flow gives r2-29's layout back
+   * - r2-34
+     - 10a602d
+     - release 1.2's RTL and flow (r2-29), then the result egress's mend as a
+       functional ECO after the hold stage
 
 .. list-table::
    :header-rows: 1
@@ -409,6 +420,20 @@ Runs
      - 1,562
      - 807 (712)
      - 18.9, 16.5, 5.8
+   * - r2-33
+     - +52.2
+     - +15.5
+     - not counted
+     - 1,321
+     - 878 (778)
+     - not measured
+   * - r2-34
+     - +26.7
+     - +16.3
+     - 33,244
+     - 1,318
+     - 1,125 (842), and 1 in the ECO stage
+     - 2.9, 15.5, 9.5
 
 The placed cells of r2-16 by kind: 23,326 synthesized cells and gate clones,
 5,716 ``load_slew``, 128 ``max_length``, 44 ``max_cap`` and 24 ``wire``
@@ -435,13 +460,13 @@ every run from r2-2 on.
 Hold cells by class
 -------------------
 
-``make record-hold-buffers-r2`` sorts the hold cells of release 1.3's top
+``make record-hold-buffers-r2`` sorts the hold cells of release 1.4's top
 into the classes of the hold-buffer record, at FF in func, from the final
-database of run r2-32 and its hold stage's wires (tables in
+database of run r2-34 and its ECO stage's wires (tables in
 ``build/holdbuf/r2/tables.rst``). Before is the frozen top as that record
 gives it (its cells include the delay cells that the kit update later
 replaced, and no record sorted ``lpm_top_eco1``'s 4,368 further hold
-buffers); after is r2-32, whose cells include the tap inputs' designed delay.
+buffers); after is r2-34, whose cells include the tap inputs' designed delay.
 Latency and skew are medians. Shift adds no endpoint.
 
 .. list-table::
@@ -455,47 +480,47 @@ Latency and skew are medians. Shift adds no endpoint.
      - Inserted delay (ps)
      - Cells
    * - committed set into staging set
-     - 1,295 to 7
-     - 115.6 to 92.2
-     - 27.2 to 28.8
-     - 10.5 to 12.5
-     - 40.7 to 14.3
-     - 2,318 to 7
+     - 1,295 to 26
+     - 115.6 to 115.1
+     - 27.2 to 25.9
+     - 10.5 to 12.6
+     - 40.7 to 14.5
+     - 2,318 to 29
    * - scan hops
-     - 2,313 to 72
-     - 115.6 to 177.3
-     - 23.1 to 12.1
-     - 8.3 to 4.0
-     - 36.2 to 15.9
-     - 3,697 to 83
+     - 2,313 to 65
+     - 115.6 to 208.9
+     - 23.1 to 9.4
+     - 8.3 to 4.6
+     - 36.2 to 16.4
+     - 3,697 to 71
    * - staging set into committed set
-     - 1,140 to 78
-     - 115.6 to 92.2
-     - 21.9 to 28.2
-     - 5.6 to 12.1
-     - 16.0 to 14.8
-     - 1,420 to 90
+     - 1,140 to 99
+     - 115.6 to 115.1
+     - 21.9 to 28.6
+     - 5.6 to 15.2
+     - 16.0 to 14.6
+     - 1,420 to 102
    * - committed set into the sequencer's tables
-     - 254 to 0
-     - 115.6 to none
-     - 26.7 to none
-     - 11.4 to none
-     - 37.4 to none
+     - 254 to 2
+     - 115.6 to 31.4
+     - 26.7 to 32.5
+     - 11.4 to 10.8
+     - 37.4 to 18.0
      - 438 to 0
    * - tap ports into the distributor
      - 429 to 416
-     - 86.0 to 30.2
-     - 27.3 to 29.6
-     - 0.8 to 4.7
-     - 87.0 to 58.0
-     - 1,739 to 1,815 (1,562 of them the designed delay)
+     - 86.0 to 31.4
+     - 27.3 to 39.5
+     - 0.8 to 15.0
+     - 87.0 to 66.3
+     - 1,739 to 1,933 (1,318 of them the designed delay)
    * - lane outputs into top registers
-     - 315 to 132
-     - 6.8 to 4.2
-     - 24.5 to 28.0
-     - 4.2 to 9.8
+     - 315 to 149
+     - 6.8 to 4.1
+     - 24.5 to 28.8
+     - 4.2 to 10.5
      - 88.4 to 12.0
-     - 1,298 to 143
+     - 1,298 to 163
    * - top registers into lane inputs
      - 87 to 0
      - 6.8 to none
@@ -504,41 +529,42 @@ Latency and skew are medians. Shift adds no endpoint.
      - 25.3 to none
      - 0 to 0
    * - management ports
-     - 27 to 67
-     - 25.6 to 103.5
-     - 11.9 to 19.0
-     - 4.5 to 4.9
-     - 24.7 to 16.7
-     - 34 to 46
+     - 27 to 66
+     - 25.6 to 105.6
+     - 11.9 to 19.8
+     - 4.5 to 5.4
+     - 24.7 to 12.4
+     - 34 to 37
    * - other top paths
-     - 32 to 134 (130 inside ``u_dist``)
-     - 154.3 to 30.2
-     - 16.0 to 34.8
-     - 4.0 to 12.7
-     - 15.6 to 15.8
-     - 35 to 154
+     - 32 to 72 (69 inside ``u_dist``)
+     - 154.3 to 31.4
+     - 16.0 to 28.8
+     - 4.0 to 7.4
+     - 15.6 to 14.5
+     - 35 to 77 (2 of them before ``tap_ready``)
    * - cells shared by classes
      - none
      - none
      - none
      - none
      - none
-     - 1,707 to 3
+     - 1,707 to 4
 
-The 2,341 hold cells, the designed delay included, are 2,158 ``BUFx2`` and
-183 ``BUFx4`` (176.0 um2, 3.6% of the top's cell area). The commit and refill
-classes fall from 2,435 endpoints to 85 and their cells from 3,738 to 97,
-and the scan hops from 2,313 to 72. The endpoints here are those that hold a
+The 2,416 hold cells, the designed delay included, are 2,199 ``BUFx2`` and
+217 ``BUFx4`` (182.5 um2, 3.7% of the top's cell area). The commit and refill
+classes fall from 2,435 endpoints to 125 and their cells from 3,738 to 131,
+and the scan hops from 2,313 to 65. The endpoints here are those that hold a
 hold cell on their path: r2-19, whose hold repair also kept slack in hand at
 endpoints that met its aim, held 4,651 hold cells on the same tree, 709 of
 them on the commit and refill paths and 1,038 on the lane outputs. The tap
 class is the largest: with no common clock path, each of its 416 endpoints
-would miss hold without its cells, and its inserted delay (58.0 ps median)
+would miss hold without its cells, and its inserted delay (66.3 ps median)
 is what the reference register's early arrival against the port register's
-late one asks for. The commit and refill pairs keep 12.5 and 12.1 ps of
+late one asks for. The commit and refill pairs keep 12.6 and 15.2 ps of
 nominal skew at the median, since the committed set's clones in the channels
-stand up to 16.5 ps apart (``make check-r2-skew``). Run r2-29 of release 1.2
-held 2,416 hold cells, 1,318 of them the designed delay.
+stand up to 15.5 ps apart (``make check-r2-skew``).
+Run r2-32 of release 1.3 held 2,341 hold cells, 1,562 of them the designed
+delay, and run r2-29 of release 1.2 the same 2,416 as r2-34.
 
 Sign-off runs
 -------------
@@ -652,6 +678,18 @@ Sign-off runs
      - r2-32, in ``make signoff`` from a fresh clone of 646f07a
      - SIGNOFF PASS with the release bars, 31 checks passed, the record
        check comparing 16 figures with signoff-r2-9's rows
+   * - signoff-r2-10
+     - r2-34, with ``--record``
+     - SIGNOFF PASS, 30 checks passed (antenna, rebuilt and faults not
+       applicable; record written to ``runs/signoff.csv``): equivalence with
+       the mended RTL's synthesized netlist, setup +40.5 ps at SS
+       (``u_span_fit.end_span[3]`` into ``u_span_fit.acc[30]``), hold
+       +10.7 ps at FF (``u_dist.port_field[240]`` into
+       ``u_dist.ing_field[240]``) and +30.9 ps at SS, clock slew 36.6 ps at
+       TT, port register skew 13.3 ps at SS, IR 1.87%, block power 278.3 mW
+       of which the top's own 10.2 mW and its clock network 5.2 mW, 33,244
+       placed cells and 4,958 um2 of cells, mutants 26 of 30 and 19 of 20 in
+       control logic, DRC 0, in 22 minutes
 
 
 
@@ -863,56 +901,119 @@ port registers stay within 20.2 ps of the mean at SS at sign-off (26.3 ps by
 the project's own check), and the tap inputs take 1,562 designed delay cells
 against 1,318.
 
+The mend of release 1.3 changes one gate, yet r2-32 lost ground on two of
+release 1.2's listed misses: the west strip's worst branch pair rose from
+2.9 to 18.9 ps and the top's own power from 10.2 to 10.6 mW. A new run from
+synthesis rebuilds the tree and its levelling from a new placement, and
+nothing holds the figures. Release 1.4 therefore keeps release 1.2's layout
+and brings the mend in as a functional ECO on its routed database.
+
+Run r2-33 asked first whether release 1.3's flow gives r2-29 back on
+release 1.2's RTL. It does not: its hold stage read +52.2 ps of setup and
++15.5 ps of hold, with 1,321 tap delay cells and 878 hold cells against
+r2-29's +26.7 ps, +16.3 ps, 1,318 and 1,125. Release 1.3's stitch removes
+buffers that release 1.2's leaves with no load, so the netlist that the
+placement and the tree see differs from the first stitch on. On r2-33's hold
+stage 2 such buffers were left, against 127 on r2-29's. With release 1.2's
+stitch the flow gives r2-29's figures again (r2-34: +26.7 ps, +16.3 ps,
+1,318 tap delay cells, 1,125 hold cells for 842 endpoints, the branches
+within 2.9, 15.5 and 9.5 ps at FF and ``clk_mgmt`` within 0.9 ps). The hold
+stage's setup margin of 10 ps acts on no endpoint there, since the worst
+setup ahead of it is +26.7 ps, and the stage gives the same DEF with it and
+without it. Release 1.3's stitch is kept as ``flow/unused/r2_32.patch``.
+
+In the netlist of release 1.2's RTL the egress's pop term is one NAND3 over
+the free output register and the FIFO's flush block, the FIFO's empty flag,
+and the abort register's QN, and the FIFO's read pointer, its empty flag and
+the result word's load all read it. The ECO stage (``make r2-egress``)
+drives that NAND's third input from a new ``NOR2xp33`` of abort pending and
+the management side's internal reset, taken from the gate that already forms
+that reset's active level for the egress. It adds that one cell beside the
+NAND, moves none, and routes four nets again with no router violation:
+
+::
+
+  cells: 1 added, 0 removed, 0 resized, 0 moved; 4 nets routed again
+  slow setup 26.7
+  slow hold 19.8
+  fast setup 316.9
+  fast hold 16.3
+
+The layout's own timing is unchanged to the tenth of a ps. The sign-off's
+equivalence check proves the final netlist equal to the synthesized netlist
+of the mended RTL (signoff-r2-10). Run against the hold stage's netlist, the
+same check fails:
+
+::
+
+  FAIL  equiv        5 of 6 items passed, 47 s
+          fail registers: 43 of 7697 registers' next states differ from the
+          synthesised netlist: u_res_fifo.rd_bin[0], u_res_fifo.rd_bin[1], ...
+
+The 43 are the FIFO's five read pointer bits, five Gray bits and empty flag
+and the 32 bits of the result word, the registers that the mend changes and
+no reset clears. Sign-off (signoff-r2-10) gives r2-29's figures: setup
++40.5 ps at SS, hold +10.7 ps at FF, the top's own power 10.2 mW with 5.2 mW
+in its clock network, and 33,244 placed cells, one more than r2-29. The
+127 buffers without a load stay: 122 of design repair that fed the first
+stitch's scan inputs, and the 5 that synthesis puts before the tied scan
+outputs. The sign-off's structure check passes them.
+
 Open
 ----
 
-Against the targets, on run r2-32 and its sign-off run signoff-r2-9 (release
-1.3), with release 1.2's run r2-29 beside it:
+Against the targets, on run r2-34 and its sign-off run signoff-r2-10 (release
+1.4), with release 1.3's run r2-32 beside it. Release 1.2's run r2-29 has
+r2-34's figures, with one placed cell less.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - ``lpm_top_eco1`` (release-2)
-     - ``lpm_top_r2``, r2-29
      - ``lpm_top_r2``, r2-32
+     - ``lpm_top_r2``, r2-34
      - Target
    * - top placed cells
      - 54,185
-     - 33,243
      - 32,629
+     - 33,244
      - at most 34,000 (33,300 by the plan's budget), met
    * - hold cells at the top
      - about 17,000
-     - 2,416 (1,320 of them the designed delay)
      - 2,341 (1,562 of them the designed delay)
+     - 2,416 (1,320 of them the designed delay)
      - at most 3,000, met
    * - setup-repair buffers on paths not failing when added
      - about 6,650
-     - none
      - none: after the tree, on placement estimates with 1,398 endpoints
        failing, setup repair left 596 cells, every one reaching a failing
        endpoint, once its 862 buffers off those paths were taken out; on
        global routes no endpoint failed, and on the extracted wires none was
-       under the hold stage's margin of 10 ps, so no repair ran (``make
-       record-setup-buffers-r2``)
+       under the hold stage's margin of 10 ps, so no repair ran
+     - none: after the tree, on placement estimates with 1,846 endpoints
+       failing, setup repair left 659 cells, of which 568 reach a failing
+       endpoint and 91, rebuilt gates and inverters, none, once its 10
+       buffers off those paths were taken out; on global routes and on the
+       extracted wires no endpoint was under the margin and no repair ran
+       (``make record-setup-buffers-r2``)
      - none, met
    * - nominal skew between branches of a region at FF
      - commit against staging 10.5 ps median
-     - worst pair 2.9 ps west, 15.5 ps channels, 9.5 ps east, 0.9 ps on
-       ``clk_mgmt``
      - worst pair 18.9 ps west, 16.5 ps channels, 5.8 ps east, 0.9 ps on
        ``clk_mgmt``
-     - at most 5 ps, missed in every region of ``clk_core``
+     - worst pair 2.9 ps west, 15.5 ps channels, 9.5 ps east, 0.9 ps on
+       ``clk_mgmt``
+     - at most 5 ps, missed in the channels and the east column
    * - setup at SS, top
      - +46.7 ps
-     - +40.5 ps
      - +42.9 ps
+     - +40.5 ps
      - at least +46.7 ps, missed
    * - hold at FF, top
      - +9.9 ps
-     - +10.7 ps
      - +10.0 ps
+     - +10.7 ps
      - at least +9.9 ps, met
    * - flat timing, setup and hold
      - +16.3 and +9.1 ps
@@ -921,16 +1022,16 @@ Against the targets, on run r2-32 and its sign-off run signoff-r2-9 (release
      - no worse, met
    * - the top's own power at the workload
      - 8.5 mW (3.5 mW clock network)
-     - 10.2 mW (5.2 mW clock network)
      - 10.6 mW (5.7 mW clock network)
+     - 10.2 mW (5.2 mW clock network)
      - lower, missed
    * - top cell area
      - 6,744 um2
-     - 4,958 um2
      - 4,912 um2
+     - 4,958 um2
      - reported
    * - whole block placed cells
      - 273,057
-     - 252,115
      - 251,501
+     - 252,116
      - reported, against about 207,000
