@@ -954,7 +954,11 @@ The 43 are the FIFO's five read pointer bits, five Gray bits and empty flag
 and the 32 bits of the result word, the registers that the mend changes and
 no reset clears. Sign-off (signoff-r2-10) gives r2-29's figures: setup
 +40.5 ps at SS, hold +10.7 ps at FF, the top's own power 10.2 mW with 5.2 mW
-in its clock network, and 33,244 placed cells, one more than r2-29. The
+in its clock network, and 33,244 placed cells, one more than r2-29. Of the
+record rows that it wrote to ``runs/signoff.csv``, only three differ from
+signoff-r2-7's: the cell area by the NOR2's 0.06 um2, the wire length by
+3 um, and the synthesized cells of the reference, which is now the mended
+RTL's netlist (23,675 against 23,663). The
 127 buffers without a load stay: 122 of design repair that fed the first
 stitch's scan inputs, and the 5 that synthesis puts before the tied scan
 outputs. The sign-off's structure check passes them.
