@@ -621,6 +621,17 @@ sign-off command's cell area for a routed run.
      - 0
      - sign-off DRC passes
      - 33,244 placed cells, 4,958 um2
+   * - release-6
+     - 5e543ad, fresh clone, layout r2-34
+     - ``make signoff`` with the release bars: SIGNOFF PASS at all six
+       configurations, 29 own checks and four hand-off folders pass, 122
+       minutes
+     - +40.5 (``lpm_top_r2``)
+     - 0
+     - +10.7
+     - 0
+     - sign-off DRC passes
+     - 33,244 placed cells, 4,958 um2
 
 The records below give the cause and the fix behind each change.
 ``signoff.csv`` holds the figures of the last whole sign-off run of each

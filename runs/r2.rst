@@ -690,6 +690,10 @@ Sign-off runs
        of which the top's own 10.2 mW and its clock network 5.2 mW, 33,244
        placed cells and 4,958 um2 of cells, mutants 26 of 30 and 19 of 20 in
        control logic, DRC 0, in 22 minutes
+   * - release-6
+     - r2-34, in ``make signoff`` from a fresh clone of 5e543ad
+     - SIGNOFF PASS with the release bars, 31 checks passed, the record
+       check comparing 16 figures with signoff-r2-10's rows
 
 
 

@@ -396,6 +396,13 @@ both the landing checks and the release run, and ``make check-r2-skew``,
 which checks the routed tree before the hold stage and fails on r2-29 (15.5
 ps in the channels, 9.5 ps in the east column, against 5 ps).
 
+Release 1.3
+-----------
+
+Release 1.3 brings the result egress's reset patch into ``lpm_top_r2`` by a
+new run from synthesis of the mended RTL (run r2-32, sign-off run
+signoff-r2-9).
+
 Run release-5
 ~~~~~~~~~~~~~
 
@@ -464,3 +471,79 @@ both the landing checks and the release run, and ``make check-r2-skew``,
 which checks the routed tree before the hold stage and fails on r2-32 (18.9
 ps in the west strip, 16.5 ps in the channels, 5.8 ps in the east column,
 against 5 ps).
+
+Release 1.4
+-----------
+
+Release 1.4 keeps release 1.2's layout of ``lpm_top_r2`` (run r2-29) and
+brings the result egress's mend in by a functional ECO stage after hold
+repair (run r2-34, sign-off run signoff-r2-10), which gives release 1.2's
+figures back with the mend.
+
+Run release-6
+~~~~~~~~~~~~~
+
+Run release-6 is ``make signoff`` alone in a fresh clone of commit 5e543ad
+beside the project's checkout, with ``build/`` a link to an empty folder,
+after ``lpm_top_r2`` was brought back to release 1.2's layout with the result
+egress's mend as a functional ECO (release 1.4, layout r2-34, whose sign-off
+run signoff-r2-10 wrote the record rows that the release bars compare). The
+landing checks of the same commit ran beside it in a clone of their own for
+its first half hour (18 steps passed). It took 122 minutes: 14 minutes to
+build both levels to GDS with both ECOs and the re-implemented top, 19
+minutes for the lanes' round, 37 minutes for the tops' round, 42 minutes for
+the round of ``lpm_top_eco1`` and ``lpm_top_r2`` with the own checks beside
+it (20 minutes), and 10 for the hand-off and its timing. The re-implemented
+top's ECO stage gave the same DEF as the checkout's r2-34.
+
+.. code-block:: text
+
+   == lpm_lane
+   SIGNOFF PASS lpm_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   == lpm_lane_kit
+   SIGNOFF PASS lpm_lane_kit: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   == lpm_top
+   SIGNOFF PASS lpm_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   == lpm_top_kit
+   SIGNOFF PASS lpm_top_kit: 31 passed; not applicable: antenna, rebuilt, faults
+   == lpm_top_eco1
+   SIGNOFF PASS lpm_top_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+   == lpm_top_r2
+   SIGNOFF PASS lpm_top_r2: 31 passed; not applicable: antenna, rebuilt, faults
+   check-handoff: PASS
+   signoff: every level and every own check passed, both ECOs and the re-implemented top too, and the hand-off is complete
+
+All twenty-nine own checks passed: the seven of the frozen database, the five
+``check-kit-*``, the six ``check-eco1-*``, ``check-reset-overlap`` and the
+ten ``check-r2-*``, among them ``check-r2-egress`` (all 81 packets whole on
+the mended RTL, the header lost in 64 of 81 on release 1.1's), the clock slew
+at every pin of the re-implemented top's trees at every corner in both modes
+(at most 50.0 ps at SS) and the port registers within 22.3 ps of the mean at
+SS. The four hand-off folders were built with ``commit 5e543adf2615``,
+``tree clean``. The record check of each of the six runs passed, comparing
+15 or 16 of its figures with the rows in ``runs/signoff.csv``, so the five
+earlier databases were rebuilt with the figures of release-2 and
+``lpm_top_r2`` with those of signoff-r2-10. The hand-off's timing of each
+folder alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Folder
+     - Worst setup, folder against sign-off
+     - Worst hold, folder against sign-off
+   * - eco1
+     - +40.5 ps against +46.7 ps
+     - +9.0 ps against +9.9 ps
+   * - r2
+     - +27.3 ps against +40.5 ps
+     - +16.3 ps against +10.7 ps
+
+The frozen and ``kit_eco`` folders read as in release-4. The plain timer reads
+the setup of ``r2`` 13.2 ps worse than the sign-off, within the check's
+tolerance of 18.8 ps (2% of the core period).
+
+Not run here: ``make proofs`` and ``make proof-overlap``, which stay outside
+both the landing checks and the release run, and ``make check-r2-skew``,
+which checks the routed tree before the hold stage and fails on r2-34 as on
+r2-29 (15.5 ps in the channels and 9.5 ps in the east column, against 5 ps).
