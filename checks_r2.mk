@@ -5,8 +5,8 @@ R2_FINAL ?= $(TOP)/r2_final
 R2_TOP_DB = $(R2_FINAL)/lpm_top.odb
 R2_TOP_DEF = $(R2_FINAL)/lpm_top.def
 R2_TOP_NETLIST = $(R2_FINAL)/lpm_top.v
-# the result egress's ECO stage, whose wires, extracted by the update's rules, are the ones the final reads
-R2_STAGE ?= $(R2_TOP)/egress
+# the flush handshake's ECO stage, whose wires, extracted by the update's rules, are the ones the final reads
+R2_STAGE ?= $(R2_TOP)/flush
 R2_TOP_STAGE_NETLIST = $(R2_STAGE)/lpm_top.v
 R2_TOP_SPEF = $(R2_STAGE)/lpm_top.spef
 R2_TOP_CHAINS ?= $(firstword $(wildcard $(R2_STAGE)/chains.txt) $(R2_TOP)/place/chains.txt)
@@ -14,7 +14,7 @@ R2_LAYOUT_START ?= $(ECO_TOP_DEF)
 # the patched RTL's description, which a check of a faulty copy may replace
 R2_CHECK_DESIGN ?= $(R2_DESIGN)
 
-R2_RTL_CHECKS = check-r2-reset check-r2-sram check-r2-overlap check-r2-egress
+R2_RTL_CHECKS = check-r2-reset check-r2-sram check-r2-overlap check-r2-egress check-r2-repeat
 R2_OWN_CHECKS = check-r2-layout check-r2-cells check-r2-scan-top check-r2-flat check-r2-clock-slew check-r2-targets \
 	$(R2_RTL_CHECKS)
 

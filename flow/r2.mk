@@ -1,10 +1,11 @@
 # the top implemented again from synthesis on the updated kit (release 1.2 on), with the RTL of the reset bridges'
-# ECO, the kit update's lanes, and the kit update's final top for the die, pins, lanes and power grid; from
-# release 1.4 the result egress's reset patch enters as a functional ECO on the routed top
+# ECO, the kit update's lanes, and the kit update's final top for the die, pins, lanes and power grid; the result
+# egress's reset patch (release 1.4 on) and the flush handshake's patch (release 1.5 on) enter as functional ECOs
+# on the routed top
 R2 = build/r2
 R2_DESIGN = designs/lpm_top_r2.json
 R2_RTL = $(R2)/rtl
-R2_PATCHES = $(ECO1_PATCHES) eco/egress_reset.patch
+R2_PATCHES = $(ECO1_PATCHES) eco/egress_reset.patch eco/flush_answer.patch
 R2_BENCH = $(R2)/tb
 R2_BENCH_PATCHES = $(ECO1_BENCH_PATCHES) eco/egress_reset_bench.patch
 R2_SYNTH = $(R2)/synth
@@ -12,7 +13,7 @@ R2_BASE_SYNTH = $(R2)/base_synth
 
 .PHONY: r2-rtl r2-synth
 
-# the patched copy of the RTL and of the bench, with the result egress's mend
+# the patched copy of the RTL and of the bench, with the result egress's and the flush handshake's mends
 r2-rtl: $(R2_RTL)/patched.sha
 
 $(R2_RTL)/inputs.sha: FORCE
@@ -21,6 +22,20 @@ $(R2_RTL)/inputs.sha: FORCE
 
 $(R2_RTL)/patched.sha: $(R2_RTL)/inputs.sha
 	$(call patched_copy,$(R2_RTL),$(R2_PATCHES),$(R2_BENCH),$(R2_BENCH_PATCHES),$(R2_DESIGN))
+
+# release 1.4's RTL, with the result egress's mend and without the flush handshake's, on which the handshake's
+# proof must fail
+R2_EGRESS = $(R2)/egress
+R2_EGRESS_RTL = $(R2_EGRESS)/rtl
+R2_EGRESS_PATCHES = $(ECO1_PATCHES) eco/egress_reset.patch
+R2_EGRESS_DESIGN = designs/lpm_top_r2_egress.json
+
+$(R2_EGRESS_RTL)/inputs.sha: FORCE
+	@mkdir -p $(@D)
+	@$(STAMP) $@ --file rtl $(addprefix --file ,$(R2_EGRESS_PATCHES) $(ECO1_BENCH_FILES) $(R2_BENCH_PATCHES))
+
+$(R2_EGRESS_RTL)/patched.sha: $(R2_EGRESS_RTL)/inputs.sha
+	$(call patched_copy,$(R2_EGRESS_RTL),$(R2_EGRESS_PATCHES),$(R2_EGRESS)/tb,$(R2_BENCH_PATCHES),$(R2_EGRESS_DESIGN))
 
 # synthesis with the update's dont-use list, so that no banned cell appears at any stage: of the mended RTL, the
 # reference of the functional ECO and of the sign-off, and of release 1.2's RTL (the reset bridges' copy),
@@ -170,18 +185,37 @@ $(R2_TOP)/egress/lpm_top.odb: $(R2_TOP)/egress/inputs.sha
 	@cp $(R2_TOP)/hold/chains.txt $(@D)/chains.txt
 	python3 scripts/check_floorplan_top.py $(@D)/lpm_top.def $(R2_LANE_VIEWS)/lpm_lane.lef
 
+# the flush handshake's mend, as a second functional ECO, which also takes out the buffers without a load
+.PHONY: r2-flush
+
+$(R2_TOP)/flush/lpm_top.odb: PNR_THREADS = 8
+
+r2-flush: $(R2_TOP)/flush/lpm_top.odb
+
+$(R2_TOP)/flush/inputs.sha: $(R2_TOP)/egress/lpm_top.odb FORCE
+	@mkdir -p $(@D)
+	@$(STAMP) $@ --file $(R2_TOP)/egress/lpm_top.odb --file $(R2_TOP)/egress/lpm_top.spef --file $(R2_TOP)/egress/chains.txt \
+		--file constraints/lpm_top $(addprefix --file ,$(R2_COMMON) $(TOP_LATE_COMMON) $(TOP_CHECKS)) --file flow/lib/kit_eco.tcl \
+		--file flow/lib/functional_eco.tcl --file $(TOP_FLOW)/r2_flush.tcl --setting "$(PNR_VERSION)"
+
+$(R2_TOP)/flush/lpm_top.odb: $(R2_TOP)/flush/inputs.sha
+	$(call r2_step,r2_flush.tcl,$(@D),flush.log,EGRESS_DB=$(R2_TOP)/egress/lpm_top.odb \
+		EGRESS_SPEF=$(R2_TOP)/egress/lpm_top.spef EGRESS_CHAINS=$(R2_TOP)/egress/chains.txt)
+	@cat $(@D)/flush.rpt $(@D)/slack_before.rpt $(@D)/slack.rpt
+	python3 scripts/check_floorplan_top.py $(@D)/lpm_top.def $(R2_LANE_VIEWS)/lpm_lane.lef
+
 # fill check, GDS and picture
 r2-gds: $(R2_FINAL)/lpm_top.gds $(R2_FINAL)/lpm_top.png
 
 R2_STREAM_LEFS = $(KIT_TOP_STREAM_LEFS)
 
-$(R2_FINAL)/inputs.sha: $(R2_TOP)/egress/lpm_top.odb $(KIT_LANE_FINAL)/lpm_lane.gds FORCE
-	@$(STAMP) $@ --file $(R2_TOP)/egress/lpm_top.odb --file $(KIT_LANE_FINAL)/lpm_lane.gds \
+$(R2_FINAL)/inputs.sha: $(R2_TOP)/flush/lpm_top.odb $(KIT_LANE_FINAL)/lpm_lane.gds FORCE
+	@$(STAMP) $@ --file $(R2_TOP)/flush/lpm_top.odb --file $(KIT_LANE_FINAL)/lpm_lane.gds \
 		$(addprefix --file ,$(TOP_LATE_COMMON) $(TOP_CELL_GDS) $(R2_STREAM_LEFS)) \
 		--file $(TOP_FLOW)/finish.tcl --file $(TOP_FLOW)/stream.py --setting "$(PNR_VERSION)" --setting "$$($(STREAM_RUN) -v)"
 
 $(R2_FINAL)/lpm_top.odb: $(R2_FINAL)/inputs.sha
-	$(call top_step,finish.tcl,$(@D),finish.log,ROUTE_DB=$(R2_TOP)/egress/lpm_top.odb $(KIT_TOP_LANE_ENV))
+	$(call top_step,finish.tcl,$(@D),finish.log,ROUTE_DB=$(R2_TOP)/flush/lpm_top.odb $(KIT_TOP_LANE_ENV))
 
 $(R2_FINAL)/lpm_top.gds: $(R2_FINAL)/lpm_top.odb
 	@$(STREAM_RUN) -r $(TOP_FLOW)/stream.py -rd technology=$(TOP_PLATFORM)/KLayout/asap7.lyt -rd def=$(@D)/lpm_top.def \

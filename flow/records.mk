@@ -51,12 +51,12 @@ record-hold-buffers-r2:
 	@mkdir -p $(R2_HOLDBUF)
 	python3 scripts/hold_buffers.py snapshot $(R2_HOLDBUF_INPUTS) \
 		--stages placement=$(R2_TOP)/place tree=$(R2_TOP)/tree cts=$(R2_TOP)/cts routing=$(R2_TOP)/route \
-			hold=$(R2_TOP)/hold egress=$(R2_TOP)/egress final=$(R2_FINAL) \
-		--take $(addprefix $(R2_TOP)/,place/lpm_top.v cts/lpm_top.v route/lpm_top.v hold/lpm_top.v egress/lpm_top.spef \
+			hold=$(R2_TOP)/hold egress=$(R2_TOP)/egress flush=$(R2_TOP)/flush final=$(R2_FINAL) \
+		--take $(addprefix $(R2_TOP)/,place/lpm_top.v cts/lpm_top.v route/lpm_top.v hold/lpm_top.v flush/lpm_top.spef \
 			hold/hold_repair.rpt hold/hold_failing.rpt) $(R2_FINAL)/lpm_top.odb \
 		--take-current $(R2_TOP)/cts/tap_delay.rpt $(R2_TOP)/hold/tap_delay.rpt
 	@for mode in func shift; do \
-		env $(R2_HOLDBUF_ENV) MODE=$$mode PARASITICS=$(R2_HOLDBUF_INPUTS)/egress/lpm_top.spef SDC=constraints/lpm_top/$$mode.sdc \
+		env $(R2_HOLDBUF_ENV) MODE=$$mode PARASITICS=$(R2_HOLDBUF_INPUTS)/flush/lpm_top.spef SDC=constraints/lpm_top/$$mode.sdc \
 			$(PNR_RUN) scripts/hold_buffers.tcl > $(R2_HOLDBUF)/$${mode}_FF.log 2>&1 \
 			|| { tail -5 $(R2_HOLDBUF)/$${mode}_FF.log; exit 1; }; \
 	done

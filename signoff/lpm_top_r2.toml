@@ -99,8 +99,8 @@ reason = "Gray-coded FIFO pointers, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cfg_fifo.u_rd_flush.req", "u_cfg_fifo.u_rd_flush.ack", "u_cfg_fifo.u_wr_flush.req", "u_cfg_fifo.u_wr_flush.ack", "u_res_fifo.u_rd_flush.req", "u_res_fifo.u_rd_flush.ack", "u_res_fifo.u_wr_flush.req", "u_res_fifo.u_wr_flush.ack"]
-reason = "flush request and acknowledge levels of the four-phase handshake, each through a two-flop synchronizer"
+from = ["u_cfg_fifo.u_rd_flush.req", "u_cfg_fifo.u_rd_flush.ack", "u_cfg_fifo.u_rd_flush.phase", "u_cfg_fifo.u_rd_flush.ack_phase", "u_cfg_fifo.u_wr_flush.req", "u_cfg_fifo.u_wr_flush.ack", "u_cfg_fifo.u_wr_flush.phase", "u_cfg_fifo.u_wr_flush.ack_phase", "u_res_fifo.u_rd_flush.req", "u_res_fifo.u_rd_flush.ack", "u_res_fifo.u_rd_flush.phase", "u_res_fifo.u_rd_flush.ack_phase", "u_res_fifo.u_wr_flush.req", "u_res_fifo.u_wr_flush.ack", "u_res_fifo.u_wr_flush.phase", "u_res_fifo.u_wr_flush.ack_phase"]
+reason = "flush request and acknowledge levels of the four-phase handshake and their phases, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"

@@ -169,3 +169,40 @@ proc route_changed_nets {block results} {
     error "[llength $open_nets] nets have no wires, [lindex $open_nets 0] first"
   }
 }
+
+# the one cell of a kind that reads every net given
+proc only_load {nets kind what} {
+  set found {}
+  foreach iterm [[lindex $nets 0] getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match $kind [[$inst getMaster] getName]]} {
+      continue
+    }
+    set on_all 1
+    foreach net [lrange $nets 1 end] {
+      set shared 0
+      foreach other [$inst getITerms] {
+        if {[$other isInputSignal] && [$other getNet] eq $net} {
+          set shared 1
+        }
+      }
+      set on_all [expr {$on_all && $shared}]
+    }
+    if {$on_all} {
+      dict set found [$inst getName] $inst
+    }
+  }
+  if {[dict size $found] != 1} {
+    error "[dict size $found] cells of kind $kind read [join [lmap net $nets {$net getName}] { and }], one expected for $what"
+  }
+  return [lindex [dict values $found] 0]
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  error "[$inst getName] drives no net"
+}

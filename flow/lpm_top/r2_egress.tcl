@@ -23,43 +23,6 @@ set banned [read_banned_cells $::env(KIT_DONT_USE)]
 read_spef $::env(HOLD_SPEF)
 report_scene_slacks [file join $results slack_before.rpt] $scenes
 
-# the one cell of a kind that reads every net given
-proc only_load {nets kind what} {
-  set found {}
-  foreach iterm [[lindex $nets 0] getITerms] {
-    set inst [$iterm getInst]
-    if {![$iterm isInputSignal] || ![string match $kind [[$inst getMaster] getName]]} {
-      continue
-    }
-    set on_all 1
-    foreach net [lrange $nets 1 end] {
-      set shared 0
-      foreach other [$inst getITerms] {
-        if {[$other isInputSignal] && [$other getNet] eq $net} {
-          set shared 1
-        }
-      }
-      set on_all [expr {$on_all && $shared}]
-    }
-    if {$on_all} {
-      dict set found [$inst getName] $inst
-    }
-  }
-  if {[dict size $found] != 1} {
-    error "[dict size $found] cells of kind $kind read [join [lmap net $nets {$net getName}] { and }], one expected for $what"
-  }
-  return [lindex [dict values $found] 0]
-}
-
-proc output_net {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getNet]
-    }
-  }
-  error "[$inst getName] drives no net"
-}
-
 # The pop term is one NAND over the result FIFO's empty flag, its flush block, the free output register and the
 # abort register's QN (not pending), and every later use of the pop, the FIFO's read pointer and the result
 # word's load among them, reads that gate. The mend takes the pop only with the management domain's internal
