@@ -369,6 +369,22 @@ module overlap_rule
       assert (!result_read_was || mgmt_running_was);
     end
 `endif
+`ifdef CORE_ALONE
+    // after the clean start only the core pin moves
+    if (start_edges == 5'd16) begin
+      assume (mgmt_pin_next);
+    end
+`endif
+`ifdef CHECK_FLUSH_ANSWER
+    // a domain leaves its reset only once the far side's acknowledge of each of its requests, and the far
+    // side's view of that request, have dropped
+    if (core_edges == 2'd3 && mgmt_edges == 2'd3) begin
+      assert (!core_release || !(u_top.u_cfg_fifo.wr_ack || u_top.u_cfg_fifo.rd_req_at_wr
+                                 || u_top.u_res_fifo.rd_ack || u_top.u_res_fifo.wr_req_at_rd));
+      assert (!mgmt_release || !(u_top.u_cfg_fifo.rd_ack || u_top.u_cfg_fifo.wr_req_at_rd
+                                 || u_top.u_res_fifo.wr_ack || u_top.u_res_fifo.rd_req_at_wr));
+    end
+`endif
 `ifdef CHECK_BOUND
     // a bound of 0 is not checked
     if (both_high && ((`BOUND_CORE != 0 && core_since_now >= 6'(`BOUND_CORE))

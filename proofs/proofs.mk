@@ -69,19 +69,22 @@ proof-flush-done-ports:
 	exit $$failed
 
 # the overlapping-reset rule on the patched top, its failure on the release 1.0 top, the release bound, the
-# checks of a FIFO write side left blocked, and the result FIFO's reads during the management reset on the
-# top with the egress patch and on the patched top without it; up to 4 tasks at a time, and this target
-# fails while any task ends otherwise than the file expects
+# checks of a FIFO write side left blocked, the result FIFO's reads during the management reset on the top
+# with the egress patch and on the patched top without it, the overlapping-reset rule on the top with the
+# flush handshake's patch, and the handshake's answers on that top and on release 1.4's top without the
+# patch; up to 4 tasks at a time, and this target fails while any task ends otherwise than the file expects
 PROOF_OVERLAP_JOBS = 4
 PROOF_OVERLAP_TASKS = overlap_rule overlap_rule_original overlap_core_original overlap_mgmt_original \
 	overlap_mgmt_observable reentry_core_observable reentry_mgmt_observable overlap_rule_late \
 	overlap_rule_late_original late_exercised late_without_far_seen survivor_rule write_stuck_cut write_stuck \
-	write_stuck_holds release_bound result_read_mended result_read_patched
+	write_stuck_holds release_bound result_read_mended result_read_patched overlap_rule_mended flush_answer \
+	flush_answer_release flush_answer_core_release
 
 .PHONY: proof-overlap
 
 proof-overlap:
-	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(ECO1_RTL)/patched.sha $(R2_RTL)/patched.sha
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(ECO1_RTL)/patched.sha $(R2_RTL)/patched.sha \
+		$(R2_EGRESS_RTL)/patched.sha
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k -j$(PROOF_OVERLAP_JOBS) \
 		$(addprefix $(PROOF_DIR)/overlap_rule/,$(addsuffix .pass,$(PROOF_OVERLAP_TASKS)))
 	@echo "proof-overlap: all $(words $(PROOF_OVERLAP_TASKS)) tasks ended as expected"
