@@ -47,6 +47,7 @@ include flow/r2.mk
 -include checks_eco1.mk
 -include checks_r2.mk
 -include checks_egress.mk
+-include checks_repeat.mk
 
 .PHONY: all synth-lane synth-top equiv-lane equiv-lane-placed FORCE
 
