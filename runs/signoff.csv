@@ -68,16 +68,16 @@ lpm_top_kit,synth_cells,22560
 lpm_top_kit,timed_endpoints,34470
 lpm_top_kit,wire_length_um,372730
 lpm_top_r2,bench_snapshot_cycles,132393
-lpm_top_r2,cell_area_um2,4958.25
+lpm_top_r2,cell_area_um2,4953.51
 lpm_top_r2,core_area_um2,130953
 lpm_top_r2,die_area_um2,132534
-lpm_top_r2,excepted_endpoints,404
+lpm_top_r2,excepted_endpoints,436
 lpm_top_r2,exceptions,16
-lpm_top_r2,hold_slack_ns,0.010671
+lpm_top_r2,hold_slack_ns,0.011167
 lpm_top_r2,max_delays_ns,13.441
 lpm_top_r2,period_ns,0.941
-lpm_top_r2,power_mw,278.285
-lpm_top_r2,setup_slack_ns,0.040489
-lpm_top_r2,synth_cells,23675
-lpm_top_r2,timed_endpoints,34550
-lpm_top_r2,wire_length_um,389750
+lpm_top_r2,power_mw,278.311
+lpm_top_r2,setup_slack_ns,0.04047
+lpm_top_r2,synth_cells,23822
+lpm_top_r2,timed_endpoints,34646
+lpm_top_r2,wire_length_um,385745
