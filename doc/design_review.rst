@@ -8,7 +8,8 @@ Barrhead-LPM design plan and interface documents) carries the fix. A second
 reading of the plan against the requirements added findings S1 to S6. The
 reset bridges' change of release 1.1 was reviewed on its own, by a reviewer
 who read only the interface and the patch (findings E1 to E7), and so was the
-result egress's change of release 1.3 (G1 to G5). The top's
+result egress's change of release 1.3 (G1 to G5), and the flush handshake's
+change of release 1.5 (H1 to H5). The top's
 re-implementation of release 1.2 was reviewed in two parts: faults P1 to P5,
 shown against the hold-buffer record before the plan's section was written,
 and T1 to T9 from a reviewer who read only the requirements, the interface
@@ -569,3 +570,82 @@ signoff-r2-5.
        5.2 mW at the workload against 4.8 mW before the repeaters.
      - the cells by kind in the runs' record; sign-off power
 
+
+Flush handshake change
+----------------------
+
+Release 1.5 gives each flush request a phase and each acknowledge the phase
+of the request it answers (``eco/flush_answer.patch``). The reviewer read only
+the interface's sections on resets and port closing, the patch and the blocks
+that it rests on, and worked cases edge by edge at the specification's clocks
+with each synchronizer resolving in 2 or 3 edges: a pin that falls again 1 to
+15 cycles after it rose, before and after its request drops and before and
+after the far side sees the drop, in either domain; overlapping and window
+pairs; power-up; and shift. A simulation model written for the review and not
+kept (the bridges, both FIFOs and their users, random single, double and
+overlapping resets at random clock phases) checked every word read, deadlock,
+the far side's acknowledge and view of the request at each release, and the
+release times. The review ran on each form of the patch, and the first two
+forms failed it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The first form raised a hold level in place of a request while the
+       old acknowledge was seen, and the far side never acknowledged it. The
+       core's view of that acknowledge can be 3 edges old, so a core pin
+       falling again 9.9 core cycles after its rise raised a hold after the
+       management side had ended its flush and taken a word. The core left
+       its reset as its hold dropped, the management side then saw the hold
+       and cleared its write pointer under the running reader, and the core
+       read stale words.
+     - high
+     - The hold is gone. Every reset raises a request that the far side
+       acknowledges, and the phase tells a fresh acknowledge from the old one.
+     - the review's model on the final form (no stale word in 99,000
+       rounds); ``make check-r2-repeat``; the ``flush_answer`` tasks of ``make
+       proof-overlap``
+   * - H2
+     - The second form set the phase while the request was low. With one bit
+       of the far synchronizer resolving late, the far side saw the new phase
+       before the earlier drop of the request and returned it with the old
+       acknowledge, so the core left its reset with the far side's view of
+       the request and its acknowledge raised, and the result FIFO stayed
+       blocked on both sides until the next reset (9 of 36,000 double core
+       resets).
+     - high
+     - The phase changes only on the edge that raises the request.
+     - the review's model on the final form (none in 36,000, the failing seed
+       among them); ``make check-r2-repeat``
+   * - H3
+     - A core pin that falls again after the management side has ended its
+       part of the flush opens ``cfg_ready`` between the two flushes, while
+       the text said it stays low until the flush has ended.
+     - low
+     - Core reset alone says that such a fall starts a new reset and that
+       ``cfg_ready`` falls again within the figures.
+     - ``make check-r2-repeat`` (``cfg_ready`` low by the bound after every
+       fall)
+   * - H4
+     - The phase registers have no reset. A four-state simulation that starts
+       with a request high and its phase unknown never leaves reset, since
+       the phase is kept while the request is high.
+     - low
+     - None. From definite power-up states the handshake recovers (800 rounds
+       from random flush registers in the model), and the project's
+       four-state reset check, which starts every register unknown, passes.
+     - ``make check-r2-reset``
+   * - H5
+     - The management side's release after the later pin's rise reached
+       30.000 ns in the model, against the bound of 30.1 ns, before and after
+       the patch.
+     - low
+     - None: within the bound, which the interface derives.
+     - ``make check-r2-repeat`` (21.9 ns worst in its cases)

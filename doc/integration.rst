@@ -104,11 +104,14 @@ Hand-off views
 for the database after the kit update's ECO, ``build/handoff/eco1`` for
 the database after the reset bridges' functional ECO, and
 ``build/handoff/r2`` for the re-implemented top, implemented again from
-synthesis on the updated kit with the result egress's mend brought in by a
-functional ECO, which is the one to integrate. Only
-``eco1`` and ``r2`` keep the interface's rule for overlapping resets, and only
-``r2`` carries the result egress's reset patch, without which a result packet
-kept through a management reset can lose its header. Both change only the top
+synthesis on the updated kit with the result egress's and the flush
+handshake's mends brought in by functional ECOs, which is the one to
+integrate. Only ``eco1`` and ``r2`` keep the interface's rule for overlapping
+resets, and only ``r2`` carries the result egress's reset patch, without which
+a result packet kept through a management reset can lose its header, and the
+flush handshake's phases, without which a pin that falls again while the far
+acknowledge of its side's last request is still high can end that domain's
+reset while the far side still answers it. Both change only the top
 of the kit update's database and keep its lanes, so the lane's files of
 ``eco1`` and ``r2`` are those of ``kit_eco``.
 All four folders hold the same files, each taken from its own database as the

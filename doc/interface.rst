@@ -449,7 +449,9 @@ port, ``cfg_ready`` is high again a cycle later and takes the rest of that
 packet up to its ``cfg_last``, which is dropped, also while the core is still
 in reset. After that ``cfg_last``, or at once when no packet is open,
 ``cfg_ready`` stays low until the flush has ended, and it is high again within
-30.1 ns of the pin's rise.
+30.1 ns of the pin's rise. A core pin that falls again after the management side has
+ended its part of the flush starts a new reset, and ``cfg_ready`` falls again
+within the figures above.
 
 A result word already offered on ``res_data`` stays offered until taken. If a
 result packet was cut, the abort trailer follows it. It is offered within 3
@@ -490,6 +492,16 @@ then clears its pointer, drops the request once its synchronizer has released,
 and unblocks when the acknowledge has dropped. A pointer and the request are
 therefore never seen in the wrong order.
 
+Each request carries a phase, and the acknowledge carries the phase of the
+request that it answers, each in a bit of the flush synchronizer beside the
+request and the acknowledge. A request takes phase 0, or, when the far
+acknowledge of the side's last request is still seen high as it rises, the
+other phase than that acknowledge's. Only an acknowledge of the request's own
+phase answers it. A request raised again before the far acknowledge of the
+last one has dropped is therefore never answered by that acknowledge, and one
+whose drop the far side never saw is answered when the far side has seen its
+new phase.
+
 Each domain's internal reset ends in the cycle after both of its FIFO sides
 have finished their flushes, with no request or acknowledge of either side
 still raised, and with the other domain's reset pin seen high for two cycles
@@ -500,6 +512,14 @@ FIFO's read side. No port of a domain therefore moves a word while any FIFO
 side of that domain is flushing, except on the edge that closes the port,
 where a word offered in the first cycle of the domain's own reset is still
 taken. A configuration word taken there is lost.
+
+The frozen database, those of the kit update's ECO and the reset bridges' ECO,
+and the re-implemented top (``lpm_top_r2``) of releases 1.2 to 1.4 carry no
+phase. A side of theirs that is reset again while the far acknowledge of its
+last request is still seen high takes that acknowledge as the answer to its
+new request, and can end its domain's internal reset while the far side is
+still answering that request. The re-implemented top keeps the rule above from
+release 1.5 on.
 
 A synchronizer passes a level in 2 or 3 edges of its clock after the change
 (3 when its first register resolves late), and the reset synchronizer releases

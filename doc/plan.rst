@@ -687,9 +687,25 @@ the synthesized netlist of release 1.1's RTL. There the egress's pop term is
 one NAND, which the result FIFO's read pointer and empty flag and the result
 word's load all read. The stage drives the NAND's input from the abort
 register through a NOR2 of abort pending and the management side's internal
-reset, placed beside the NAND, and routes the touched nets again. The
-synthesized netlist of the mended RTL (23,675 cells) is the reference
-against which the sign-off proves the final netlist.
+reset, placed beside the NAND, and routes the touched nets again.
+
+Flush handshake ECO
+~~~~~~~~~~~~~~~~~~~
+
+From release 1.5 the flush handshake's patch, which adds the request's and
+the acknowledge's phase to each FIFO side, enters as a second functional ECO
+stage after the result egress's (``make r2-flush``). For each of the four
+sides it adds the two phase registers, the two far phases' synchronizer
+stages, an XOR2 that compares the acknowledge's phase with the request's, and
+the phase registers' next-state gates. The compare joins the acknowledged
+term of the acked register (a NOR2 made a NOR3) and the pointer clear (an
+OAI21 made an OAI31 where synthesis built the clear from the same terms). The
+new registers take the clock leaf of their neighbours and stand in the chain
+ahead of the side's acked register, six to a side, so that every later
+register keeps its polarity. The stage also takes out every buffer and
+inverter whose output drives nothing, which release 1.2's second stitch left
+behind. The synthesized netlist of the RTL with both mends (23,830 cells) is
+the reference against which the sign-off proves the final netlist.
 
 Budgets
 ~~~~~~~

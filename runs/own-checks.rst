@@ -327,3 +327,70 @@ with a misspelt synchronizer name, with the bench missing, with the release
 bench without the test, with a time-out of 3 s and with a hold of 1,000 ns,
 which ends before the packet forms. The model resolves late at every edge,
 not by a free choice at each edge as the formal model does.
+
+Repeated reset check
+--------------------
+
+``make check-r2-repeat`` runs ``tb/lpm_repeat_tb.sv``, a bench of its own
+that drives one domain's pin low, lets it rise, and drops it again a few
+cycles later, each trial from a clean reset of both domains with the other
+pin high throughout. The core cases hold the first pulse 60 ns or 4 core
+cycles and fall again 1 to 10 core cycles after the rise for 4 or 8 cycles;
+the management cases do the same with 1 to 6 management cycles. Each of the
+48 trials is run at 100 phases of the management clock, 25 ps apart. At every
+rise of either internal reset the bench asserts that the far side's
+acknowledge of that domain's requests and its view of them are low, and it
+holds the interface's port figures for a reset alone after every fall and
+rise, taking the management port's closing and reopening from the section on
+overlapping resets, which gives them for each port. The mended RTL must pass every trial and release 1.4's RTL must break
+the internal-reset rule, with every synchronizer at 2 edges and again with
+the configuration FIFO's synchronizer into the core side at 3.
+
+.. list-table:: Run on commit 61bd2bc
+   :header-rows: 1
+
+   * - RTL
+     - Late synchronizer
+     - Trials
+     - Rule broken
+     - Time
+     - Verdict
+   * - release 1.5 (mended)
+     - none
+     - 4,800
+     - 0
+     - 43 s
+     - pass, as required
+   * - release 1.4
+     - none
+     - 4,800
+     - 437 (224 with the 60 ns first pulse, 213 with the minimum)
+     - 42 s
+     - fail, as required
+   * - release 1.5
+     - ``u_cfg_fifo.u_wr_flush_sync``
+     - 4,800
+     - 0
+     - 48 s
+     - pass, as required
+   * - release 1.4
+     - ``u_cfg_fifo.u_wr_flush_sync``
+     - 4,800
+     - 437
+     - 48 s
+     - fail, as required
+
+Every failure of release 1.4 is a core case: the core's internal reset rises
+with the management side's view of the core's request raised, and in most
+with its acknowledge too, for example at a second fall 4 core cycles after a
+60 ns pulse. No management case failed on either RTL, so the rule's check at
+the management side's release has failed only on a doctored copy of the
+bench. On the mended RTL the core's reset ended at most 19.8 ns after the
+pin's last rise and the management side's at 21.9 ns, ``cfg_ready`` was low
+10.1 ns after each core pin fall, and ``tap_ready`` was high again at most
+31.0 ns after the last rise, within the interface's 30.1 ns and 13 core
+cycles. No traffic runs in these trials: ``cfg_valid`` stays low and no
+result forms, so the port figures for an open packet are not exercised. The
+check failed, as it must, with the expected outcomes swapped, with a time-out
+of 5 s and with a wrong trial count, and copies of the bench with one bound
+tightened or one far signal inverted each failed their trials.

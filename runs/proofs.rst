@@ -581,33 +581,81 @@ ended its flush while the configuration FIFO's write side is still blocked,
 so ``mgmt_rst_n`` is low, and the egress pops the word at the management edge
 of step 102. The bench's test of the same case is ``make check-r2-egress``.
 
-Repeated core resets
---------------------
+Repeated resets and the flush handshake
+---------------------------------------
 
 A search for words read from a FIFO slot after the write side's flush had
-cleared it found one on the configuration FIFO. It ran in scratch files that
-are not kept: a monitor that marks each slot written since the write side's
-last clear and asserts that no cleared slot is read, on the model of the
-overlap tasks (the bridges, both FIFOs and the result egress real, late
-synchronizers, the other blocks cut), with two assumptions, that the writers
-are quiet and the decoder not ready while their domain is in reset. A
-bounded run (abc bmc3) failed on release 1.3's RTL at step 101 and on the
-frozen RTL at step 79. In the shorter trace of release 1.3 the core pin
-rises, falls again 5 core cycles later while the management side's
-acknowledge of the earlier flush is still high, and rises after 4 low cycles.
-The core's new request rises while that acknowledge is still seen, so the
-core counts it as acknowledged at once, clears its pointer, drops the request
-and leaves its reset before the management side has seen the new request. A
-word taken at the configuration port 7.5 ns after the pin's second fall is
-written into slot 0, the management side then sees the request and clears
-its write pointer, and the core side reads slot 0 after its reset has ended.
-The run with release 1.1's RTL, whose configuration path is the same, was
-stopped at step 94 without a failure. What the decoder does with the word,
-and whether the configuration path stalls until the next reset, was not
-run. On the result FIFO the same search failed only with a writer that writes
-one core cycle after the core's reset ends, which the formatter cannot, and a
-proof with the writer quiet for 63 core cycles after each release had no
-answer in about 5 minutes. The fault is listed and not mended.
+cleared it, run in scratch files that are not kept (the bridges, both FIFOs
+and the result egress real, late synchronizers, the other blocks cut, the
+writers quiet and the decoder not ready in their domain's reset), failed with
+abc bmc3 on release 1.3's RTL at step 101 and on the frozen RTL at step 79. In
+the shorter trace the core pin rises, falls again 5 core cycles later while
+the management side's acknowledge of the earlier flush is still high, and
+rises after 4 low cycles. The core's new request was taken as acknowledged by
+that old acknowledge, and the core left its reset before the management side
+had seen the new request.
+
+``CHECK_FLUSH_ANSWER`` in ``proofs/overlap_rule.sv`` states the interface's
+rule at the handshake: at each release of a domain's internal reset, the far
+side's acknowledge of each of the domain's requests and the far side's view
+of that request are low. The tasks start clean (both pins low for the first 16
+core edges, since a power-on state can hold a handshake that no reset began),
+use the late-resolving synchronizers and keep the bridges and both FIFOs as
+real logic. ``CORE_ALONE`` holds the management pin high after the clean
+start, so that only the core pin moves. ``overlap_rule_mended`` checks the
+rule for overlapping resets on the mended RTL.
+
+.. list-table:: Flush handshake tasks, run on commit 574f193
+   :header-rows: 1
+
+   * - Task
+     - RTL
+     - Expected
+     - Result
+     - Time
+   * - ``flush_answer_release``
+     - release 1.4
+     - fail
+     - fail at step 68 (abc pdr)
+     - 115 s
+   * - ``flush_answer_core_release``
+     - release 1.4, the core pin alone
+     - fail
+     - fail at step 77
+     - 438 s
+   * - ``flush_answer``
+     - release 1.5 (with the flush handshake's patch)
+     - pass
+     - no answer at the 30-minute time-out, abc pdr at frame 51
+     - 1,801 s
+   * - ``overlap_rule_mended``
+     - release 1.5
+     - pass
+     - pass
+     - 45 s
+   * - ``result_read_mended``
+     - release 1.5
+     - pass
+     - pass
+     - 2 s
+
+In the trace of ``flush_answer_core_release`` the core pin rises after the
+clean start, falls again about 4 core cycles later, and falls a third time
+after a short high. The core's request of the second reset rises while the
+management side's acknowledge of the first is still seen high, is taken as
+acknowledged, and drops once the core's synchronizer releases. The core's
+internal reset ends at step 77 with the management side's acknowledge and its
+view of the core's request both still high.
+
+``flush_answer`` on the mended RTL is the open item: abc pdr gave no answer in
+30 minutes, as with ``release_bound``, so ``make proof-overlap`` ends with an
+error on it too, and the rule is not proved on release 1.5. An earlier form of
+the patch, in which the request's phase followed the far acknowledge while
+the request was low, failed a bounded run of the same check (abc bmc3, step
+61): the far side saw the new phase before the drop of the earlier request,
+because one bit of its synchronizer resolved late, and returned it with the
+old acknowledge. The patch now changes the phase only on the edge that raises
+the request.
 
 Not checked
 -----------
