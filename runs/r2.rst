@@ -1,4 +1,4 @@
-Top re-implementation (releases 1.2 to 1.4)
+Top re-implementation (releases 1.2 to 1.5)
 ===========================================
 
 The top is implemented again from synthesis on the updated kit, as the design
@@ -12,14 +12,16 @@ routed top with the update's extraction. ``make r2-gds`` runs every stage and
 Release 1.3 ran the same stages on the RTL with the result egress's reset
 patch. Release 1.4 places release 1.2's RTL with release 1.2's flow again and
 brings the mend in by a functional ECO stage after the hold stage (``make
-r2-egress``). Thirty-four runs were made, and thirty-two reached a routed top.
+r2-egress``). Release 1.5 adds the flush handshake's mend by a second
+functional ECO stage after it (``make r2-flush``). Thirty-five runs were made,
+and thirty-three reached a routed top.
 Figures are the layout's own extraction under the update's rules, setup at
 SS and hold at FF, unless a row says otherwise.
 
 .. figure:: ../doc/images/lpm_top_r2.png
    :width: 60%
 
-   The routed top of run r2-34 (commit 10a602d), drawn by ``make pictures``:
+   The routed top of run r2-35 (commit 404cbcf), drawn by ``make pictures``:
    tap port registers and their delay cells at the west pins, channel
    registers and the even lanes' coefficient sets in the channels, and the
    rest of the top's logic in the east column beside the keep-out.
@@ -164,6 +166,9 @@ Runs
      - 10a602d
      - release 1.2's RTL and flow (r2-29), then the result egress's mend as a
        functional ECO after the hold stage
+   * - r2-35
+     - 404cbcf
+     - r2-34, then the flush handshake's mend as a second functional ECO
 
 .. list-table::
    :header-rows: 1
@@ -434,6 +439,13 @@ Runs
      - 1,318
      - 1,125 (842), and 1 in the ECO stage
      - 2.9, 15.5, 9.5
+   * - r2-35
+     - +26.6
+     - +16.6
+     - 33,117
+     - 1,318
+     - 1,125 (842), and 1 in the first ECO stage
+     - 2.9, 15.5, 9.5 (the tree before the hold stage is r2-34's)
 
 The placed cells of r2-16 by kind: 23,326 synthesized cells and gate clones,
 5,716 ``load_slew``, 128 ``max_length``, 44 ``max_cap`` and 24 ``wire``
@@ -694,6 +706,19 @@ Sign-off runs
      - r2-34, in ``make signoff`` from a fresh clone of 5e543ad
      - SIGNOFF PASS with the release bars, 31 checks passed, the record
        check comparing 16 figures with signoff-r2-10's rows
+   * - signoff-r2-11
+     - r2-35, with ``--record``
+     - SIGNOFF PASS, 30 checks passed (antenna, rebuilt and faults not
+       applicable; record written to ``runs/signoff.csv``): equivalence with
+       the synthesized netlist of the RTL with both mends, the phases listed
+       among the synchronized crossings, setup +40.5 ps at SS (+40.47 against
+       r2-34's +40.49, ``u_span_fit.end_span[3]`` into
+       ``u_span_fit.acc[30]``), hold +11.2 ps at FF (``u_dist.port_field[240]``
+       into ``u_dist.ing_field[240]``) and +30.7 ps at SS, clock slew 36.6 ps
+       at TT, port register skew 13.6 ps at SS, IR 1.87%, block power
+       278.3 mW of which the top's own 10.2 mW (10.24 against 10.22) and its
+       clock network 5.2 mW, 33,117 placed cells and 4,954 um2 of cells,
+       mutants 26 of 30 and 18 of 20 in control logic, DRC 0, in 27 minutes
 
 
 
@@ -967,12 +992,57 @@ RTL's netlist (23,675 against 23,663). The
 stitch's scan inputs, and the 5 that synthesis puts before the tied scan
 outputs. The sign-off's structure check passes them.
 
+Release 1.5 mends the flush handshake (``eco/flush_answer.patch``): each
+request carries a phase and each acknowledge the phase of the request it
+answers. Synthesis of the RTL with both mends gives 23,830 cells. Run r2-35
+is r2-34 with a second ECO stage after the result egress's (``make
+r2-flush``). In each of the four FIFO sides the stage adds the request's and
+the acknowledge's phase registers and their next-state gates, the far phases'
+two synchronizer stages each, and an XOR2 of the acknowledge's phase with the
+request's. That compare widens the acked register's NOR2 to a NOR3, and the
+pointer clear's OAI21 to an OAI31 in the three sides where synthesis built the
+clear from the same two terms. The fourth side's clear reads the acked term.
+The new registers take their neighbours' clock leaves and stand in the chains
+six to a side ahead of each side's acked register. The stage also takes out
+the buffers and inverters that drive nothing: the 127 that release 1.2's
+second stitch left, and the 68 before them in the same chains. One, on
+``u_dist.port_field[271]``'s QN, stays, since that net carries a hold path of
+16.8 ps at FF and its load is part of the path's delay. A trial of the stage
+that took it out too read +10.5 ps of hold at FF at sign-off, on that path. The stage reports:
+
+::
+
+  cells: 68 added, 195 removed, 7 resized, 0 moved; 237 nets routed again;
+  of the removed, 195 buffers and inverters without a load; 1 such cells kept
+  on nets under 20 ps of hold at FF
+  slow setup 26.6
+  slow hold 19.0
+  fast setup 317.4
+  fast hold 16.6
+
+The 68 added are the 24 registers, 12 inverters before synchronizer stages
+and 8 after the phase registers, and 24 gates of the phase logic. The top
+holds 33,117 placed cells, 127 fewer than r2-34. Sign-off (signoff-r2-11)
+proves the final netlist equal to the synthesized netlist of the mended RTL
+and gives setup +40.47 ps at SS against r2-34's +40.49 ps, on the same path,
+hold +11.17 ps at FF against +10.67 ps, and the top's own power 10.24 mW
+against 10.22 mW, 5.25 mW of it in the clock network, where the new
+registers add their clock pins. The branch skew check reads the routed tree
+before the hold stage, which the ECO stages keep, so its figures are r2-34's.
+The new registers' clock loads moved the port register skew at SS from 13.3
+to 13.6 ps and hold at SS from +30.9 to +30.7 ps. The project's own checks of
+the layout give flat timing of +16.3 and +10.9 ps, as on r2-34, the lane
+registers 6.8 to 10.0 ps after the top's at SS, the port registers within
+22.7 ps of their mean at SS (22.3 ps on r2-34), clock slew of at most 49.9 ps
+at SS, and every chain shifting end to end, the core chains of 1,747, 1,747,
+1,747 and 1,759 flops and the management chain of 713.
+
 Open
 ----
 
-Against the targets, on run r2-34 and its sign-off run signoff-r2-10 (release
-1.4), with release 1.3's run r2-32 beside it. Release 1.2's run r2-29 has
-r2-34's figures, with one placed cell less.
+Against the targets, on run r2-35 and its sign-off run signoff-r2-11 (release
+1.5), with release 1.3's run r2-32 beside it. Release 1.4's run r2-34 had the
+same figures except those that the paragraph above gives.
 
 .. list-table::
    :header-rows: 1
@@ -980,12 +1050,12 @@ r2-34's figures, with one placed cell less.
    * - Figure
      - ``lpm_top_eco1`` (release-2)
      - ``lpm_top_r2``, r2-32
-     - ``lpm_top_r2``, r2-34
+     - ``lpm_top_r2``, r2-35
      - Target
    * - top placed cells
      - 54,185
      - 32,629
-     - 33,244
+     - 33,117
      - at most 34,000 (33,300 by the plan's budget), met
    * - hold cells at the top
      - about 17,000
@@ -1016,12 +1086,12 @@ r2-34's figures, with one placed cell less.
    * - setup at SS, top
      - +46.7 ps
      - +42.9 ps
-     - +40.5 ps
+     - +40.5 ps (+40.47)
      - at least +46.7 ps, missed
    * - hold at FF, top
      - +9.9 ps
      - +10.0 ps
-     - +10.7 ps
+     - +11.2 ps
      - at least +9.9 ps, met
    * - flat timing, setup and hold
      - +16.3 and +9.1 ps
@@ -1031,15 +1101,15 @@ r2-34's figures, with one placed cell less.
    * - the top's own power at the workload
      - 8.5 mW (3.5 mW clock network)
      - 10.6 mW (5.7 mW clock network)
-     - 10.2 mW (5.2 mW clock network)
+     - 10.2 mW (10.24 mW, 5.2 mW clock network)
      - lower, missed
    * - top cell area
      - 6,744 um2
      - 4,912 um2
-     - 4,958 um2
+     - 4,954 um2
      - reported
    * - whole block placed cells
      - 273,057
      - 251,501
-     - 252,116
+     - 251,989
      - reported, against about 207,000
