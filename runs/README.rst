@@ -632,7 +632,36 @@ sign-off command's cell area for a routed run.
      - 0
      - sign-off DRC passes
      - 33,244 placed cells, 4,958 um2
-
+   * - r2-35
+     - 404cbcf
+     - r2-34, then the flush handshake's functional ECO (68 cells added, 7
+       widened, 195 without a load taken out, 237 nets) and GDS
+     - +26.6 (own extraction)
+     - 0
+     - +16.6
+     - 0
+     - 0 router markers
+     - 33,117 placed cells
+   * - signoff-r2-11
+     - 404cbcf, layout r2-35
+     - sign-off with ``--record``: SIGNOFF PASS, 30 checks pass
+     - +40.5
+     - 0
+     - +11.2
+     - 0
+     - sign-off DRC passes
+     - 33,117 placed cells, 4,954 um2
+   * - release-7
+     - 6a84523, fresh clone, layout r2-35
+     - ``make signoff`` with the release bars: SIGNOFF PASS at all six
+       configurations, 30 own checks and four hand-off folders pass, 141
+       minutes
+     - +40.5 (``lpm_top_r2``)
+     - 0
+     - +11.2
+     - 0
+     - sign-off DRC passes
+     - 33,117 placed cells, 4,954 um2
 The records below give the cause and the fix behind each change.
 ``signoff.csv`` holds the figures of the last whole sign-off run of each
 level, written by the sign-off command's ``--record``.

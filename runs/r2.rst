@@ -1020,12 +1020,23 @@ that took it out too read +10.5 ps of hold at FF at sign-off, on that path. The 
   fast setup 317.4
   fast hold 16.6
 
-The 68 added are the 24 registers, 12 inverters before synchronizer stages
-and 8 after the phase registers, and 24 gates of the phase logic. The top
+The 68 added are the 24 registers, 20 inverters (8 after the phase
+registers, whose levels cross, 8 between synchronizer stages and 4 on the far
+acknowledge's phase) and 24 gates of the phase logic (4 XOR2, 8 AOI22, 8 OR2
+and 4 NOR2). The top
 holds 33,117 placed cells, 127 fewer than r2-34. Sign-off (signoff-r2-11)
-proves the final netlist equal to the synthesized netlist of the mended RTL
-and gives setup +40.47 ps at SS against r2-34's +40.49 ps, on the same path,
-hold +11.17 ps at FF against +10.67 ps, and the top's own power 10.24 mW
+proves the final netlist equal to the synthesized netlist of the mended RTL.
+Run against the egress stage's netlist, the same check fails:
+
+::
+
+  fail registers: 48 of 7697 registers' next states differ from the
+  synthesised netlist: u_cfg_fifo.rd_bin[0], u_cfg_fifo.rd_bin[1], ...
+  note: 24 registers of the synthesised netlist have no partner:
+  u_cfg_fifo.u_rd_flush.ack_phase, u_cfg_fifo.u_rd_flush.phase, ...
+
+The sign-off gives setup +40.47 ps at SS against r2-34's +40.49 ps, on the
+same path, hold +11.17 ps at FF against +10.67 ps, and the top's own power 10.24 mW
 against 10.22 mW, 5.25 mW of it in the clock network, where the new
 registers add their clock pins. The branch skew check reads the routed tree
 before the hold stage, which the ECO stages keep, so its figures are r2-34's.

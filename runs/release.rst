@@ -547,3 +547,72 @@ Not run here: ``make proofs`` and ``make proof-overlap``, which stay outside
 both the landing checks and the release run, and ``make check-r2-skew``,
 which checks the routed tree before the hold stage and fails on r2-34 as on
 r2-29 (15.5 ps in the channels and 9.5 ps in the east column, against 5 ps).
+
+Release 1.5
+-----------
+
+Release 1.5 brings the flush handshake's mend, each request with its phase
+and each acknowledge with the phase that it answers, into release 1.4's
+layout of ``lpm_top_r2`` by a second functional ECO stage (run r2-35, sign-off
+run signoff-r2-11), and adds the repeated-reset check to the re-implemented
+top's own checks.
+
+Run release-7
+~~~~~~~~~~~~~
+
+Run release-7 is ``make signoff`` alone in a fresh clone of commit 6a84523
+beside the project's checkout, with ``build/`` a link to an empty folder. The
+landing checks of the same commit ran beside it in a clone of their own for
+its first 35 minutes (18 steps passed), and the checkout's own checks of
+r2-35's layout for some minutes more. It took 141 minutes, 19 more than
+release-6, of which the repeated-reset check took 147 s. The re-implemented
+top's two ECO stages gave the same DEF as the checkout's r2-35.
+
+.. code-block:: text
+
+   == lpm_lane
+   SIGNOFF PASS lpm_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   == lpm_lane_kit
+   SIGNOFF PASS lpm_lane_kit: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   == lpm_top
+   SIGNOFF PASS lpm_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   == lpm_top_kit
+   SIGNOFF PASS lpm_top_kit: 31 passed; not applicable: antenna, rebuilt, faults
+   == lpm_top_eco1
+   SIGNOFF PASS lpm_top_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+   == lpm_top_r2
+   SIGNOFF PASS lpm_top_r2: 31 passed; not applicable: antenna, rebuilt, faults
+   check-handoff: PASS
+   signoff: every level and every own check passed, both ECOs and the re-implemented top too, and the hand-off is complete
+
+All thirty own checks passed, release-6's twenty-nine and
+``check-r2-repeat``, which kept every rule in all 9,600 trials on the mended
+RTL and found the internal-reset rule broken in 437 of each 4,800 on release
+1.4's, as it must. The four hand-off folders were built with ``commit
+6a8452362c6e``, ``tree clean``. The record check of each of the six runs
+passed, comparing 15 or 16 of its figures with the rows in
+``runs/signoff.csv``, so the five earlier databases were rebuilt with the
+figures of release-2 and ``lpm_top_r2`` with those of signoff-r2-11. The
+hand-off's timing of each folder alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Folder
+     - Worst setup, folder against sign-off
+     - Worst hold, folder against sign-off
+   * - eco1
+     - +40.5 ps against +46.7 ps
+     - +9.0 ps against +9.9 ps
+   * - r2
+     - +27.3 ps against +40.5 ps
+     - +16.6 ps against +11.2 ps
+
+The frozen and ``kit_eco`` folders read as in release-4. The plain timer reads
+the setup of ``r2`` 13.2 ps worse than the sign-off, within the check's
+tolerance of 18.8 ps (2% of the core period).
+
+Not run here: ``make proofs`` and ``make proof-overlap``, which stay outside
+both the landing checks and the release run, and ``make check-r2-skew``,
+which checks the routed tree before the hold stage and fails on r2-35 as on
+r2-29 (15.5 ps in the channels and 9.5 ps in the east column, against 5 ps).
