@@ -649,7 +649,10 @@ view of the core's request both still high.
 
 ``flush_answer`` on the mended RTL is the open item: abc pdr gave no answer in
 30 minutes, as with ``release_bound``, so ``make proof-overlap`` ends with an
-error on it too, and the rule is not proved on release 1.5. An earlier form of
+error on it too, and the rule is not proved on release 1.5. The same check on
+the same files with a time-out of 3 hours, run by hand outside the make
+target, also ended without an answer, abc pdr having solved every output up
+to frame 57 before its later passes. An earlier form of
 the patch, in which the request's phase followed the far acknowledge while
 the request was low, failed a bounded run of the same check (abc bmc3, step
 61): the far side saw the new phase before the drop of the earlier request,
